@@ -165,9 +165,11 @@ done to the bits.
 Byte order and commands
 -----------------------
 
-Addresses are big-endian as in the SPARC store rules (The SPARC Architecture
-Manual, Version 8, "Memory Models" and the load/store instruction
-definitions): byte offset 0 of a doubleword is ``data[63:56]``. In a 128-bit
+Addresses are big-endian, as on the cores: byte offset 0 of a doubleword is
+``data[63:56]``. Sizes and alignment follow the SPARC store rules ("SPARC
+Architecture", section "Alignment"), and SWAP exchanges a memory word with a
+register ("Arquitectura SPARC: formato de instrucción", section "Cartilla
+reducida de instrucciones SPARC"). In a 128-bit
 beat, ``[127:64]`` is the doubleword at ``addr[3]`` = 0.
 
 The legal byte-enable patterns follow natural alignment. With ``o`` =
@@ -219,15 +221,14 @@ at the start of X:
    behind a head retired at the end of cycle R is first eligible in R+2;
 2. the port is not the owner of a slot whose op is still running (from its
    grant until the end of its t5);
-3. its miss buffer is idle or holds a failed fetch, and no line clear that its
-   own request queued is pending;
+3. its miss buffer is idle, filled or failed (see Misses), and no line clear
+   that its own request queued is pending;
 4. a store or swap head: the write queue's entries plus the stores and swaps
    already granted and not yet entered are fewer than 4, and no miss buffer
    holds the head's line;
 5. an invalidate head: no miss buffer holds the head's line.
 
-A miss buffer "holds" a line from the t2 that loads it until it becomes idle
-again or its fetch fails (see Misses).
+A miss buffer "holds" a line while it is fetching or waiting (see Misses).
 
 Owner choice and slot start
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -266,7 +267,7 @@ t0       set ``addr[12:5]`` read from both tag arrays; for a store, swap
          ``addr[10:5]``
 t1       tag and duplicate-tag words captured at the SRAM pins; a pending
          tag-array write may use the arrays; the write-bus word (store
-         data and byte enables) is on the bus
+         or swap data with its check bits) is on the bus
 t2       tag check and compare, hit way, LRU update, miss-buffer match,
          write-bus check; sharer flags registered; a store enters the write
          queue, a hitting swap enters it held; a fill or swap miss loads
@@ -351,11 +352,29 @@ Misses and fills
 ~~~~~~~~~~~~~~~~
 
 A fill or swap miss at t2 loads the owner's miss buffer with the line address
-and the set. If another miss buffer that is fetching (not waiting) holds the
-same line, the new one waits on it and reads nothing from memory. Otherwise a
-victim way is chosen at t2 and its valid bit is cleared at t3:
+and the set. If another miss buffer that is fetching holds the same line, the
+new one is waiting on it and reads nothing from memory. Otherwise it is
+fetching, and a victim way is chosen at t2 and reserved, and its valid bit is
+cleared at t3. A miss buffer's states are so:
 
-1. ways reserved by other fetching miss buffers of the same set are excluded;
+========= =================================================================
+State     Meaning
+========= =================================================================
+idle      nothing
+fetching  from its t2 until its tag write; reserves its victim way
+waiting   on a fetching buffer with the same line, until that one's tag
+          write or failure
+filled    from its tag write until the t2 of its owner's next slot; still
+          reserves the way, so the line cannot be evicted before the rerun
+failed    from the last beat of a failed fetch until the t2 of its owner's
+          next slot
+========= =================================================================
+
+A filled or failed buffer becomes idle at the end of the t2 of its owner's
+next slot, whatever that slot's outcome. Victim choice:
+
+1. ways reserved by other fetching or filled miss buffers of the same set are
+   excluded;
 2. of the rest, the lowest-numbered way that is invalid (an uncorrectable tag
    error counts as invalid);
 3. else the pseudo-LRU way, if not excluded;
@@ -384,12 +403,11 @@ After the last beat is written, the miss buffer's tag write is pending.
 Once a fetch has seen ``mc_rdata_err`` on a beat, none of its beats from then
 on is written, but each still takes its write cycle, so ``mc_rdata_ready``
 behaves the same. After its last beat the fetch has failed: no tag is
-written, and the miss buffer holds the failure until the owner's request
-runs in its core's next slot. That op does nothing else, is answered at t5
-with ``err`` = 1, retires, and leaves the miss buffer idle at the end of its
-t2. Miss buffers waiting on a failed fetch become idle at the end of its last
-beat's write cycle, so they run again and the first to miss starts its own
-read.
+written, and the miss buffer is failed until the owner's request runs in
+its core's next slot. That op does nothing else, is answered at t5 with
+``err`` = 1 and retires. Miss buffers waiting on a failed fetch become idle at
+the end of its last beat's write cycle, so they run again and the first to
+miss starts its own read.
 
 Tag-array writes
 ~~~~~~~~~~~~~~~~
@@ -401,8 +419,9 @@ write is pending from the cycle after it is queued. It is done in the t1 of a
 slot or in a free cycle (see Owner choice), one per cycle, a line clear first,
 then the lowest-numbered miss buffer. A slot whose t0 read the same set
 compares against the written entry. A fetching miss buffer, and every miss
-buffer waiting on it, become idle at the end of its tag write, so their cores
-are eligible again.
+buffer waiting on it, leave those states at the end of its tag write (the
+fetching one becomes filled, the waiting ones idle), so their cores are
+eligible again.
 
 Write queue
 ~~~~~~~~~~~
@@ -424,9 +443,11 @@ word are protected by SEC-DED codes. A single error is corrected and counted
 in ``CE_COUNT``, and an uncorrectable one in ``UE_COUNT``. A codeword is
 counted each time a slot uses it: tag entries (all four ways) at t2 of every
 slot, duplicate-tag entries (both ways of the three other cores) at t2 of a
-store, swap or invalidate, the port entry and the bus word at t2, the bank
-doublewords that a slot reads when they are checked (t4, and t5 for a fill's
-second row). Nothing is written back corrected. Several errors in one cycle
+store, swap or invalidate, the port entry and the bus word at t2, and the
+bank doublewords that a hit reads, when they are checked: the addressed
+doubleword of a store or swap at t4 (whatever its byte enables), the two of a
+fill's first row at t4 and of its second row at t5. A miss reads no bank
+doubleword. Nothing is written back corrected. Several errors in one cycle
 add together. The data line clear for a fill or swap is queued at the end of
 the cycle that finds the error, and that request runs again only after the
 clear. Uncorrectable errors are handled so:
