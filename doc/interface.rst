@@ -57,7 +57,10 @@ Ports
 
 All ports are registered at the boundary: every output comes from a flip-flop
 and every input is first captured by one (data inputs may be captured under a
-valid qualifier). N is 0 to 3.
+valid qualifier). In the core domain every payload output (``cpuN_rsp_data``,
+``cpuN_rsp_last``, ``cpuN_rsp_err``, ``cpuN_inv_addr``, ``mc_rd_addr``,
+``mc_rd_id``, ``mc_wr_addr``, ``mc_wr_data``, ``mc_wr_strb``) is zero in a cycle
+whose valid is low. N is 0 to 3.
 
 Core N request (``core_clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -222,13 +225,17 @@ at the start of X:
 2. the port is not the owner of a slot whose op is still running (from its
    grant until the end of its t5);
 3. its miss buffer is idle, filled or failed (see Misses), and no line clear
-   that its own request queued is pending;
+   queued by one of its requests is pending (this includes the clear of a
+   partial store that has already retired);
 4. a store or swap head: the write queue's entries plus the stores and swaps
    already granted and not yet entered are fewer than 4, and no miss buffer
    holds the head's line;
 5. an invalidate head: no miss buffer holds the head's line.
 
 A miss buffer "holds" a line while it is fetching or waiting (see Misses).
+The owner is not eligible from its t0 to its t5. A store or swap counts as
+granted and not yet entered in its t0, t1 and t2, by its command alone, even
+if it will turn out illegal.
 
 Owner choice and slot start
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -328,7 +335,10 @@ failed check        a request whose buffer entry or write-bus word has an
 "Nothing changes" means no tag, LRU, bank, write-queue, miss-buffer,
 duplicate-tag or invalidation effect. Sharers are the other cores whose
 duplicate tag for ``addr[10:5]`` holds ``addr[31:11]`` valid in either way,
-or has an uncorrectable error in either way. Fills never invalidate.
+or has an uncorrectable error in either way. Fills never invalidate. The pseudo-LRU is updated at t2 by a fill, store or
+swap hit (a swap also when its old doubleword fails later), never by an
+invalidate or an allocation. A line clear writes the all-zero codeword
+(valid 0).
 
 Invalidations
 ~~~~~~~~~~~~~
@@ -400,14 +410,18 @@ its command. A beat with ``mc_rdata_err`` is not written.
 
 After the last beat is written, the miss buffer's tag write is pending.
 
-Once a fetch has seen ``mc_rdata_err`` on a beat, none of its beats from then
+A beat whose id has no fetching miss buffer takes a write cycle and is not
+written. Once a fetch has seen ``mc_rdata_err`` on a beat, none of its beats from then
 on is written, but each still takes its write cycle, so ``mc_rdata_ready``
 behaves the same. After its last beat the fetch has failed: no tag is
 written, and the miss buffer is failed until the owner's request runs in
 its core's next slot. That op does nothing else, is answered at t5 with
 ``err`` = 1 and retires. Miss buffers waiting on a failed fetch become idle at
 the end of its last beat's write cycle, so they run again and the first to
-miss starts its own read.
+miss starts its own read. A miss whose t2 meets the failure of the fetch it
+would wait on leaves its buffer idle, and its request runs again. An op that
+finds its miss buffer failed and also fails its own check is answered with
+``err`` once, and the buffer becomes idle.
 
 Tag-array writes
 ~~~~~~~~~~~~~~~~
@@ -441,13 +455,18 @@ Errors
 Tags, duplicate tags, bank doublewords, port buffer entries and the write-bus
 word are protected by SEC-DED codes. A single error is corrected and counted
 in ``CE_COUNT``, and an uncorrectable one in ``UE_COUNT``. A codeword is
-counted each time a slot uses it: tag entries (all four ways) at t2 of every
-slot, duplicate-tag entries (both ways of the three other cores) at t2 of a
-store, swap or invalidate, the port entry and the bus word at t2, and the
+counted each time a slot uses it: tag entries (all four ways, the forwarded
+word where there is one) at t2 of every slot, duplicate-tag entries (both
+ways of the three other cores) at t2 of every store, swap or invalidate,
+failed or illegal ones included, the port entry's two codewords (data and
+header, each on its own) at t2 of every op, the write-bus word at t2 of a
+store or swap, and the
 bank doublewords that a hit reads, when they are checked: the addressed
 doubleword of a store or swap at t4 (whatever its byte enables), the two of a
 fill's first row at t4 and of its second row at t5. A miss reads no bank
-doubleword. Nothing is written back corrected. Several errors in one cycle
+doubleword. Bank doublewords are counted only for hits that proceed, and a
+fill counts all four of its doublewords even when its first row failed.
+Nothing is written back corrected. Several errors in one cycle
 add together. The data line clear for a fill or swap is queued at the end of
 the cycle that finds the error, and that request runs again only after the
 clear. Uncorrectable errors are handled so:
@@ -522,14 +541,18 @@ Bit numbering per target:
 Target       Codeword and bit order                                      Bits
 ============ =========================================================== ====
 port buffer  the next request accepted by that core: bits 0-63 data,      122
-             64-71 data check, 72-114 header (``cmd``, ``addr``,
-             ``way``, ``be``), 115-121 header check
+             64-71 data check, 72-114 header (72-73 ``cmd``, 74-105
+             ``addr``, 106 ``way``, 107-114 ``be``), 115-121 header
+             check. A fill or invalidate stores its data, ``be`` and
+             ``addr[4:0]`` as zeros
 write bus    the next store or swap word on the bus: 0-63 data, 64-71     72
-             check
+             check. The word is encoded afresh from the corrected
+             entry, so a port-entry error never shows on the bus
 bank         the next bank write (store, swap or fill row): 0-71 the      144
              doubleword at ``addr[3]`` = 0 with check, 72-143 the one
              at ``addr[3]`` = 1 (a store or swap writes one of them; the
-             flip applies only if it falls in the written one)
+             flip applies only if it falls in the written one). When two
+             banks write in one cycle the lower-numbered bank takes it
 tag          the next tag write of a fill: 0-18 tag, 19 valid, 20-25       26
              check
 dup tag      the next duplicate-tag write of a fill hit by that core:      28
