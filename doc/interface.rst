@@ -288,14 +288,17 @@ t4       ``cpuN_inv_valid`` at the sharers' pins; first row corrected; swap
          or store old doubleword checked; a held swap entry is committed
          or cancelled
 t5       acknowledges sampled; store or swap doubleword written to the
-         bank; second row corrected (fill); single-beat response at the
-         owner's pins; the head retires (except a miss or a rerun)
-t6       fill beat 0 at the pins
+         bank; second row corrected (fill); the head retires (except a
+         miss or a rerun)
+t6       single-beat response, or fill beat 0, at the owner's pins
 t7       fill beat 1 at the pins
 ======== =================================================================
 
 The port retires its head at the end of t5 unless the request missed (a fill
 or swap miss), or must run again because of an uncorrectable data error.
+Every response leaves one cycle after the data it carries has been
+corrected, so a bank's corrected word is registered before it crosses the
+block to the port.
 
 Outcome by command
 ~~~~~~~~~~~~~~~~~~
@@ -314,21 +317,21 @@ fill miss           no response in this slot; the miss buffer fetches the
                     hits
 store hit           enters the write queue at t2; the merged doubleword is
                     written to the bank at t5; LRU updated; invalidations
-                    to sharers; response at t5 (data 0)
+                    to sharers; response at t6 (data 0)
 store miss          enters the write queue at t2; no allocation;
-                    invalidations to sharers; response at t5 (data 0)
+                    invalidations to sharers; response at t6 (data 0)
 swap hit            enters the write queue held at t2; old doubleword read
                     and checked; new bytes written at t5; LRU updated;
-                    invalidations to sharers; response at t5 with the old
+                    invalidations to sharers; response at t6 with the old
                     doubleword (corrected) in ``rsp_data[63:0]``
 swap miss           no response; the miss buffer fetches the line and the
                     swap runs again (invalidations are sent in each run)
 invalidate          the line's valid bit cleared at t3 if it hit;
                     invalidations to the other cores that share it;
-                    response at t5 (data 0)
-illegal ``be``      nothing changes; response at t5 with ``err`` = 1
+                    response at t6 (data 0)
+illegal ``be``      nothing changes; response at t6 with ``err`` = 1
 failed check        a request whose buffer entry or write-bus word has an
-                    uncorrectable error: nothing changes; response at t5
+                    uncorrectable error: nothing changes; response at t6
                     with ``err`` = 1
 =================== ======================================================
 
@@ -415,7 +418,7 @@ written. Once a fetch has seen ``mc_rdata_err`` on a beat, none of its beats fro
 on is written, but each still takes its write cycle, so ``mc_rdata_ready``
 behaves the same. After its last beat the fetch has failed: no tag is
 written, and the miss buffer is failed until the owner's request runs in
-its core's next slot. That op does nothing else, is answered at t5 with
+its core's next slot. That op does nothing else, is answered at t6 with
 ``err`` = 1 and retires. Miss buffers waiting on a failed fetch become idle at
 the end of its last beat's write cycle, so they run again and the first to
 miss starts its own read. A miss whose t2 meets the failure of the fetch it
@@ -559,7 +562,11 @@ dup tag      the next duplicate-tag write of a fill hit by that core:      28
              0-20 tag, 21 valid, 22-27 check
 ============ =========================================================== ====
 
-A write with ``ARM`` = 0 changes nothing. The flip is used up by the next
+A write with ``ARM`` = 0 changes nothing, and so does any write to ``INJECT``
+while ``ARM`` reads 1. ``ARM`` reads 1 until the core domain has applied the
+flip and its acknowledge has crossed back, a few ``fab_clk`` cycles after the
+write that used it. A core reset alone leaves an armed injection armed, and a
+fabric reset disarms it. The flip is used up by the next
 write of the target even where it does not land in the written doubleword.
 Arm an injection only while the selected structure is idle, and wait 20
 ``core_clk`` cycles before the traffic that it should hit.
