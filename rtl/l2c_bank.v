@@ -2,7 +2,8 @@
 // their check bits, a row being 16 bytes of one way. The bank phase of an op runs in its own
 // clock-gated pipeline: row read at t2 with the hit way from the tag compare, capture at the pins
 // in t3, check at t4 and the store or swap write at t5; a fill reads its second row at t3 and
-// checks it at t5. Returned fill beats are written in the cycles the pipeline leaves free.
+// checks it at t5. The corrected row, or a swap's old doubleword, is registered here before it
+// crosses to the ports. Returned fill beats are written in the cycles the pipeline leaves free.
 module l2c_bank #(
     parameter [1:0] BANK = 2'd0
 ) (
@@ -38,12 +39,10 @@ module l2c_bank #(
 
     // Results
     output         busy,
-    output [63:0]  old_data,
     output         old_error,
     output         first_error,
-    output reg [127:0] first_row,
     output         second_error,
-    output reg [127:0] second_row,
+    output reg [127:0] corrected_row,
     output [1:0]   error_single,
     output [1:0]   error_double
 );
@@ -79,9 +78,9 @@ module l2c_bank #(
     wire s3_clk;
     wire s4_clk;
     wire s5_clk;
+    reg  s4_rmw_q;
     wire capture_clk;
-    wire first_clk;
-    wire second_clk;
+    wire corrected_clk;
 
     l2c_clock_gate u_gate_s2 (
         .clk         (clk),
@@ -118,18 +117,11 @@ module l2c_bank #(
         .gated_clk   (capture_clk)
     );
 
-    l2c_clock_gate u_gate_first (
+    l2c_clock_gate u_gate_corrected (
         .clk         (clk),
-        .enable      (s4_valid_q & s4_fill_q),
+        .enable      ((s4_valid_q & (s4_fill_q | s4_rmw_q)) | (s5_valid_q & s5_fill_q)),
         .test_enable (test_enable),
-        .gated_clk   (first_clk)
-    );
-
-    l2c_clock_gate u_gate_second (
-        .clk         (clk),
-        .enable      (s5_valid_q & s5_fill_q),
-        .test_enable (test_enable),
-        .gated_clk   (second_clk)
+        .gated_clk   (corrected_clk)
     );
 
     // t2: row and the op's work
@@ -167,7 +159,6 @@ module l2c_bank #(
     reg        s4_half_q;
     reg        s4_select_q;
     reg [1:0]  s4_way_q;
-    reg        s4_rmw_q;
     reg        s4_full_q;
     reg [7:0]  s4_be_q;
     reg [63:0] s4_data_q;
@@ -221,7 +212,8 @@ module l2c_bank #(
         end
     endgenerate
 
-    assign old_data = s4_select_q ? high_corrected : low_corrected;
+    wire [63:0] old_data = s4_select_q ? high_corrected : low_corrected;
+
     assign old_error = s4_valid_q & s4_rmw_q & old_double;
     assign first_error = s4_valid_q & s4_fill_q & (low_double | high_double);
 
@@ -244,14 +236,16 @@ module l2c_bank #(
         s5_data_q <= merged;
     end
 
-    always @(posedge first_clk)
-        first_row <= {low_corrected, high_corrected};
+    // Corrected row for the response bus
+    // Loaded at the end of t4 with a fill's first row or the old doubleword, and at the end of
+    // t5 with a fill's second row, which the ports take one cycle later.
+    wire row_is_old = s4_valid_q & ~s4_fill_q;
+
+    always @(posedge corrected_clk)
+        corrected_row <= row_is_old ? {64'd0, old_data} : {low_corrected, high_corrected};
 
     // t5: second row of a fill
     assign second_error = s5_valid_q & s5_fill_q & (low_double | high_double);
-
-    always @(posedge second_clk)
-        second_row <= {low_corrected, high_corrected};
 
     // Error counts
     wire count_low = (s4_valid_q & (s4_fill_q | (s4_rmw_q & ~s4_select_q))) | (s5_valid_q & s5_fill_q);

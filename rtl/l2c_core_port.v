@@ -1,8 +1,9 @@
 // Core port: the core's write-through request buffer, its response register and its
 // invalidation register. Requests are encoded on entry into ENTRIES clock-gated flop entries
-// and leave in order when their slot retires them. The head entry is decoded every cycle; the
-// header goes to the sequencer and the corrected data, with fresh check bits, is registered here
-// for the write bus, so a head that has been the head for a cycle is ready for a slot.
+// and leave in order when their slot retires them. The head entry is copied into a head register
+// as it becomes the head and decoded from there; the header goes to the sequencer and the
+// corrected data, with its check bits, is registered here for the write bus, so a head that has
+// been the head for a cycle is ready for a slot.
 module l2c_core_port #(
     parameter ENTRIES = 16
 ) (
@@ -36,6 +37,7 @@ module l2c_core_port #(
     output reg [71:0] head_word,
     output reg     head_data_single,
     output reg     head_data_double,
+    input          retire_expected,
     input          retire,
 
     // Response
@@ -128,7 +130,12 @@ module l2c_core_port #(
     endgenerate
 
     // Pointers and count
-    wire [COUNT_WIDTH-1:0] count_next = count_q + {{(COUNT_WIDTH-1){1'b0}}, accept} - {{(COUNT_WIDTH-1){1'b0}}, retire};
+    // The retire comes late from the bank's second-row check, so every register it steers is
+    // computed for both outcomes and it only selects.
+    wire [COUNT_WIDTH-1:0] count_accepted = count_q + {{(COUNT_WIDTH-1){1'b0}}, accept};
+    wire [COUNT_WIDTH-1:0] count_next = retire ? count_accepted - 1'b1 : count_accepted;
+    wire room_kept = count_accepted < FULL_COUNT;
+    wire [INDEX_WIDTH-1:0] head_index_next = (head_index_q == LAST_INDEX) ? {INDEX_WIDTH{1'b0}} : head_index_q + 1'b1;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -141,41 +148,83 @@ module l2c_core_port #(
             if (accept)
                 tail_index_q <= (tail_index_q == LAST_INDEX) ? {INDEX_WIDTH{1'b0}} : tail_index_q + 1'b1;
             if (retire)
-                head_index_q <= (head_index_q == LAST_INDEX) ? {INDEX_WIDTH{1'b0}} : head_index_q + 1'b1;
+                head_index_q <= head_index_next;
             count_q <= count_next;
-            req_ready <= open_next & (count_next < FULL_COUNT);
+            req_ready <= open_next & (retire | room_kept);
             head_stable <= (count_q != {COUNT_WIDTH{1'b0}}) & ~retire;
         end
     end
 
+    // Head register
+    // A request accepted into an empty buffer goes straight in; otherwise the entry behind the
+    // retiring head is copied, so the head is decoded in the same cycle as from the entry.
+    // The retire is only known late in t5, after a fill's second row has been checked, so the
+    // head register moves on whenever the retire is expected and keeps the old head beside it.
+    // When the retire does not come, the old head is decoded in the next cycle and put back.
+    reg [121:0] head_entry_q;
+    reg [121:0] previous_entry_q;
+    reg         restore_q;
+    wire empty_kept = count_q == {COUNT_WIDTH{1'b0}};
+    wire empty_retired = count_q == {{(COUNT_WIDTH-1){1'b0}}, 1'b1};
+    wire [121:0] following_entry = entries[122*head_index_next +: 122];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            restore_q <= 1'b0;
+        else
+            restore_q <= retire_expected & ~retire;
+    end
+
+    always @(posedge clk) begin
+        if (restore_q)
+            head_entry_q <= previous_entry_q;
+        else if (retire_expected)
+            head_entry_q <= (accept & empty_retired) ? entry_word : following_entry;
+        else if (accept & empty_kept)
+            head_entry_q <= entry_word;
+        if (retire_expected)
+            previous_entry_q <= head_entry_q;
+    end
+
+    wire [121:0] head_source = restore_q ? previous_entry_q : head_entry_q;
+
     // Head decode
-    wire [121:0] head_entry = entries[122*head_index_q +: 122];
     wire [42:0] head_header;
     wire [63:0] head_data;
     wire head_single;
     wire head_double;
-    wire [7:0] head_check;
+    wire [7:0] stored_check = head_source[71:64];
+    wire [7:0] fresh_check;
 
     l2c_secded_dec #(.DATA_WIDTH(43), .CHECK_WIDTH(7)) u_header_dec (
-        .data_in      (head_entry[114:72]),
-        .check_in     (head_entry[121:115]),
+        .data_in      (head_source[114:72]),
+        .check_in     (head_source[121:115]),
         .data_out     (head_header),
         .single_error (head_header_single),
         .double_error (head_header_double)
     );
 
     l2c_secded_dec #(.DATA_WIDTH(64), .CHECK_WIDTH(8)) u_data_dec (
-        .data_in      (head_entry[63:0]),
-        .check_in     (head_entry[71:64]),
+        .data_in      (head_source[63:0]),
+        .check_in     (head_source[71:64]),
         .data_out     (head_data),
         .single_error (head_single),
         .double_error (head_double)
     );
 
+    // Write-bus check bits
+    // Encoding the uncorrected data gives the corrected word's check bits in every case but a
+    // flipped data bit, where the stored ones are right. A Hamming syndrome with two or more bits
+    // set names a data bit; zero or one bit set is the overall parity or a check bit.
     l2c_secded_enc #(.DATA_WIDTH(64), .CHECK_WIDTH(8)) u_word_enc (
-        .data  (head_data),
-        .check (head_check)
+        .data  (head_source[63:0]),
+        .check (fresh_check)
     );
+
+    wire [6:0] syndrome = fresh_check[6:0] ^ stored_check[6:0];
+    wire syndrome_at_check = (syndrome & (syndrome - 7'd1)) == 7'd0;
+    wire data_bit_fixed = head_single & ~syndrome_at_check;
+    wire [7:0] head_check = data_bit_fixed ? stored_check : fresh_check;
 
     assign head_cmd = head_header[1:0];
     assign head_addr = head_header[33:2];

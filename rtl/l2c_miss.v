@@ -4,7 +4,8 @@
 // write queue has a store to the line. Returned beats are taken one at a time into the beat
 // register and written into their bank in the first cycle, two or more after acceptance, in
 // which no slot uses that bank. After the last beat the buffer asks for its tag write, or holds
-// the failure when the memory controller flagged an error.
+// the failure when the memory controller flagged an error. A written line stays filled, its way
+// still reserved, until the t2 of its owner's next slot.
 module l2c_miss (
     input          clk,
     input          rst_n,
@@ -15,7 +16,6 @@ module l2c_miss (
     input  [1:0]   op2_owner,
     input  [31:5]  op2_addr,
     input          miss_load,
-    input          miss_release,
     input  [1:0]   victim_way,
     output         line_waits,
     output [3:0]   victim_exclude,
@@ -53,15 +53,16 @@ module l2c_miss (
     output reg [15:0] fill_check
 );
 
-    localparam IDLE = 2'd0;
-    localparam FETCH = 2'd1;
-    localparam WAIT = 2'd2;
-    localparam FAILED = 2'd3;
+    localparam IDLE = 3'd0;
+    localparam FETCH = 3'd1;
+    localparam WAIT = 3'd2;
+    localparam FILLED = 3'd3;
+    localparam FAILED = 3'd4;
 
     integer buffer;
     integer entry;
 
-    reg [1:0]  state_q [0:3];
+    reg [2:0]  state_q [0:3];
     reg [26:0] line_q [0:3];
     reg [1:0]  way_q [0:3];
     reg [1:0]  wait_on_q [0:3];
@@ -72,7 +73,7 @@ module l2c_miss (
     genvar b;
     generate
         for (b = 0; b < 4; b = b + 1) begin : g_state
-            assign miss_free[b] = (state_q[b] == IDLE) | (state_q[b] == FAILED);
+            assign miss_free[b] = (state_q[b] == IDLE) | (state_q[b] == FILLED) | (state_q[b] == FAILED);
             assign miss_failed[b] = state_q[b] == FAILED;
             assign miss_holds[b] = (state_q[b] == FETCH) | (state_q[b] == WAIT);
             assign miss_line[27*b +: 27] = line_q[b];
@@ -82,6 +83,7 @@ module l2c_miss (
     endgenerate
 
     // t2 match against fetching buffers
+    // Only a fetching buffer can be waited on, but a filled one still keeps its way.
     reg [3:0] line_match;
     reg [1:0] wait_target;
     reg [3:0] exclude;
@@ -93,7 +95,7 @@ module l2c_miss (
             line_match[buffer] = (state_q[buffer] == FETCH) & (line_q[buffer] == op2_addr[31:5]) & (op2_owner != buffer[1:0]);
             if (line_match[buffer])
                 wait_target = buffer[1:0];
-            if ((state_q[buffer] == FETCH) && (line_q[buffer][7:0] == op2_addr[12:5]) && (op2_owner != buffer[1:0]))
+            if (((state_q[buffer] == FETCH) || (state_q[buffer] == FILLED)) && (line_q[buffer][7:0] == op2_addr[12:5]) && (op2_owner != buffer[1:0]))
                 exclude[way_q[buffer]] = 1'b1;
         end
     end
@@ -229,15 +231,15 @@ module l2c_miss (
                 end
 
                 if (finishing[buffer]) begin
-                    state_q[buffer] <= IDLE;
+                    state_q[buffer] <= FILLED;
                     tag_pending_q[buffer] <= 1'b0;
                 end
 
                 if (state_q[buffer] == WAIT && (finishing[wait_on_q[buffer]] || failing[wait_on_q[buffer]]))
                     state_q[buffer] <= IDLE;
 
-                if (op2_owner == buffer[1:0]) begin
-                    if (miss_release)
+                if (op2_valid && op2_owner == buffer[1:0]) begin
+                    if (state_q[buffer] == FILLED || state_q[buffer] == FAILED)
                         state_q[buffer] <= IDLE;
                     if (miss_load) begin
                         if (!line_waits) begin

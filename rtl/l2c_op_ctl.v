@@ -2,8 +2,9 @@
 // through t3 to t7. From the tag compare, the miss buffers and the checks of the port entry and
 // the write-bus word it orders the LRU update, the miss-buffer load, the write-queue entry, the
 // sharer invalidations, the t3 tag clear and the bank's work. Later stages take the bank's
-// checks to commit or cancel a swap, queue line clears, load the owner's response register
-// and retire the head. Stages are a plain shift, so ops three cycles apart can overlap.
+// checks to commit or cancel a swap, queue line clears, retire the head at t5 and load the
+// owner's response register from the banks' registered rows at t5 and t6. Stages are a plain
+// shift, so ops three cycles apart can overlap.
 module l2c_op_ctl (
     input          clk,
     input          rst_n,
@@ -41,7 +42,6 @@ module l2c_op_ctl (
     output         clear_now,
     output [1:0]   clear_way,
     output         miss_load,
-    output         miss_release,
     output         queue_enter,
     output         queue_held,
     output [63:0]  write_data,
@@ -55,21 +55,20 @@ module l2c_op_ctl (
     output [2:0]   check_double,
 
     // Bank results
-    input  [255:0] bank_old_data,
     input  [3:0]   bank_old_error,
     input  [3:0]   bank_first_error,
-    input  [511:0] bank_first_row,
     input  [3:0]   bank_second_error,
-    input  [511:0] bank_second_row,
+    input  [511:0] bank_row,
 
     // Later stages
-    output         queue_commit,
+    output         queue_resolve,
     output         queue_cancel,
     output         line_clear,
     output [7:0]   line_clear_set,
     output [1:0]   line_clear_way,
     output [1:0]   line_clear_core,
     output [3:0]   op_running,
+    output [3:0]   retire_expected,
     output [3:0]   retire,
 
     // Response bus
@@ -148,7 +147,6 @@ module l2c_op_ctl (
     assign op2_write = op2_valid & (is_store | is_swap);
     assign fill_hit = normal & is_fill & tag_hit;
     assign miss_load = normal & (is_fill | is_swap) & ~tag_hit;
-    assign miss_release = op2_valid & failed_fetch;
     assign lru_update = fill_hit | (store_ok & tag_hit) | swap_hit;
     assign clear_now = (miss_load & ~line_waits) | inv_hit;
     assign clear_way = inv_hit ? hit_way : victim_way;
@@ -189,6 +187,8 @@ module l2c_op_ctl (
     reg [7:0]  op5_set;
     reg [1:0]  op5_way;
     reg        op5_retire;
+    reg        op5_err;
+    reg        op5_swap;
     reg        op5_fill_hit;
     reg        op5_first_error;
 
@@ -199,20 +199,19 @@ module l2c_op_ctl (
     // Bank results of the op in each stage
     wire [1:0] bank4 = op4_set[1:0];
     wire [1:0] bank5 = op5_set[1:0];
-    wire [63:0] old_data = bank_old_data[64*bank4 +: 64];
     wire old_error = bank_old_error[bank4];
     wire first_error = bank_first_error[bank4] & op4_fill_hit;
     wire second_error = bank_second_error[bank5];
 
-    // t4: swap commit or cancel, single-beat response
+    // t4: swap commit or cancel
+    // The queue takes the held swap's resolution early and the old doubleword's check late.
     wire swap_done = op4_valid & op4_swap_hit & ~old_error;
-    wire swap_bad = op4_valid & op4_swap_hit & old_error;
-    wire single_beat = op4_valid & (op4_plain | swap_done);
 
-    assign queue_commit = swap_done;
-    assign queue_cancel = swap_bad;
+    assign queue_resolve = op4_valid & op4_swap_hit;
+    assign queue_cancel = old_error;
 
-    // t5: fill beats follow only when both rows checked clean
+    // t5: single-beat response; fill beats follow only when both rows checked clean
+    wire single_beat = op5_valid & op5_retire;
     wire beat_first = op5_valid & op5_fill_hit & ~op5_first_error & ~second_error;
 
     // Stage shift
@@ -253,6 +252,8 @@ module l2c_op_ctl (
         op5_set <= op4_set;
         op5_way <= op4_way;
         op5_retire <= op4_plain | swap_done;
+        op5_err <= op4_err;
+        op5_swap <= op4_swap_hit;
         op5_fill_hit <= op4_fill_hit;
         op5_first_error <= first_error;
 
@@ -270,23 +271,29 @@ module l2c_op_ctl (
     assign line_clear_core = clear_first ? op4_owner : op5_owner;
 
     // Retire and running ops
+    // The expected retire leaves out only the second row's check, so it is early in t5.
+    wire retire_ahead = op5_valid & (op5_retire | (op5_fill_hit & ~op5_first_error));
     wire retire_now = op5_valid & (op5_retire | beat_first);
 
     genvar port;
     generate
         for (port = 0; port < 4; port = port + 1) begin : g_port
+            assign retire_expected[port] = retire_ahead & (op5_owner == port);
             assign retire[port] = retire_now & (op5_owner == port);
             assign op_running[port] = (bus_valid & (bus_owner == port)) | (op2_valid & (op2_owner == port)) | (op3_valid & (op3_owner == port)) | (op4_valid & (op4_owner == port)) | (op5_valid & (op5_owner == port));
-            assign rsp_load[port] = (single_beat & (op4_owner == port)) | (beat_first & (op5_owner == port)) | (op6_valid & (op6_owner == port));
+            assign rsp_load[port] = ((single_beat | beat_first) & (op5_owner == port)) | (op6_valid & (op6_owner == port));
         end
     endgenerate
 
     // Response bus
-    wire [127:0] first_row = bank_first_row[128*bank5 +: 128];
-    wire [127:0] second_row = bank_second_row[128*op6_bank +: 128];
+    // Each bank holds one registered row at a time, and slots on one bank are six cycles apart,
+    // so the row of stage 5 or 6 is still there when the ports take it. A fill's first row is
+    // put on the bus whatever its second row's check, because the port's load still masks it.
+    wire [1:0] row_bank = op6_valid ? op6_bank : bank5;
+    wire row_used = (single_beat & op5_swap) | (op5_valid & op5_fill_hit) | op6_valid;
 
     assign rsp_last = single_beat | op6_valid;
-    assign rsp_err = single_beat & op4_err;
-    assign rsp_data = ({64'd0, old_data} & {128{swap_done}}) | (first_row & {128{beat_first}}) | (second_row & {128{op6_valid}});
+    assign rsp_err = single_beat & op5_err;
+    assign rsp_data = bank_row[128*row_bank +: 128] & {128{row_used}};
 
 endmodule

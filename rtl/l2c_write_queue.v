@@ -13,8 +13,8 @@ module l2c_write_queue (
     input  [63:0]  enter_data,
     input  [7:0]   enter_be,
 
-    // Held swap at t4
-    input          commit,
+    // Held swap at t4: resolved, and cancelled when its old doubleword failed
+    input          resolve,
     input          cancel,
 
     // State
@@ -51,13 +51,17 @@ module l2c_write_queue (
 
     // Leave, cancel and enter
     // A cancel comes at t4 of a swap and an entry at t2 of a later slot, so they never meet and
-    // an entry is written at the tail as it stands.
+    // an entry is written at the tail as it stands. The cancel is the old doubleword's check,
+    // late from the bank, so both outcomes are computed and it only selects.
     wire leave = mc_wr_valid & mc_wr_ready;
+    wire removed = resolve & cancel;
     wire [1:0] read_index_next = read_index_q + {1'b0, leave};
-    wire [2:0] count_kept = count - {2'b00, leave} - {2'b00, cancel};
-    wire [2:0] count_next = count_kept + {2'b00, enter};
-    wire [1:0] write_index_next = write_index_q + {1'b0, enter} - {1'b0, cancel};
-    wire held_next = enter ? enter_held : (held_q & ~commit & ~cancel);
+    wire [2:0] count_kept = count - {2'b00, leave};
+    wire [2:0] count_entered = count_kept + {2'b00, enter};
+    wire [2:0] count_cancelled = count_kept - 3'd1;
+    wire [2:0] count_next = removed ? count_cancelled : count_entered;
+    wire [1:0] write_index_next = removed ? write_index_q - 2'd1 : write_index_q + {1'b0, enter};
+    wire held_next = enter ? enter_held : (held_q & ~resolve);
     wire [1:0] held_index_next = enter ? write_index_q : held_index_q;
 
     wire [127:0] entry_data = enter_addr[3] ? {64'd0, enter_data} : {enter_data, 64'd0};
@@ -89,7 +93,9 @@ module l2c_write_queue (
 
     // Output registers
     wire head_new = enter & (count_kept == 3'd0);
-    wire head_ready = (count_next != 3'd0) & ~(held_next & (held_index_next == read_index_next));
+    wire ready_entered = (count_entered != 3'd0) & ~(held_next & (held_index_next == read_index_next));
+    wire ready_cancelled = count_cancelled != 3'd0;
+    wire head_ready = removed ? ready_cancelled : ready_entered;
     wire [27:0] head_addr = head_new ? enter_addr[31:4] : addr_q[read_index_next];
     wire [127:0] head_data = head_new ? entry_data : data_q[read_index_next];
     wire [15:0] head_strb = head_new ? entry_strb : strb_q[read_index_next];

@@ -240,6 +240,7 @@ module pyroxene_l2c #(
     wire [287:0] head_word;
     wire [3:0]   head_data_single;
     wire [3:0]   head_data_double;
+    wire [3:0]   retire_expected;
     wire [3:0]   retire;
     wire [3:0]   rsp_load;
     wire         rsp_last;
@@ -273,6 +274,7 @@ module pyroxene_l2c #(
         .head_word          (head_word[71:0]),
         .head_data_single   (head_data_single[0]),
         .head_data_double   (head_data_double[0]),
+        .retire_expected    (retire_expected[0]),
         .retire             (retire[0]),
         .rsp_load           (rsp_load[0]),
         .rsp_load_last      (rsp_last),
@@ -313,6 +315,7 @@ module pyroxene_l2c #(
         .head_word          (head_word[143:72]),
         .head_data_single   (head_data_single[1]),
         .head_data_double   (head_data_double[1]),
+        .retire_expected    (retire_expected[1]),
         .retire             (retire[1]),
         .rsp_load           (rsp_load[1]),
         .rsp_load_last      (rsp_last),
@@ -353,6 +356,7 @@ module pyroxene_l2c #(
         .head_word          (head_word[215:144]),
         .head_data_single   (head_data_single[2]),
         .head_data_double   (head_data_double[2]),
+        .retire_expected    (retire_expected[2]),
         .retire             (retire[2]),
         .rsp_load           (rsp_load[2]),
         .rsp_load_last      (rsp_last),
@@ -393,6 +397,7 @@ module pyroxene_l2c #(
         .head_word          (head_word[287:216]),
         .head_data_single   (head_data_single[3]),
         .head_data_double   (head_data_double[3]),
+        .retire_expected    (retire_expected[3]),
         .retire             (retire[3]),
         .rsp_load           (rsp_load[3]),
         .rsp_load_last      (rsp_last),
@@ -503,7 +508,6 @@ module pyroxene_l2c #(
     wire         clear_now;
     wire [1:0]   clear_way;
     wire         miss_load;
-    wire         miss_release;
     wire         queue_enter;
     wire         queue_held;
     wire [63:0]  write_data;
@@ -515,13 +519,11 @@ module pyroxene_l2c #(
     wire         bank_full;
     wire [2:0]   check_single;
     wire [2:0]   check_double;
-    wire [255:0] bank_old_data;
     wire [3:0]   bank_old_error;
     wire [3:0]   bank_first_error;
-    wire [511:0] bank_first_row;
     wire [3:0]   bank_second_error;
-    wire [511:0] bank_second_row;
-    wire         queue_commit;
+    wire [511:0] bank_row;
+    wire         queue_resolve;
     wire         queue_cancel;
     wire         line_clear;
     wire [7:0]   line_clear_set;
@@ -557,7 +559,6 @@ module pyroxene_l2c #(
         .clear_now          (clear_now),
         .clear_way          (clear_way),
         .miss_load          (miss_load),
-        .miss_release       (miss_release),
         .queue_enter        (queue_enter),
         .queue_held         (queue_held),
         .write_data         (write_data),
@@ -569,19 +570,18 @@ module pyroxene_l2c #(
         .bank_full          (bank_full),
         .check_single       (check_single),
         .check_double       (check_double),
-        .bank_old_data      (bank_old_data),
         .bank_old_error     (bank_old_error),
         .bank_first_error   (bank_first_error),
-        .bank_first_row     (bank_first_row),
         .bank_second_error  (bank_second_error),
-        .bank_second_row    (bank_second_row),
-        .queue_commit       (queue_commit),
+        .bank_row           (bank_row),
+        .queue_resolve      (queue_resolve),
         .queue_cancel       (queue_cancel),
         .line_clear         (line_clear),
         .line_clear_set     (line_clear_set),
         .line_clear_way     (line_clear_way),
         .line_clear_core    (line_clear_core),
         .op_running         (op_running),
+        .retire_expected    (retire_expected),
         .retire             (retire),
         .rsp_load           (rsp_load),
         .rsp_last           (rsp_last),
@@ -680,7 +680,6 @@ module pyroxene_l2c #(
         .op2_owner        (op2_owner),
         .op2_addr         (op2_addr[31:5]),
         .miss_load        (miss_load),
-        .miss_release     (miss_release),
         .victim_way       (victim_way),
         .line_waits       (line_waits),
         .victim_exclude   (victim_exclude),
@@ -719,7 +718,7 @@ module pyroxene_l2c #(
         .enter_addr  (op2_addr[31:3]),
         .enter_data  (write_data),
         .enter_be    (write_be),
-        .commit      (queue_commit),
+        .resolve     (queue_resolve),
         .cancel      (queue_cancel),
         .count       (queue_count),
         .queue_valid (queue_valid),
@@ -758,12 +757,10 @@ module pyroxene_l2c #(
         .inject_used  (bank_inject_used[0]),
         .write_now    (bank_write_now[0]),
         .busy         (bank_busy[0]),
-        .old_data     (bank_old_data[63:0]),
         .old_error    (bank_old_error[0]),
         .first_error  (bank_first_error[0]),
-        .first_row    (bank_first_row[127:0]),
         .second_error (bank_second_error[0]),
-        .second_row   (bank_second_row[127:0]),
+        .corrected_row (bank_row[127:0]),
         .error_single (bank_single[1:0]),
         .error_double (bank_double[1:0])
     );
@@ -791,12 +788,10 @@ module pyroxene_l2c #(
         .inject_used  (bank_inject_used[1]),
         .write_now    (bank_write_now[1]),
         .busy         (bank_busy[1]),
-        .old_data     (bank_old_data[127:64]),
         .old_error    (bank_old_error[1]),
         .first_error  (bank_first_error[1]),
-        .first_row    (bank_first_row[255:128]),
         .second_error (bank_second_error[1]),
-        .second_row   (bank_second_row[255:128]),
+        .corrected_row (bank_row[255:128]),
         .error_single (bank_single[3:2]),
         .error_double (bank_double[3:2])
     );
@@ -824,12 +819,10 @@ module pyroxene_l2c #(
         .inject_used  (bank_inject_used[2]),
         .write_now    (bank_write_now[2]),
         .busy         (bank_busy[2]),
-        .old_data     (bank_old_data[191:128]),
         .old_error    (bank_old_error[2]),
         .first_error  (bank_first_error[2]),
-        .first_row    (bank_first_row[383:256]),
         .second_error (bank_second_error[2]),
-        .second_row   (bank_second_row[383:256]),
+        .corrected_row (bank_row[383:256]),
         .error_single (bank_single[5:4]),
         .error_double (bank_double[5:4])
     );
@@ -857,12 +850,10 @@ module pyroxene_l2c #(
         .inject_used  (bank_inject_used[3]),
         .write_now    (bank_write_now[3]),
         .busy         (bank_busy[3]),
-        .old_data     (bank_old_data[255:192]),
         .old_error    (bank_old_error[3]),
         .first_error  (bank_first_error[3]),
-        .first_row    (bank_first_row[511:384]),
         .second_error (bank_second_error[3]),
-        .second_row   (bank_second_row[511:384]),
+        .corrected_row (bank_row[511:384]),
         .error_single (bank_single[7:6]),
         .error_double (bank_double[7:6])
     );
