@@ -164,10 +164,11 @@ t3    victim or invalidated line     second row read (fill),     sharers' invali
 t4                                   first row corrected, old    invalidations at the pins,
                                      doubleword checked, merged  held swap entry committed or
                                      and encoded                 cancelled
-t5                                   store or swap written,      acknowledges sampled,
-                                     second row corrected (fill) single-beat response, head
-                                                                 retires
-t6-t7                                                            fill beats 0 and 1
+t5                                   store or swap written,      acknowledges sampled, head
+                                     second row corrected (fill) retires
+t6                                                               single-beat response or fill
+                                                                 beat 0
+t7                                                               fill beat 1
 ===== ============================== =========================== ===============================
 
 =============== ======================== ======================== ====================== ==========
@@ -177,24 +178,27 @@ fill hit        LRU updated              owner's duplicate tag    both rows corr
                                          written
 fill miss       miss buffer loaded (or   victim cleared                                  none
                 waits on another)
-store hit       enters queue, LRU        sharers cleared          merged doubleword      t5
+store hit       enters queue, LRU        sharers cleared          merged doubleword      t6
                                                                   written
-store miss      enters queue             sharers cleared                                 t5
-swap hit        enters queue held, LRU   sharers cleared          old doubleword         t5, old
+store miss      enters queue             sharers cleared                                 t6
+swap hit        enters queue held, LRU   sharers cleared          old doubleword         t6, old
                                                                   checked, new bytes     doubleword
                                                                   written
 swap miss       miss buffer loaded       victim and sharers                              none
                                          cleared
-invalidate hit                           line and sharers                                t5
+invalidate hit                           line and sharers                                t6
                                          cleared
-invalidate miss                          sharers cleared                                 t5
+invalidate miss                          sharers cleared                                 t6
 =============== ======================== ======================== ====================== ==========
 
-Four slots of six cycles give the 24-cycle rate. The fill beats leave in t6
+Four slots of six cycles give the 24-cycle rate. Every response leaves one
+cycle after its data has been corrected: each bank registers its corrected
+row, and only then does the word cross the block to the port, which keeps the
+correction and the long wire in different cycles. The fill beats leave in t6
 and t7, after both rows have been checked. A double error in the second row is
 found in t5, and a beat 0 sent earlier could not be taken back. The next slot's
-response comes in its t5, no earlier than t11, which leaves the band's response
-bus free for the beats, and the rate still holds.
+response comes in its t6, no earlier than t12, which leaves the band's
+response bus free for the beats, and the rate still holds.
 
 Each resource has fixed cycles in a slot, which keeps the sequencing simple.
 The tag arrays are read in t0, take queued writes in t1 and the slot's own
@@ -230,11 +234,12 @@ duplicate tag  21-bit tag and valid           (28,22) beside it, both ways in 56
 bank           64-bit doubleword              (72,64) in the bank's 512x16
 port data      64-bit store data              (72,64) in the entry's flops
 port header    command, address, way, enables (50,43) in the entry's flops
-write bus      the entry's data codeword      (72,64) sent on the bus as stored
+write bus      the corrected entry's data     (72,64) encoded afresh for the bus
 ============== ============================== ======= ============================
 
-The write-bus word is the buffer entry's data codeword, sent unchanged, and the
-check in t2 therefore covers both the buffer flops and the bus wires. The bit
+The write-bus word is the corrected entry data with its check bits encoded
+afresh, so an error in the buffer flops never shows again on the bus, and the
+check in t2 covers the bus wires and the spine registers on their own. The bit
 order that error injection uses is given in Pyroxene-L2C interface, section
 "Error injection".
 
@@ -308,8 +313,8 @@ release decision:
   next owner is chosen. A hitting swap enters in t2 as a held entry, so a
   swap and the next slot's store never enter in the same cycle, and the
   queue keeps one write port.
-- Line clears are queued (four entries, one per core) and done in t1 or a
-  free cycle, which keeps reads and writes of the tag arrays apart when
+- Line clears are queued (two entries, enough since at most one is queued per
+  slot and each slot's t1 takes one) and done in t1 or a free cycle, which keeps reads and writes of the tag arrays apart when
   slots open three cycles apart.
 - The spine around the sequencer and the broadcaster's channels are placed
   at low density, which leaves room for the new cells without moving others.
