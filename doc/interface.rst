@@ -151,9 +151,11 @@ AHB-Lite slave (``fab_clk``)
 The usual AHB-Lite slave signals ``ahb_hsel``, ``ahb_haddr[7:0]``,
 ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``,
 ``ahb_hready`` (inputs), and ``ahb_hreadyout``, ``ahb_hresp``,
-``ahb_hrdata[31:0]`` (outputs). The slave has no wait states:
-``ahb_hreadyout`` is always high and ``ahb_hresp`` always OKAY (0) out of
-reset. A transfer is taken when ``hsel``, ``htrans[1]`` and ``hready`` are high
+``ahb_hrdata[31:0]`` (outputs). The slave has no wait states and
+``ahb_hresp`` is always OKAY (0). Let F0 be the first rising edge of
+``fab_clk`` at which ``fab_rst_n`` is sampled high. ``ahb_hreadyout`` is low
+during a fabric reset and up to the cycle that begins with edge F0+2, and high
+from then on. The first transfer may start in that cycle. A transfer is taken when ``hsel``, ``htrans[1]`` and ``hready`` are high
 in its address phase. Only word accesses (``hsize`` = 010) write; narrower
 writes are ignored. Reads return the whole word in the data phase. Unmapped
 addresses read zero and ignore writes.
@@ -219,7 +221,9 @@ Eligibility
 Port N is eligible in cycle X when all of these hold for its state registered
 at the start of X:
 
-1. its head has been the head since cycle X-1 or earlier, so a request accepted
+1. its head has been the head since cycle X-1 or earlier (the rules below use
+   the head's fields after correction, or as stored when its header has an
+   uncorrectable error), so a request accepted
    into an empty buffer in cycle A is first eligible in A+2, and the request
    behind a head retired at the end of cycle R is first eligible in R+2;
 2. the port is not the owner of a slot whose op is still running (from its
@@ -612,8 +616,8 @@ reads of different ids from memory          order is free
 Early slot release (ECO)
 ------------------------
 
-With ``CTRL.ESR_EN`` set, a store or swap that hits at t2 with no sharer and
-no failed check ends its slot after t2, and the next slot opens in t3, but
+With ``CTRL.ESR_EN`` set, a store or swap that hits at t2 with no sharer, legal
+byte enables and no failed check ends its slot after t2, and the next slot opens in t3, but
 only when the next owner (chosen in t2) has its head on a different bank
 (``addr[6:5]``). Fills, invalidates and misses never release early, nor does a
 slot whose next owner is on the same bank. When no port was chosen in t2, the
