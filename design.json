@@ -38,7 +38,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=collisions", "+test=errors", "+test=timeouts", "+test=resets", "+test=registers", "+test=idle_fill", "+test=entries", "+test=fetches", "+test=sets"]
   },
   "spec": "doc/plan.rst",
   "model": "model/l2c_model.sv",

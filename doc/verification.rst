@@ -7,9 +7,19 @@ clock. The model (``model/l2c_model.sv``) is written from the interface
 specification alone. It keeps its own port buffers, slot state, tags, pseudo-LRU,
 duplicate tags, data, miss buffers, write queue, beat register, line clears and
 registers, and at each edge of ``core_clk`` and ``fab_clk`` it computes what
-every output must be in the next cycle. A stored codeword is kept as clean data
-beside a count of flipped bits, because a single flip is corrected and data
-under a double flip never reaches a port.
+every output must be in the next cycle. It follows the current Pyroxene-L2C
+interface: filled miss buffers that keep their way until their owner's next t2,
+every single-beat response at t6, the counting rules of section "Errors", zero
+payloads while a valid is low, ``ahb_hreadyout`` low up to edge F0+2, header
+fields used after correction (or as stored under a double error), and the
+injection rules (a second INJECT write while ARM reads 1 is ignored, a core
+reset keeps an armed injection, a fabric reset drops it, and the lower-numbered
+bank takes a flip when two banks write in one cycle).
+
+A stored codeword is kept as clean data beside a count of flipped bits, because
+a single flip is corrected and data under a double flip never reaches a port.
+The one exception is a port entry's header, whose fields steer eligibility even
+under a double error, so the model keeps them with the flipped bits in place.
 
 Bench structure
 ---------------
@@ -24,43 +34,50 @@ File                          Contents
                               valid/ready, invalidation acknowledges with a
                               set delay (one cycle, later or never), counts of
                               completions, errors and stalls
-``tb/l2c_memory_agent.sv``    memory image, read latency, beat interleaving,
+``tb/l2c_memory_agent.sv``    memory image, read latency, beat interleaving, a
+                              late second beat, beats with no read behind them,
                               ``mc_rd_ready`` and ``mc_wr_ready`` back-pressure,
                               ``mc_rdata_err`` on a chosen beat of a line
 ``tb/l2c_ahb_master.sv``      AHB-Lite master on ``fab_clk`` with back-to-back
-                              address phases
+                              address phases, held while ``ahb_hreadyout`` is low
 ``tb/l2c_tb_pkg.sv``          command and register codes, the random generator
 ``tests/cases/bench_runs.txt`` the runs, one line of plusargs each
 ``tb/sim.mk``                 make targets for the simulator
 ============================= ================================================
 
-The comparison works as follows. On ``core_clk`` the valid, ready and
-``inv_valid`` outputs are compared in every cycle, and the qualified fields
-(``rsp_last``, ``rsp_err``, ``rsp_data``, ``inv_addr``, ``mc_rd_addr``,
-``mc_rd_id``, ``mc_wr_addr``, ``mc_wr_strb``) while their valid is high.
-``rsp_data`` must also be zero while ``rsp_valid`` is low, and ``mc_wr_data`` is
-compared on the strobed bytes. On ``fab_clk`` the pass-through outputs are
-compared in every cycle, ``ahb_hreadyout`` and ``ahb_hresp`` from the first
-cycle out of the fabric reset, and ``ahb_hrdata`` in the data phase of every
-read whose register value is settled. Values from the core domain (STATUS,
-DUP_ERR, the counters and INJECT's ARM bit) are settled once they have not
-changed for 100 ns before the read, which covers the crossing's 8 ``fab_clk``
-cycles. The tests read registers through a task that waits for this and fails
-if the read was not compared. The first 20 mismatches are printed with time,
-cycle, signal, expected and actual value, and any mismatch, model error or bench
-error ends the run with ``BENCH FAIL``.
+The comparison works as follows. On ``core_clk`` every output is compared in
+every cycle. Payloads must be zero while their valid is low, and
+``mc_wr_data`` is compared on the strobed bytes while ``mc_wr_valid`` is high.
+On ``fab_clk`` the pass-through outputs, ``ahb_hreadyout`` and ``ahb_hresp``
+are compared in every cycle, and ``ahb_hrdata`` in the data phase of every read
+whose register value is settled. Values from the core domain (STATUS, DUP_ERR,
+the counters and INJECT's ARM bit) are settled once they have not changed for
+100 ns before the read, which covers the crossing's 8 ``fab_clk`` cycles. The
+tests read registers through a task that waits for this and fails if the read
+was not compared, and they write INJECT only while ARM is settled. The bus
+joins ``ahb_hreadyout`` into ``ahb_hready``, as a bus with this one slave does.
+The first 20 mismatches are printed with time, cycle, signal, expected and
+actual value, and any mismatch, model error or bench error ends the run with
+``BENCH FAIL``.
 
 The model itself checks the rules that the specification promises, and reports
 a model error when one breaks: no line is allocated twice in a set, the write
-queue never overflows, and read data arrives only for a read in flight.
+queue never overflows, and no read data arrives for a fetch before its read was
+sent.
 
 The bench takes ``ENTRIES`` as its own parameter, equal to the design's default
 of 16, since it may not read the design's parameter. Errors are injected only
 through the INJECT register, armed while the target is idle and followed by 30
-idle ``core_clk`` cycles.
+idle ``core_clk`` cycles. Each agent seeds its own random generator from
+``+seed`` and assigns each new state back to itself, since one Verilator build
+dropped a generator state that was written from the top or passed only to an
+``inout`` argument, and two cores then sent nothing.
 
 Runs
 ----
+
+The twelve sign-off runs are listed in ``tests/cases/bench_runs.txt`` and in
+``design.json``. Together they take under 3 s in Verilator.
 
 =========================== ======================================================
 Run                         What it covers
@@ -74,7 +91,7 @@ Run                         What it covers
                             enables on crowded sets that share duplicate-tag sets,
                             with random gaps and idle periods, read latency 4 to
                             40, interleaved beats, ready back-pressure, long
-                            write stalls and random read errors
+                            write stalls and random read errors (seeds 1 and 2)
 ``+test=collisions``        two and four cores filling one line, a store stream
                             to a line under fill with a bound on the fill, an
                             invalidate while the line is fetched, a victim hit
@@ -82,13 +99,14 @@ Run                         What it covers
                             in one set, a fill miss behind a queued store, a full
                             write queue with fills and invalidates going on, a
                             write to a line whose fill is in flight
-``+test=errors``            single and double errors in port buffer entries (data
-                            and header check), the write-bus word, bank
-                            doublewords under fill, swap, LDSTUB, partial store
-                            and doubleword store, a fill with a double error only
-                            in its second half, tag entries, duplicate-tag
-                            entries, and memory errors with misses waiting on
-                            the failed fetch
+``+test=errors``            single and double errors in port buffer entries, the
+                            write-bus word, bank doublewords under fill, swap,
+                            LDSTUB, partial store and doubleword store, a fill
+                            with a double error only in its second half, single
+                            errors on data and check bits of both doublewords of
+                            every bank, tag entries, duplicate-tag entries, memory
+                            errors with misses waiting on the failed fetch, and
+                            both counters driven into saturation
 ``+test=timeouts``          a core that never acknowledges, acknowledges 2 to 18
                             cycles late (the last counted cycle and one past it),
                             two sharers with different delays, acknowledges with
@@ -97,7 +115,8 @@ Run                         What it covers
                             length in mid-traffic, a long core reset with fills
                             in flight, requests and AHB transfers waiting for the
                             first cycle out of reset, a reset in each of 14
-                            cycles of an INJECT write, a core reset during
+                            cycles of an INJECT write, registers read in the
+                            middle of a long core reset, a core reset during
                             status reads
 ``+test=registers``         the register map, writes to read-only and unmapped
                             offsets, INJECT with ARM 0, narrow writes, and
@@ -105,6 +124,27 @@ Run                         What it covers
                             back-to-back and sequential reads, narrow reads
 ``+test=idle_fill``         one core missing with the others idle, then all four
                             missing at once on different lines, sets and one line
+``+test=entries``           single errors in each header field of a port entry
+                            (``cmd``, ``addr``, ``way``, ``be``, check bits),
+                            double errors that change the stored command and
+                            address (a fill stored as an invalidate waits on a
+                            fetch of its line, a fill stored as a store waits for
+                            queue space), a second INJECT write while ARM reads 1,
+                            an armed injection across a core reset and a fabric
+                            reset
+``+test=fetches``           beats whose id has no fetch, a second miss swept
+                            across a failing fetch (error on the last beat, and on
+                            the first beat with the second one late), a failed
+                            fetch meeting a failed check, a miss in the set
+                            between a fetch's tag write and its owner's rerun, a
+                            line clear and a tag write pending together, a fill
+                            beat written in t4 of a fill, swap or partial store
+                            hit on its bank, and a store and a fill beat writing
+                            two banks in one cycle under a bank injection
+``+test=sets``              every set: four ways filled, hits in a pattern of the
+                            set's own, a store, a fifth line and all lines read
+                            back, so that each set's pseudo-LRU and each bank row
+                            (sets ``s`` and ``s`` + 128 alike) are exercised
 =========================== ======================================================
 
 Three more targets run outside the sign-off list. ``make sim-random-start``
@@ -112,82 +152,145 @@ runs the resets test from a random start state of every flop in the design.
 ``make sim-eco`` runs ``+test=eco +eco=1``, which fails until CTRL.ESR_EN can be
 set. ``make sim-selfcheck`` runs ``+test=idle_fill +break_model=1``, in which the
 model flips one bit of every first fill beat, and passes only if the bench then
-reports ``cpuN_rsp_data`` mismatches and ``BENCH FAIL``. That run gave 23
-mismatches and ``BENCH FAIL`` on the first RTL.
+reports ``cpuN_rsp_data`` mismatches and ``BENCH FAIL``.
 
 Design-review findings
 ----------------------
 
-====== ================================================ ==========================
-Item   Failing case                                     Covered by
-====== ================================================ ==========================
-R1     slot one cycle short (28 against 24)             ``workload`` (interval
+The findings are those of Pyroxene-L2C design review. Every run named below
+passes on both revisions, except the ECO runs, which cannot run yet.
+
+====== ================================================ ========================== ======
+Item   Failing case                                     Covered by                 Result
+====== ================================================ ========================== ======
+R1     slot one cycle short (28 against 24)             ``workload`` (interval     pass
                                                         figure, fails above 24),
                                                         ``inv_valid`` compared in
                                                         every cycle
-R2     allocation on an idle bus waits forever          ``idle_fill``
-R3     victim stays valid while fill data lands         ``collisions`` (victim hit,
-                                                        slow and fast memory)
-R4     two misses allocate one line twice               ``collisions``,
+R2     allocation on an idle bus waits forever          ``idle_fill``              pass
+R3     victim stays valid while fill data lands         ``collisions`` (victim     pass
+                                                        hit, slow and fast memory)
+R4     two misses allocate one line twice               ``collisions``,            pass
                                                         ``idle_fill``, model check
                                                         on every tag write
-R5     revisions differ cycle by cycle                  every run on ``sim`` and
+R5     revisions differ cycle by cycle                  every run on ``sim`` and   pass
                                                         ``sim-original``
-R6     early release reads a word before the write      ``eco`` (not runnable yet)
-R7     write queue overflows after early release        ``eco`` with long write
+R6     early release reads a word before the write      ``eco``                    not run
+R7     write queue overflows after early release        ``eco`` with long write    not run
                                                         stalls, model overflow
-                                                        check (not runnable yet)
-R8     swap with a double error returns its own value   ``errors`` (swap, LDSTUB,
+                                                        check
+R8     swap with a double error returns its own value   ``errors`` (swap, LDSTUB,  pass
                                                         partial store)
-R9     store stream starves a fill                      ``collisions`` (bound of
+R9     store stream starves a fill                      ``collisions`` (bound of   pass
                                                         the fetch plus 120 cycles)
-R10    duplicate-tag and buffer errors unreported       ``errors``
-====== ================================================ ==========================
-
-The second review's six cases are covered as follows: two outstanding misses
-in one set (``collisions``, four misses in set 33, and the model's check), a
-duplicate-tag double error counting as a sharer until the owner's next fill
-into that way (``errors``), a fill with a double error in its second half
-(``errors``), a swap and the next store entering the queue with early release
-(``eco``, not runnable yet), an invalidate waiting while a miss buffer holds its
-line (``collisions``) and misses waiting on a failed fetch running again
-(``errors``).
+R10    duplicate-tag and buffer errors unreported       ``errors``, ``entries``    pass
+L1     a second miss in a set takes the same victim     ``collisions`` (four       pass
+                                                        misses in set 33),
+                                                        ``fetches`` (a miss beside
+                                                        a filled buffer), model
+                                                        check
+L2     a cleared duplicate-tag double error loses the   ``errors``                 pass
+       L1 copy
+L3     fill beat 0 leaves before the second row is      ``errors`` (double error   pass
+       checked                                          in the second row),
+                                                        ``workload``
+L4     a released swap and the next store enter the     ``eco``                    not run
+       queue in one cycle
+L5     an invalidate during a fetch leaves the line     ``collisions``,            pass
+                                                        ``entries``
+L6     misses waiting on a failed fetch never run       ``errors``, ``fetches``    pass
+       again
+====== ================================================ ========================== ======
 
 Results
 -------
 
-=============================== =========== ============== ====================
-Runs                            Simulator   Verilator      Mismatches
-=============================== =========== ============== ====================
-9 sign-off runs, restructured   9 fail      9 fail         ``ahb_hreadyout`` in
-RTL                                                        the first cycle out
-                                                           of a fabric reset
-9 sign-off runs, original RTL   9 fail      not run        the same
-resets from a random start      1 fail      not run        the same
-eco                             1 fail      not run        CTRL.ESR_EN reads 0
-self-check                      pass        not run        23 expected
-=============================== =========== ============== ====================
+The figures below were made from commit 47e4efa with this revision of the
+model, the bench and the run list. The simulator ran with two threads, and
+Verilator is the sign-off bench build.
 
-Apart from ``ahb_hreadyout``, the design and the model agreed on every compared
-output in every run. A later change to the RTL moved every single-beat response
-from ``t5`` to ``t6``, and with it eight of the nine runs show ``rsp_valid`` and
-``rsp_last`` mismatches from the first store, invalidate or error response. The workload gives ``core_op_interval_cycles`` 24.00 and
-``burst_stall_cycles`` 0, and all nine runs together take about one second in
-Verilator.
+=============================== ============= ============= ==================
+Runs                            Simulator     Verilator     Mismatches
+=============================== ============= ============= ==================
+12 sign-off runs, restructured  12 pass       12 pass       none
+RTL (``make sim``,
+``make sim-verilator``)
+12 sign-off runs, original RTL  12 pass       not run       none
+(``make sim-original``)
+resets from a random start      1 pass        not run       none
+eco                             1 fail        not run       CTRL.ESR_EN reads 0
+self-check                      pass          not run       expected ones seen
+=============================== ============= ============= ==================
+
+============================== ========== =====================================
+Figure                         Value      Made by
+============================== ========== =====================================
+``core_op_interval_cycles``    24.00      ``+test=workload``
+``burst_stall_cycles``         0          ``+test=workload``
+line and branch coverage       pass       sign-off coverage, twelve runs, three
+                                          points not reached (below)
+mutants, all modules           26 of 30   sign-off mutants, twelve runs
+mutants, control logic         20 of 20   sign-off mutants, twelve runs
+============================== ========== =====================================
+
+With the first nine runs alone the mutants gave 24 of 30 and 18 of 20, which
+fails. The new parts of ``errors`` (single errors in every bank), ``fetches``
+(a line clear beside a tag write) and the ``sets`` run caught four of those
+survivors. Four survive and are listed below.
+
+====== ===================================================== ===================
+Number Mutant                                                Why no run fails
+====== ===================================================== ===================
+4      the port select of the write-bus word is out of       the bus word's
+       range                                                 data reaches no
+                                                             output apart from
+                                                             its check
+15     bank 0's write drops out of the injection priority    ``fetches`` writes
+                                                             banks 0 and 1 in
+                                                             one cycle under an
+                                                             armed flip, in both
+                                                             orders, and no
+                                                             output changes
+19     the data SRAM's read register also loads in a write   ``fetches`` and
+       cycle                                                 ``random`` write
+                                                             fill beats in t4 of
+                                                             hits on their bank,
+                                                             and no output
+                                                             changes
+20     the status crossing's first synchronizer flop stuck   the crossing is
+       at 1                                                  only bounded (8
+                                                             ``fab_clk``
+                                                             cycles), so the
+                                                             bench reads after
+                                                             it settles
+====== ===================================================== ===================
+
+The points that coverage did not reach are a miss meeting the failure of the
+fetch it waits on in one cycle, the reset synchronizers' ``test_mode`` bypass,
+and a second line clear queued while one is pending. They are explained below.
 
 Not covered yet
 ---------------
 
-- Early slot release (R6, R7 and the second review's fourth case) needs the ECO
-  revision, since CTRL.ESR_EN reads 0 in this one.
-- Single errors in header fields of a port buffer entry are not injected. The
-  specification does not say whether eligibility and the ``t0`` reads use the
-  raw or the corrected fields, so only the header's check bits are flipped.
+- Early slot release (R6, R7 and L4) needs the ECO revision, since CTRL.ESR_EN
+  reads 0 in this one.
+- A miss whose t2 falls in the write cycle of the last beat of the fetch it
+  would wait on cannot be made, since both use the line's bank in that cycle.
+  A miss whose t2 comes after the fetch has seen an error waits on it and runs
+  again after the last beat, and the design does the same.
+- The interface does not name the bank whose free cycle a beat with no fetch
+  waits for. The model takes the bank of the id's last line. The runs send such
+  beats with the block idle and beside one fetch, and the design agreed, but
+  the rule is not pinned down.
+- Without early release a queued line clear is always done (in the next t1 or
+  free cycle) before another can be queued, so two clears are never pending
+  at once.
 - A read of a register in the cycle right after a write to it is not compared,
   since the specification does not give the order.
 - ``scan_out`` is not compared (it is not a functional output), and the bench
-  holds ``scan_en`` and ``test_mode`` at 0.
-- Outputs qualified by a valid are not compared while it is low (except
-  ``rsp_data``), nor ``mc_wr_data`` outside its strobes.
+  holds ``scan_en`` and ``test_mode`` at 0, so the reset synchronizers' bypass
+  is not exercised.
+- ``mc_wr_data`` is not compared outside its strobes while ``mc_wr_valid`` is
+  high.
 - The bench checks cycle behaviour against the model, and data against the
   model's own copy, not against an independent memory scoreboard.
