@@ -6,7 +6,8 @@ SYNTH_RUN = TMPDIR=/tmp $(SYNTH) tools/synth.tcl
 
 # Placement and routing
 PNR = laypnr
-PNR_RUN = $(PNR) -threads 8 -exit
+PNR_SETTINGS = tools/laypnr.tcl
+PNR_RUN = PNR_SETTINGS=$(PNR_SETTINGS) $(PNR) -threads 8 -exit
 
 # Simulation
 SIM = poppy
