@@ -5,6 +5,7 @@ source flow/libraries.tcl
 read_verilog $::env(NETLIST)
 link_design pyroxene_l2c
 read_sdc $::env(SDC)
+source $::env(PNR_SETTINGS)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -28,9 +29,10 @@ foreach inst [$block getInsts] {
 }
 
 # Outline from utilization
-set core_width [expr {sqrt(($cell_area + $macro_area) / $utilization * $aspect_ratio)}]
+set placed_area [expr {$cell_area * (1 + $growth_allowance) + $macro_area}]
+set core_width [expr {sqrt($placed_area / $utilization * $aspect_ratio)}]
 
-# Narrowest core that holds the macro column, the spine, a bank row and the east strip
+# Narrowest core that holds the macro column, the spine, a bank row without its check bits and the east strip
 proc macro_size {block pattern} {
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
@@ -47,6 +49,7 @@ foreach part $bank_row_parts {
     set bank_row_width [expr {$bank_row_width + [lindex [macro_size $block *u_bank0*${part}*] 0]}]
 }
 set floor_width [expr {$column_width + 2 * $halo_channel + $spine_width + $bank_row_width + $east_strip_width}]
+puts [format "floorplan: %.0f um wide from utilization, %.0f um at least for the macro rows" $core_width $floor_width]
 if {$core_width < $floor_width} {
     puts "floorplan: [format %.0f $core_width] um from utilization is below the [format %.0f $floor_width] um that the macro rows need; the core is widened"
     set core_width $floor_width
@@ -72,8 +75,9 @@ initialize_floorplan -site CoreSite \
 
 puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um (%.3f mm2)" \
     $core_width $core_height $die_width $die_height [expr {$die_width * $die_height / 1e6}]]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
-    $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, utilization %.1f%% now and %.1f%% with %.0f%% added by repair and the tree" \
+    $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+    [expr {100.0 * $placed_area / ($core_width * $core_height)}] [expr {100.0 * $growth_allowance}]]
 
 # Routing tracks
 # The kit's cells sit on a 0.48 um by 0.42 um grid, so the tracks follow it on every signal layer.

@@ -37,16 +37,29 @@ proc macro_box {inst} {
 set duplicate_height [lindex [macro_size $block [lindex $duplicate_tags 0]] 1]
 set tag_height [lindex [macro_size $block [lindex $tag_arrays 0]] 1]
 set bank_height [lindex [macro_size $block *u_bank0*[lindex $bank_row_parts 0]*] 1]
+set check_height [lindex [macro_size $block *u_bank0*${check_part}*] 1]
+
+# The bank side sets the corridor: its channels are sized for the banks' logic, and the bands above
+# and below the rows take what is left. The column side then stacks on the same corridor, and its
+# bands, which are taller, hold the check-bit macros.
+set bank_stack [expr {2 * $bank_height + $bank_channel}]
+set band_east [expr {($core_y1 - $core_y0 - 2 * $bank_stack - $corridor_height - 4 * $halo_other) / 2}]
+set corridor_bottom [expr {$core_y0 + $band_east + 2 * $halo_other + $bank_stack}]
+set corridor_top [expr {$corridor_bottom + $corridor_height}]
 
 set upper_stack [expr {4 * $duplicate_height + 2 * $compare_channel + $halo_other}]
 set lower_stack [expr {2 * $tag_height + $tag_channel}]
-set band_height [expr {($core_y1 - $core_y0 - $upper_stack - $lower_stack - $corridor_height - 4 * $halo_other) / 2}]
-if {$band_height < 100} { error "macros: the core is [format %.0f [expr {$core_y1 - $core_y0}]] um high, which leaves bands of only [format %.0f $band_height] um" }
-
-set upper_top [expr {$core_y1 - $band_height - $halo_other}]
-set upper_bottom [expr {$upper_top - $upper_stack}]
-set lower_top [expr {$upper_bottom - 2 * $halo_other - $corridor_height}]
+set upper_bottom [expr {$corridor_top + $halo_other}]
+set upper_top [expr {$upper_bottom + $upper_stack}]
+set lower_top [expr {$corridor_bottom - $halo_other}]
 set lower_bottom [expr {$lower_top - $lower_stack}]
+set band_height [expr {min($core_y1 - $upper_top, $lower_bottom - $core_y0) - $halo_other}]
+
+set band_need [expr {$check_height + $halo_channel + $band_strip}]
+if {$band_height < $band_need || $band_east < $band_east_least} {
+    error [format "macros: the core is %.0f um high, which leaves bands of %.0f um beside the column and %.0f um beside the bank rows; a check-bit macro needs %.0f um and the ports %.0f um" \
+        [expr {$core_y1 - $core_y0}] $band_height $band_east $band_need $band_east_least]
+}
 
 # West column
 # Each pair of duplicate-tag arrays faces one compare channel, and the tag arrays face the tag channel.
@@ -62,13 +75,37 @@ put_macro [find_macro [lindex $tag_arrays 0]] $column_x [expr {$lower_top - $tag
 put_macro [find_macro [lindex $tag_arrays 1]] $column_x $lower_bottom MX
 
 # Bank rows
-# Banks 0 and 2 face down into channels A and B, banks 1 and 3 face up into them.
-set bank_x [expr {$core_x1 - $east_strip_width - $bank_row_width}]
-foreach bank {0 1 2 3} y [list [expr {$upper_top - $bank_height}] $upper_bottom [expr {$lower_top - $bank_height}] $lower_bottom] \
-        orient {R0 MX R0 MX} {
-    set x $bank_x
-    foreach part $bank_row_parts {
-        set inst [find_macro *u_bank${bank}*${part}*]
+# Banks 0 and 2 face down into channels A and B, banks 1 and 3 face up into them. The spine keeps its
+# planned width, and whatever the outline adds beyond the macro rows opens a gap between the two data
+# macros of each row. It gives the banks' logic room beside their pins, and the corridor a way north
+# and south between the rows, which the SRAMs otherwise close on Metal1 to Metal4.
+set column_east [lindex [macro_box [find_macro [lindex $duplicate_tags 0]]] 2]
+set bank_x [expr {$column_east + 2 * $halo_channel + $spine_width}]
+set bank_x1 [expr {$core_x1 - $east_strip_width}]
+set row_gap [expr {$bank_x1 - $bank_x - $bank_row_width}]
+if {$row_gap < $row_gap_least} {
+    set bank_x [expr {$bank_x1 - $bank_row_width}]
+    set row_gap 0.0
+}
+lassign $bank_row_parts west_part east_part
+set east_width [lindex [macro_size $block *u_bank0*${east_part}*] 0]
+set bank_ys [list [expr {$upper_bottom + $bank_height + $bank_channel}] $upper_bottom \
+    [expr {$lower_top - $bank_height}] [expr {$lower_top - $bank_stack}]]
+foreach bank {0 1 2 3} y $bank_ys orient {R0 MX R0 MX} {
+    put_macro [find_macro *u_bank${bank}*${west_part}*] $bank_x $y $orient
+    put_macro [find_macro *u_bank${bank}*${east_part}*] [expr {$bank_x1 - $east_width}] $y $orient
+}
+
+# Check-bit macros
+# They stand side by side in the bands over the east end of the column, where the bands are tallest,
+# back to back with the column and with their pins facing the band. The spine's ends stay open, and
+# their wires reach channels A and B down the spine.
+set check_width [lindex [macro_size $block *u_bank0*${check_part}*] 0]
+foreach banks {{0 1} {2 3}} y [list [expr {$upper_top + $halo_other}] [expr {$lower_bottom - $halo_other - $check_height}]] \
+        orient {MX R0} {
+    set x [expr {$column_east - 2 * $check_width}]
+    foreach bank $banks {
+        set inst [find_macro *u_bank${bank}*${check_part}*]
         put_macro $inst $x $y $orient
         set x [lindex [macro_box $inst] 2]
     }
@@ -88,12 +125,15 @@ foreach inst [$block getInsts] {
         set below $halo_other
         set above $halo_channel
     }
-    if {$x1 < $bank_x} {
+    if {[string match *${check_part}* [$inst getName]]} {
+        set west $halo_other
+        set east $halo_channel
+    } elseif {$x1 < $bank_x} {
         set west 0.0
         set east $halo_channel
     } else {
         set west $halo_channel
-        set east 0.0
+        set east [expr {$x1 < $bank_x1 - 1.0 ? $halo_channel : 0.0}]
     }
     set box [list [expr {max($core_x0, $x0 - $west)}] [expr {max($core_y0, $y0 - $below)}] \
                   [expr {min($core_x1, $x1 + $east)}] [expr {min($core_y1, $y1 + $above)}]]
@@ -104,7 +144,6 @@ foreach inst [$block getInsts] {
 # Channel mouths
 # Soft blockages keep the placer from filling the ends of each channel, where its wires turn into the spine.
 set column_x1 [expr {[lindex [macro_box [find_macro [lindex $duplicate_tags 0]]] 2] + $halo_channel}]
-set bank_x1 [expr {$core_x1 - $east_strip_width}]
 set mouths {}
 foreach {north south} [concat $duplicate_tags $tag_arrays] {
     set top [expr {[lindex [macro_box [find_macro $north]] 1] - $halo_channel}]
@@ -130,5 +169,7 @@ foreach mouth $mouths {
 set band_north [list [expr {$upper_top + $halo_other}] $core_y1]
 set band_south [list $core_y0 [expr {$lower_bottom - $halo_other}]]
 set corridor [list [expr {$lower_top + $halo_other}] [expr {$upper_bottom - $halo_other}]]
-puts [format "macros: bands %.0f um, corridor %.0f to %.0f um, channel A %.0f to %.0f um, channel B %.0f to %.0f um, spine %.0f um" \
-    $band_height {*}$corridor {*}$channel_a {*}$channel_b [expr {$bank_x - $column_x1 - $halo_channel}]]
+puts [format "macros: bands %.0f um beside the column and %.0f um beside the bank rows, check-bit macros leave %.0f um beside their pins" \
+    $band_height $band_east [expr {$band_height - $check_height - $halo_channel}]]
+puts [format "macros: corridor %.0f to %.0f um, channel A %.0f to %.0f um, channel B %.0f to %.0f um, spine %.0f um, row gap %.0f um" \
+    {*}$corridor {*}$channel_a {*}$channel_b [expr {$bank_x - $column_x1 - $halo_channel}] $row_gap]

@@ -5,10 +5,8 @@ read_db $::env(OUT_DIR)/floorplan.odb
 read_sdc $::env(SDC)
 source flow/parasitics.tcl
 source flow/scan.tcl
-
-# Cells that repair leaves alone
-set_dont_use {sg13g2_sdf* sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
-              sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
+source $::env(PNR_SETTINGS)
+source flow/dont_use.tcl
 
 # First placement for the chains
 global_placement -density $place_density -random_seed $place_seed -skip_routability
@@ -16,8 +14,45 @@ global_placement -density $place_density -random_seed $place_seed -skip_routabil
 # Scan chains by location
 scan_stitch [list core_clk $core_chains 0 fab_clk $fab_chains $core_chains] $::env(OUT_DIR)/scan_chains.txt
 
+# Port buffers
+# Every switching port gets a buffer of its own, clock inputs left to the tree. They go in once the
+# chains are stitched, since the scan inputs drive nothing before, and the first run left three of
+# them without a buffer.
+buffer_ports
+
+# Reset trees
+# Each synchronizer moves to the middle of the flops that it resets, and its tree fans out from there by place.
+source flow/reset_tree.tcl
+build_reset_tree u_core_rst core_reset
+build_reset_tree u_fab_rst fab_reset
+
 # Timing-driven placement
 global_placement -timing_driven -skip_initial_place -density $place_density -random_seed $place_seed
+
+# SRAM capture flops at the pins
+# The 6.4 ns reads leave about a nanosecond for the wire, and the placer pulls the capture flops of
+# the check-bit macros in the bands towards their banks' channels, so each flop that captures an SRAM
+# output is moved next to its pin, outside the halo.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set moved 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set side [expr {[$inst getOrient] eq "R0" ? -1 : 1}]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {$side < 0 ? [$box yMin] - round($capture_offset * $dbu) : [$box yMax] + round($capture_offset * $dbu)}]
+        foreach load [[$iterm getNet] getITerms] {
+            set flop [$load getInst]
+            if {[$load isOutputSignal] || ![string match sg13g2_sdf* [[$flop getMaster] getName]]} continue
+            $flop setLocation [expr {$x - [[$flop getMaster] getWidth] / 2}] [expr {$side < 0 ? $y - [[$flop getMaster] getHeight] : $y}]
+            incr moved
+        }
+    }
+}
+puts "place: $moved SRAM capture flops moved to their pins"
 
 # Electrical repair
 # This also builds the buffer tree of the scan enable, which reaches every flop.

@@ -2,24 +2,35 @@ Runs
 ====
 
 Every layout run that decided something gets a row here and a short record
-beside this file, with a small picture of its layout. The figures come from
-``make place``: timing at the slow corner in the functional mode, with ideal
-clocks and estimated wires, and the area of the placed cells without the
-SRAMs. Hold before the clock tree is shown for completeness only.
+beside this file. Timing is at the slow corner in the functional mode, hold the
+worse of the slow and fast corners: with ideal clocks and estimated wires at
+place, propagated clocks from cts, global routes at groute, and the router's
+extraction at route. Area is the standard-cell area without the SRAMs and fill.
+``layout.png`` shows the latest routed layout (``make layout-picture``).
 
-===================== ===== ======== ======== ========= ======== === ==============
-Run                   Stage WNS (ns) TNS (ns) Hold (ns) Overflow DRC Area (um2)
-===================== ===== ======== ======== ========= ======== === ==============
-``r01_first_place``   place -0.294   -17.2    -0.542    0.0996   --  1,511,085
-===================== ===== ======== ======== ========= ======== === ==============
+======================= ====== ======== ======== ========= ======== ===== ==========
+Run                     Stage  WNS (ns) TNS (ns) Hold (ns) Overflow DRC   Area (um2)
+======================= ====== ======== ======== ========= ======== ===== ==========
+``r01_first_place``     place  -0.294   -17.2    -0.542    0.0996   --    1,511,085
+``r02_narrow_die``      place  -0.079   -0.079   -0.446    --       --    1,544,528
+``r03_clock_tree``      cts    0.001    0        0.029     --       --    1,626,265
+``r04_global_route``    groute -2.10    --       --        no       --    --
+``r05_bank_channels``   route  -0.014   -0.032   0.057     no       0     1,668,178
+``r06_port_buffers``    route  0.001    0        0.043     no       0     1,655,063
+======================= ====== ======== ======== ========= ======== ===== ==========
+
+Sign-off read the routed layouts at -0.633 ns (r05) and -0.541 ns (r06) of
+setup (``make signoff-timing``), see their records.
 
 Columns
 -------
 
 - Run: the record's file name.
-- Stage: the last stage that finished (synth, floorplan, place, cts, route).
+- Stage: the last stage that finished (synth, floorplan, place, cts, groute for
+  the global route, route).
 - WNS and TNS: setup, in ns, over all path groups.
 - Hold: worst hold slack in ns.
-- Overflow: global placement overflow, or global route overflow from routing on.
+- Overflow: global placement overflow, or from routing on whether the global
+  route overflowed.
 - DRC: router violations, from routing on.
 - Area: standard-cell area in um2.

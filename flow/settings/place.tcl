@@ -7,5 +7,14 @@ set place_seed 1
 set core_chains 15
 set fab_chains 1
 
+# SRAM capture flops
+# Distance from the pin edge, just beyond the channel halo
+set capture_offset 22.0
+
 # Repair
 set setup_margin 0.0
+
+# Reset trees
+set reset_buffer sg13g2_buf_8
+set reset_leaf_loads 8
+set reset_layers Metal4-Metal5

@@ -1,0 +1,188 @@
+# Clock tree: trees of both clocks, the SRAM branch, then setup and hold repair
+source flow/settings/cts.tcl
+source flow/corners.tcl
+read_db $::env(OUT_DIR)/placed.odb
+read_sdc $::env(SDC)
+source flow/parasitics.tcl
+source flow/dont_use.tcl
+source $::env(PNR_SETTINGS)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SRAM clock pins off the tree
+# The tree builder would balance the SRAMs against the flops. They get a branch of their own once
+# the tree stands, so that they are clocked ahead of their capture flops.
+set clock_port_net [[$block findBTerm core_clk] getNet]
+set srams {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm A_CLK]
+    if {[$iterm getNet] ne $clock_port_net} { error "cts: [$inst getName] is not clocked from the core_clk port" }
+    $iterm disconnect
+    lappend srams $inst
+}
+
+# Trees
+clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $max_skew
+
+# SRAM branch
+# Each group of SRAMs gets one buffer at the middle of its clock pins, fed from the net of the
+# ungated tree whose arrival leaves the SRAMs the chosen lead over the flops' mean.
+proc box_centre {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc driver_pin_iterm {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    error "cts: [$net getName] has no driver"
+}
+
+# Nets of the tree reached from the port through buffers and inverter pairs alone, so that no clock
+# gate lies ahead of them and they carry the clock's own edge. Only strong drivers with a free load
+# are taps, so that the SRAM branch barely slows the flops behind them.
+proc tree_taps {root} {
+    global cluster_size
+    set taps {}
+    set queue [list $root 0]
+    while {[llength $queue]} {
+        set queue [lassign $queue net inverted]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            switch -glob [[$inst getMaster] getName] {
+                sg13g2_buf_* { set out [[$inst findITerm X] getNet]; set parity $inverted }
+                sg13g2_inv_* { set out [[$inst findITerm Y] getNet]; set parity [expr {!$inverted}] }
+                default continue
+            }
+            lappend queue $out $parity
+            if {!$parity && [llength [$out getITerms]] <= $cluster_size && [regexp {_(8|16)$} [[$inst getMaster] getName]]} {
+                lappend taps $out
+            }
+        }
+    }
+    return $taps
+}
+
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set flop_mean [mean_clock_arrival core_clk slow]
+set taps [tree_taps $clock_port_net]
+set tap_arrival [dict create]
+foreach net $taps { dict set tap_arrival $net [get_property [sta::db_to_sta_pin [driver_pin_iterm $net]] arrival_max_rise] }
+puts [format "cts: core_clk flops' mean latency %.3f ns at the slow corner, %d nets to tap" $flop_mean [llength $taps]]
+
+proc nearest_tap {wanted x y} {
+    global taps tap_arrival sram_tap_window
+    set best ""
+    foreach net $taps {
+        if {abs([dict get $tap_arrival $net] - $wanted) > $sram_tap_window} continue
+        lassign [box_centre [[[driver_pin_iterm $net] getInst] getBBox]] tap_x tap_y
+        set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best ne ""} { return $best }
+
+    # No tap within the window: the one nearest in time
+    foreach net $taps {
+        set error [expr {abs([dict get $tap_arrival $net] - $wanted)}]
+        if {$best eq "" || $error < $best_error} {
+            set best $net
+            set best_error $error
+        }
+    }
+    return $best
+}
+
+proc group_latency {members} {
+    set total 0.0
+    foreach inst $members { set total [expr {$total + [get_property [sta::db_to_sta_pin [$inst findITerm A_CLK]] arrival_max_rise]}] }
+    expr {$total / [llength $members]}
+}
+
+set groups {}
+foreach {group patterns} $sram_groups {
+    set members {}
+    foreach inst $srams {
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} { lappend members $inst; break }
+        }
+    }
+    if {![llength $members]} { error "cts: SRAM group $group is empty" }
+    set x 0
+    set y 0
+    foreach inst $members {
+        lassign [box_centre [[$inst findITerm A_CLK] getBBox]] pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+    }
+    set x [expr {$x / [llength $members]}]
+    set y [expr {$y / [llength $members]}]
+
+    set tap [nearest_tap [expr {$flop_mean - $sram_clock_lead - $sram_branch_delay}] $x $y]
+    foreach inst $members { [$inst findITerm A_CLK] connect $tap }
+    set pins [lmap inst $members { sta::db_to_sta_pin [$inst findITerm A_CLK] }]
+    set buffer [insert_buffer -buffer_cell $sram_clock_buffer -load_pins $pins \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name sram_clock_$group -net_name sram_clock_$group]
+    lappend groups $group [$block findInst [get_full_name $buffer]] $members $x $y
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Second pass with each branch's measured delay
+foreach {group buffer members x y} $groups {
+    set input [$buffer findITerm A]
+    set branch [expr {[group_latency $members] - [dict get $tap_arrival [$input getNet]]}]
+    lassign [box_centre [[[driver_pin_iterm [$input getNet]] getInst] getBBox]] tap_x tap_y
+    lassign [box_centre [$buffer getBBox]] buffer_x buffer_y
+    puts [format "cts: SRAM group %s, first tap %s at %.3f ns and %.0f um, buffer at %.0f %.0f um, branch %.3f ns" $group \
+        [[$input getNet] getName] [dict get $tap_arrival [$input getNet]] \
+        [expr {double(abs($tap_x - $buffer_x) + abs($tap_y - $buffer_y)) / $dbu}] [expr {double($buffer_x) / $dbu}] [expr {double($buffer_y) / $dbu}] $branch]
+    set tap [nearest_tap [expr {$flop_mean - $sram_clock_lead - $branch}] $x $y]
+    $input disconnect
+    $input connect $tap
+    set_dont_touch [get_cells [$buffer getName]]
+}
+estimate_parasitics -placement
+foreach {group buffer members x y} $groups {
+    set tap [[$buffer findITerm A] getNet]
+    puts [format "cts: SRAM group %s, tap %s at %.3f ns, clocked at %.3f ns, %.3f ns ahead of the flops" $group \
+        [$tap getName] [dict get $tap_arrival $tap] [group_latency $members] [expr {$flop_mean - [group_latency $members]}]]
+}
+report_clock_skew
+
+# Constraints with the tree built
+# The port budgets count from the mean clock arrival of the registers, which only the built tree gives.
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Setup repair
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+
+# Hold repair at both corners
+sram_hold_margin [expr {$sram_hold_margin - $hold_margin}]
+repair_timing -hold -hold_margin $hold_margin
+
+# The constraints once more, without the extra uncertainty, and a last hold pass against them
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+puts [format "cts: setup %.3f ns (TNS %.3f) at the slow corner, hold %.3f ns slow and %.3f ns fast" \
+    [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
+
+write_db $::env(OUT_DIR)/cts.odb
+write_def $::env(OUT_DIR)/cts.def

@@ -1,0 +1,82 @@
+# Routing: global route, antenna repair, detailed route and fill
+source flow/settings/route.tcl
+source flow/corners.tcl
+read_db $::env(OUT_DIR)/cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source flow/parasitics.tcl
+source flow/dont_use.tcl
+source $::env(PNR_SETTINGS)
+file mkdir $::env(OUT_DIR)/reports $::env(OUT_DIR)/final
+
+# Global route
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -guide_file $::env(OUT_DIR)/route.guide -congestion_report_file $::env(OUT_DIR)/reports/congestion.rpt
+
+# Repair on the global routes
+# Wires that go round the SRAMs show only now, so setup is repaired once more. Hold waits for the
+# extracted wires: on global routes the clock nets read up to 0.95 ns of false hold misses, and
+# repairing them put 5,000 delay cells into paths that then missed setup by a nanosecond.
+estimate_parasitics -global_routing
+puts [format "route: global route before repair, setup %.3f ns (TNS %.3f) at the slow corner, hold %.3f ns fast" \
+    [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] [worst_slack -min -corner fast]]
+for {set round 0} {$round < $repair_rounds} {incr round} {
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin 0.0
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    puts [format "route: repair round %d, setup %.3f ns (TNS %.3f) at the slow corner, hold %.3f ns fast" $round \
+        [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] [worst_slack -min -corner fast]]
+}
+
+estimate_parasitics -global_routing
+set global_slack [worst_slack -max -corner slow]
+puts [format "route: global route done, setup %.3f ns (TNS %.3f) at the slow corner, hold %.3f ns fast" \
+    $global_slack [total_negative_slack -max -corner slow] [worst_slack -min -corner fast]]
+write_db $::env(OUT_DIR)/global_route.odb
+
+# A trial route of a design that still misses setup may lower the gate through ROUTE_MIN_SLACK.
+if {[info exists ::env(ROUTE_MIN_SLACK)]} { set route_min_slack $::env(ROUTE_MIN_SLACK) }
+if {$global_slack < $route_min_slack} {
+    error "route: setup [format %.3f $global_slack] ns at global route is below the gate of $route_min_slack ns; no detailed route"
+}
+
+# Antennas
+unset_dont_use $antenna_diode
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+set_dont_use $antenna_diode
+detailed_placement
+check_placement -verbose
+
+# Detailed route
+detailed_route -output_drc $::env(OUT_DIR)/reports/route_drc.rpt -droute_time_limit $route_time_limit -verbose 1
+
+# Repair on extracted wires
+# Setup, then hold at both corners with the SRAM margin, and the nets that changed are routed again.
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+puts [format "route: routed, setup %.3f ns (TNS %.3f) at the slow corner, hold %.3f ns slow and %.3f ns fast" \
+    [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.0
+sram_hold_margin [expr {$sram_hold_margin - $hold_margin}]
+repair_timing -hold -hold_margin $hold_margin
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $::env(OUT_DIR)/reports/route_drc.rpt -droute_time_limit $route_time_limit -verbose 1
+
+# Fill and supplies
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+write_db $::env(OUT_DIR)/route.odb
+write_def $::env(OUT_DIR)/final/pyroxene_l2c.def
+write_verilog $::env(OUT_DIR)/final/pyroxene_l2c.v

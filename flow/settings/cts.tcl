@@ -1,0 +1,34 @@
+# Clock tree settings
+
+# Tree
+# Liberty's fanout limit of 8 binds the clock tree too, down to its leaf clusters.
+set cluster_size 8
+set max_skew 0.15
+
+# SRAM branch
+# Each pair of SRAMs that face one channel gets a buffer of its own, fed from the ungated tree where
+# its arrival leaves the SRAMs clocked this far ahead of the flops' mean. The branch delay is a first
+# guess of the buffer and its wires, which the second pass replaces by the measured one, and the
+# window is how far a tap's arrival may stray from the aim.
+set sram_clock_buffer sg13g2_buf_8
+set sram_clock_lead 0.5
+set sram_branch_delay 0.35
+set sram_tap_window 0.15
+set sram_groups {
+    compare_upper {*u_dup0* *u_dup1*}
+    compare_lower {*u_dup2* *u_dup3*}
+    tags          {*u_tag01* *u_tag23*}
+    channel_a_lo  {*u_bank0*u_data_lo* *u_bank1*u_data_lo*}
+    channel_a_hi  {*u_bank0*u_data_hi* *u_bank1*u_data_hi*}
+    band_north    {*u_bank0*u_check* *u_bank1*u_check*}
+    channel_b_lo  {*u_bank2*u_data_lo* *u_bank3*u_data_lo*}
+    channel_b_hi  {*u_bank2*u_data_hi* *u_bank3*u_data_hi*}
+    band_south    {*u_bank2*u_check* *u_bank3*u_check*}
+}
+
+# Repair
+# Hold is repaired at both corners with a small margin, and the SRAM clock pins get more, since the
+# macros' input hold grows with slew and our estimate of it is rough.
+set setup_margin 0.0
+set hold_margin 0.03
+set sram_hold_margin 0.1

@@ -1,0 +1,30 @@
+# Routing settings
+
+# Global route
+# Capacity kept back on each layer. Metal2 carries the cells' pin access and keeps the most. The SRAM
+# rows close Metal1 to Metal4, so all north-south wires squeeze through the spine, the row gap and the
+# east strip, and the corridor and the channel mouths live on Metal3 and Metal5: every layer keeps
+# little, since larger cuts sent the long response and bank nets on detours of millimetres.
+set layer_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1}
+
+# Repair on the global routes
+# The second round takes up what the rerouted nets of the first one changed. A third one made it
+# worse again (-0.50 to -2.15 ns), as its rerouted nets found new detours.
+set repair_rounds 2
+set hold_margin 0.03
+set sram_hold_margin 0.1
+
+# Gate before detailed routing
+# A run whose global route overflows, or that misses setup by more than this, stops there. Global
+# routes read setup about 0.6 ns worse than extraction after detailed routing does.
+set route_min_slack -0.6
+
+# Antennas
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+
+# Detailed route
+set route_time_limit 5400
+
+# Fill, without decap cells, which break the kit's rule M1.b
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
