@@ -62,3 +62,46 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the layout flow after the first global placement"
+
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp"]
+reason = "the register slave has no wait states and no error response, so HRESP is always OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "registers take word accesses only, no register field lies above bit 21, and HTRANS[0] only tells SEQ from NONSEQ"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_rst.stage1_q", "u_core_rst.stage2_q"]
+modes = ["func"]
+reason = "core reset pin, released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n"]
+to = ["u_fab_rst.stage1_q", "u_fab_rst.stage2_q"]
+modes = ["func"]
+reason = "fabric reset pin, released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.arm_q", "u_regs.core_acknowledge_q", "u_regs.u_status_stream.acknowledge_q", "u_regs.u_status_stream.request_q", "u_regs.u_status_stream.source_alive_q"]
+reason = "request, acknowledge and alive levels of the injection and status handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_status_stream.hold_q"]
+to = ["u_regs.rdata_q", "u_regs.u_status_stream.copy_q"]
+reason = "status snapshot held by the core side until the synchronized request has been acknowledged"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.inject_fields_q"]
+to = ["u_regs.core_fields_q"]
+reason = "injection fields held by the fabric side while the arm request is raised"
