@@ -9,8 +9,13 @@ plan and of Pyroxene-L2C interface, and no fix eases a requirement.
 
 Severity is high for wrong data, a lost request, a hang or a missed exit
 criterion, medium for a missed target or a floorplan that does not close, and
-low for a fallback that does not work. A row stays open until its test or run
-exists and passes. None of them exists yet.
+low for a fallback that does not work. A row is closed when the test or run
+that covers it exists and passes, and the row then names that run and its
+commit. The bench runs are those of Verification, section "Runs". All twelve
+passed on both RTL revisions at commit 6f507a7, while the eco run cannot pass
+until the ECO exists. The layout runs r01 to r06 are recorded in Runs and were
+committed with 3704664 (r01) and c7bdb89 (r02 to r06), together with the
+floorplan, clock-tree and TopMetal2 checks in ``checks/``.
 
 .. list-table::
    :header-rows: 1
@@ -28,18 +33,18 @@ exists and passes. None of them exists yet.
      - Compare in t2, with the hit way driving the bank row address in the
        same cycle. The sharer flags load the ports' invalidation registers at
        the end of t3, so the pulses are still at the pins in t4.
-     - bench run test=workload (FIGURE core_op_interval_cycles), bench run
-       test=invalidate (cycle of ``cpuN_inv_valid`` and of the next slot's
-       response)
-     - open
+     - bench run workload (``FIGURE core_op_interval_cycles`` is 24.00 and
+       the run fails above 24), and ``cpuN_inv_valid`` and every response
+       compared with the model in every cycle of all twelve bench runs
+     - closed, bench at 6f507a7
    * - R2. With cores 1 to 3 idle, core 0's fill miss waited for its tag
        write, which waited for the t1 of a slot that never came.
      - high
      - A queued tag write also takes a cycle with no slot in progress, and no
        slot opens in that cycle.
-     - bench run test=idle_fill (one core missing alone, and all four
-       missing at once)
-     - open
+     - bench run idle_fill (one core missing alone, and all four missing at
+       once)
+     - closed, bench at 6f507a7
    * - R3. The victim stayed valid while the new line's beats overwrote its
        rows, so another core's fill of the victim hit and got the new line's
        bytes with good check bits.
@@ -47,16 +52,18 @@ exists and passes. None of them exists yet.
      - The miss clears the victim's valid bit in its own t3 and a slot with a
        miss never releases early. The tag is written after the last beat and
        forwarded to a same-set slot's compare.
-     - bench run test=victim (slow and fast memory responses)
-     - open
+     - bench run collisions (a victim hit during a miss, with slow and fast
+       memory)
+     - closed, bench at 6f507a7
    * - R4. Cores 0 and 1 missed on one line in consecutive slots, and both
        allocated it, so the line was valid in two ways.
      - high
      - A fill or swap miss is matched against the other miss buffers in t2
        and waits on a match without reading memory.
-     - bench run test=collisions (two and four cores filling one line), with
-       the RTL assertion that no set holds a tag twice
-     - open
+     - bench runs collisions (two and four cores filling one line) and
+       idle_fill, with the model's check on every tag write that no set
+       holds a line twice
+     - closed, bench at 6f507a7
    * - R5. The restructured RTL copied the head into a staging register,
        which opened its slots a cycle later than the original's and used older
        write-queue state.
@@ -64,26 +71,27 @@ exists and passes. None of them exists yet.
      - The eligibility rules are specified from registered state (eligible
        from the cycle after a request becomes the head, owner chosen in the
        cycle before the slot), and both revisions build them.
-     - bench runs test=workload, test=collisions and test=backpressure on
-       the original and restructured RTL, compared cycle by cycle with the
-       model
-     - open
+     - all twelve bench runs (workload, random with seeds 1 and 2,
+       collisions, errors, timeouts, resets, registers, idle_fill, entries,
+       fetches, sets) on the original and the restructured RTL, compared
+       cycle by cycle with the model
+     - closed, bench at 6f507a7
    * - R6. (ECO) With early release, two stores to one doubleword in
        consecutive slots read it before the first write landed, and the
        second wrote back the old byte.
      - high
      - A slot releases early only when the next owner's head is on another
        bank.
-     - ECO bench run test=eco_release (stores and fills to one word and one
-       bank, bit on and off)
+     - bench run eco (``make sim-eco``), which fails while CTRL.ESR_EN reads
+       0
      - open until the ECO exists
    * - R7. (ECO) With ``mc_wr_ready`` low and three stores queued, a released
        store filled the queue and the next owner, chosen from three entries,
        met a full queue.
      - high
      - Queue space counts stores and swaps granted and not yet entered.
-     - ECO bench run test=eco_backpressure (long ``mc_wr_ready`` stalls, no
-       store lost)
+     - bench run eco with long ``mc_wr_ready`` stalls, and the model's check
+       that the write queue never overflows
      - open until the ECO exists
    * - R8. An LDSTUB meeting a double error put 0xFF into the write queue
        before the error was found, so the refetch returned 0xFF and the lock
@@ -94,16 +102,16 @@ exists and passes. None of them exists yet.
        and on a double error it writes nothing and runs again as a miss. A
        partial store meeting a double error writes nothing to the bank and
        clears the line.
-     - bench run test=errors (injection under swap, LDSTUB and partial store)
-     - open
+     - bench run errors (injection under swap, LDSTUB and partial store)
+     - closed, bench at 6f507a7
    * - R9. Core 1 stored to a line in each of its slots while core 0's fill of
        that line was fetched, and each store forced a refetch, so the fill
        never completed.
      - medium
      - A store or swap is not eligible while a miss buffer holds its line.
-     - bench run test=starvation (store stream to a line under fill, with a
-       bound on the fill's completion)
-     - open
+     - bench run collisions (a store stream to a line under fill, with a
+       bound of the fetch plus 120 cycles on the fill)
+     - closed, bench at 6f507a7
    * - R10. A double error in a duplicate-tag entry was taken as a miss, so a
        store sent no invalidation and the core kept old data. A double error in
        a posted store's buffer entry reached the bank as a good word.
@@ -111,18 +119,21 @@ exists and passes. None of them exists yet.
      - A double error in a duplicate tag counts as a sharer and is logged in
        ``DUP_ERR``. A request whose buffer entry or bus word fails its check
        writes nothing and is answered with ``err``.
-     - bench run test=errors (injection into duplicate tags, buffer entries
-       and the bus word)
-     - open
+     - bench runs errors (injection into duplicate tags, buffer entries and
+       the bus word) and entries (every header field of a port entry)
+     - closed, bench at 6f507a7
    * - R11. With both tag arrays and two duplicate-tag arrays below the
        corridor, each of the two channels there got about 64 um, against about
        120 um that the tag logic needs.
      - medium
      - All four duplicate-tag arrays stack above the corridor with two
-       compare channels, and the tag arrays sit below it around a 340 um
+       compare channels, and the tag arrays sit below it around a 300 um
        channel.
-     - floorplan run (macro placement and channel utilization)
-     - open
+     - layout runs r05 and r06, with ``checks/floorplan.tcl`` (macros facing
+       their channels, halos free)
+     - open. The macros stand as planned and the layout routes, but no
+       record gives the tag channel's placed utilization or shows that the
+       tag logic fits inside the channel
    * - R12. ``mc_rdata`` fed both bank channels, which are about 590 um apart
        with SRAM rows between them, and the only short path was the 40 um east
        halo that the corridor's 381 pins already needed.
@@ -130,62 +141,70 @@ exists and passes. None of them exists yet.
      - ``mc_rdata`` enters at channel A, and a registered copy runs to channel
        B through a 100 um strip along the east edge, taken from the spine. The
        corridor's east pins use Metal3 and Metal5.
-     - global route run (east edge overflow), with the congestion map in the
-       run record
-     - open
+     - layout runs r05 and r06 (global route without overflow, worst
+       congestion in the row gap at the top of the corridor, not at the east
+       edge, and detailed routing without violations)
+     - closed, r05 and r06 at c7bdb89
    * - R13. The fallback for a small synthesis result changed the height of
        the die but not its width, which is fixed near 2,980 um by the macro
        column, the spine and a bank row.
      - low
      - The breakpoint is stated (1.35 mm2 of cells). Below it the check-bit
-       macros move into the bands, which brings the width to about 2,740 um.
-     - outline from the first synthesis
-     - open
+       macros move into the bands, which lets the core narrow to about
+       2,780 um.
+     - layout runs r01 (first synthesis, 1.33 mm2, below the breakpoint) and
+       r02 (outline derived from the measured area)
+     - closed, r02 at c7bdb89. The outline was derived from the area of the
+       synthesis of r02 onwards (1.41 mm2), 2,874.72 um wide against
+       2,980 um. The layout of r01 itself was still widened to the full
+       arrangement
    * - L1. A second miss in a set, taken before the first miss's fill had
        finished, could be given the same victim way, and both fills wrote its
        rows.
      - high
-     - The victim choice excludes all ways reserved by other fetching miss
-       buffers. The other cores hold at most three, so one way is always
-       free.
-     - bench run test=collisions (four cores missing in one set)
-     - open
+     - The victim choice excludes all ways reserved by other fetching or
+       filled miss buffers. The other cores hold at most three, so one way
+       is always free.
+     - bench runs collisions (four misses in one set) and fetches (a miss
+       beside a filled buffer), with the model's check on every tag write
+     - closed, bench at 6f507a7
    * - L2. Clearing a duplicate-tag entry with a double error lost the only
        record of the core's L1 copy, so later writes to the line sent no
        invalidation.
      - high
      - The entry is left as it is and counts as a sharer for each write to the
        set until the owner's next fill into that way rewrites it.
-     - bench run test=errors (duplicate-tag double error followed by writes)
-     - open
+     - bench run errors (a duplicate-tag double error followed by writes)
+     - closed, bench at 6f507a7
    * - L3. Fill beat 0 left before the second row had been checked, so a
        double error there was found after half the line had been delivered.
      - high
      - Beats leave in t6 and t7, after both rows are checked. The next slot's
-       response comes no earlier than t11, and the 24-cycle rate holds.
-     - bench run test=errors (double error in a fill's second row), bench run
-       test=workload (FIGURE core_op_interval_cycles)
-     - open
+       response comes no earlier than t12, and the 24-cycle rate holds.
+     - bench runs errors (a double error in a fill's second row) and
+       workload (``FIGURE core_op_interval_cycles`` is 24.00)
+     - closed, bench at 6f507a7
    * - L4. (ECO) A swap that released early entered the write queue in its
        t5, the cycle in which the next slot, opened in t3, entered its store.
        The queue has one write port.
      - high
      - A hitting swap enters in t2 as a held entry, committed in t4 when its
        old word checks clean and cancelled on a double error.
-     - ECO bench run test=eco_release (swap followed by a store on another
-       bank, bit on)
+     - bench run eco, which fails while CTRL.ESR_EN reads 0
      - open until the ECO exists
    * - L5. An invalidate run while its line was being fetched found nothing,
        and the fill then brought the line in behind it.
      - high
      - An invalidate is not eligible while a miss buffer holds its line.
-     - bench run test=collisions (invalidate of a line under fill)
-     - open
+     - bench runs collisions (an invalidate while its line is fetched) and
+       entries (a fill stored as an invalidate)
+     - closed, bench at 6f507a7
    * - L6. A miss waiting on another buffer's fetch was never run again when
        that fetch ended in a memory error.
      - high
      - The fetch's owner is answered with ``err`` in its next slot, and the
        waiting misses run again in their cores' next slots. The first to miss
        starts its own read.
-     - bench run test=errors (``mc_rdata_err`` with misses waiting)
-     - open
+     - bench runs errors (``mc_rdata_err`` with misses waiting) and fetches
+       (a second miss swept across a failing fetch)
+     - closed, bench at 6f507a7

@@ -15,13 +15,15 @@ The cores reach the block on its north and south edges and the memory
 controller on its east edge. The I/O DMA path from the SpaceWire controllers to
 the memory controller crosses it from west to east, and the AHB-Lite fabric
 reaches its registers on the west edge. The block is built flat in IHP SG13G2
-at 125 MHz with about 95,000 cells and 18 SRAMs, and then receives one
+at 125 MHz with 18 SRAMs, planned at about 95,000 cells, and then receives one
 functional ECO, early slot release.
 
 What is seen at the ports and registers is specified in Pyroxene-L2C
-interface, and this plan refers to it for port-level rules. Nothing has
-been synthesized or placed yet. The figures below are derived from the macro
-sizes and the cell library, or are estimates and marked as such.
+interface, and this plan refers to it for port-level rules. The restructured
+RTL has been synthesized, placed and routed in the layout runs r01 to r06,
+which are recorded in Runs. A measured figure names the run that gave it. The
+other figures are derived from the macro sizes and the cell library, or are
+estimates and marked as such.
 
 Units
 -----
@@ -46,7 +48,8 @@ between, because the reads take 6.4 ns (512 rows) and 5.2 ns (64 and
 256 rows) at the slow corner.
 
 **Core ports.** A port accepts its core's requests into a write-through buffer
-of ``ENTRIES`` entries (16 planned, 4 to 16 accepted) and keeps them in order.
+of ``ENTRIES`` entries (16, the top of the accepted range of 4 to 16) and
+keeps them in order.
 Every entry is held in ECC-protected flops. The 64-bit data is kept as a
 (72,64) codeword and the 43-bit header (command, address, way and byte enables)
 as a (50,43) codeword, both encoded as the request is accepted. The head is decoded
@@ -91,14 +94,16 @@ cycles without one, setting the core's timeout bit.
 are checked and compared, the pseudo-LRU (three bits per set, 768 flops) is
 updated on a hit, the line is matched against the other miss buffers, and on a
 miss a victim is chosen. The victim choice excludes all ways of the set that
-other fetching miss buffers have reserved. Since the other cores hold at most
-three such ways, one way is always free. The victim's valid bit is cleared in
+other fetching or filled miss buffers have reserved. Since the other cores hold
+at most three such ways, one way is always free. The victim's valid bit is cleared in
 t3, before any fill data can reach its rows.
 
 **Miss buffers and memory read channel.** There is one miss buffer per core. A
 fill or swap miss loads the owner's buffer in t2 with the line, the set and the
 victim way. A miss whose line another fetching buffer holds waits on that
-buffer and reads nothing from memory, so a line is never allocated twice. Reads
+buffer and reads nothing from memory, so a line is never allocated twice. After
+the tag write the buffer is filled and keeps its way reserved until the t2 of
+its owner's next slot, so the line cannot be evicted before the rerun. Reads
 leave one at a time through the ``mc_rd_*`` register, and not while the write
 queue holds a write to the line. Beats are captured in one beat register at the
 mouth of channel A, and a registered copy runs down the east strip to channel
@@ -115,7 +120,8 @@ granted a slot and have not entered yet.
 **Data banks.** Bank ``b`` holds the sets with ``addr[6:5]`` = ``b``. A row is
 ``{addr[12:7], way, addr[4]}``, the 512x64 pair holds the doublewords at
 ``addr[3]`` = 0 (``u_data_lo``) and 1 (``u_data_hi``), and the 512x16 holds
-both doublewords' check bits. Each bank corrects what it reads, merges a
+both doublewords' check bits. The data macros stand in the bank rows and the
+check-bit macros in bands N and S (see Floorplan). Each bank corrects what it reads, merges a
 store's or swap's bytes into the old doubleword, encodes the result and writes
 it back in t5 through the bit mask. The bank phase of an op (t2 to t5) runs in
 a pipeline of its own in each bank, with clock-gated stages.
@@ -316,8 +322,10 @@ release decision:
 - Line clears are queued (two entries, enough since at most one is queued per
   slot and each slot's t1 takes one) and done in t1 or a free cycle, which keeps reads and writes of the tag arrays apart when
   slots open three cycles apart.
-- The spine around the sequencer and the broadcaster's channels are placed
-  at low density, which leaves room for the new cells without moving others.
+- The spine around the sequencer and the broadcaster's channels are to be
+  placed at low density, which leaves room for the new cells without moving
+  others. The flow does not do this yet. Placement runs at one target density
+  of 0.70 everywhere.
 
 The ECO adds the CTRL flop and its synchronizer, a release flop beside the
 sequencer and the gating of the slot end, which we estimate at about 80 cells.
@@ -331,40 +339,48 @@ The floorplan follows the data flow. Requests arrive on the north and south
 edges and responses leave there, memory traffic and the pass-through leave on
 the east, and everything shared sits between them. The six tag macros form a
 column in the west, next to the sequencer, because the slot loop ends at their
-pins. The twelve bank macros form four east-west rows in the east, each facing
-a logic channel with its pins, and each channel opens west onto a north-south
-spine. The corridor runs east-west through the middle for the miss buffers, the
-write queue and the pass-through. No signal crosses an SRAM, because the macros
-block Metal1 to Metal4.
+pins. The eight data macros form four east-west bank rows in the east, each
+facing a logic channel with its pins, and each channel opens west onto a
+north-south spine. The four check-bit macros stand in the bands over the east
+end of the column. The corridor runs east-west through the middle for the miss
+buffers, the write queue and the pass-through. No signal crosses an SRAM,
+because the macros block Metal1 to Metal4. The sketch shows the order of the
+parts, not their sizes.
 
 ::
 
-     north edge: cpu0 pins (west half)            cpu1 pins (east half)
-    +----------------------------------------------------------------------+
-    | AHB | port 0                     | port 1                     band N |
-    +-------------+-------+------------------------------------------+-----+
-    | U0  R0      |       | D0 lo         | D0 hi         | C0   R0  |  E  |
-    |  compare    |   S   |                                          |  a  |
-    | U1  MX      |   p   |  channel A: banks 0 and 1, beat register |  s  |<- mc_rdata
-    | U2  R0      |   i   |                                          |  t  |
-    |  compare    |   n   |                                          |     |
-    | U3  MX      |   e   | D1 lo         | D1 hi         | C1   MX  |  s  |
-    | pt 1 ===== corridor: miss buffers, write queue ======== pt 2 ====|  t  |<> mc_rd, mc_wr, pte
-    | T0  R0      |       | D2 lo         | D2 hi         | C2   R0  |  r  |
-    |  tag channel|       |  channel B: banks 2 and 3, beat copy     |  i  |
-    | T1  MX      |       | D3 lo         | D3 hi         | C3   MX  |  p  |
-    +-------------+-------+------------------------------------------+-----+
-    | resets, scan| port 2                       | port 3             band S |
-    +----------------------------------------------------------------------+
+     north edge: cpu0 pins (west half)              cpu1 pins (east half)
+    +--------------------------------------------------------------------------------+
+    | AHB      port 0                            port 1                band N        |
+    |      +----------+----------+                                                   |
+    |      | C0   MX  | C1   MX  |                                                   |
+    +------+----------+----------+-------+-------------------------------------+-----+
+    | U0  R0                     |       | D0 lo  R0     |  row  | D0 hi  R0    |  E  |
+    |   compare channel          |       |                                     |  a  |
+    | U1  MX                     |   S   |   channel A: banks 0 and 1,         |  s  |<- mc_rdata
+    | U2  R0                     |   p   |   beat register                     |  t  |
+    |   compare channel          |   i   |                                     |     |
+    | U3  MX                     |   n   | D1 lo  MX     |  gap  | D1 hi  MX    |  s  |
+    | pt 1 ====== corridor: miss buffers, write queue ====== pt 2              |  t  |<> mc_rd, mc_wr, pte
+    | T0  R0                     |   e   | D2 lo  R0     |       | D2 hi  R0    |  r  |
+    |   tag channel              |       |   channel B: banks 2 and 3,         |  i  |
+    |                            |       |   beat copy                         |  p  |
+    | T1  MX                     |       | D3 lo  MX     |       | D3 hi  MX    |     |
+    +------+----------+----------+-------+-------------------------------------+-----+
+    |      | C2   R0  | C3   R0  |                                                   |
+    |      +----------+----------+                                                   |
+    | resets, scan   port 2                      port 3                band S        |
+    +--------------------------------------------------------------------------------+
      west edge: ahb_ (band N), ptw_ and clocks (corridor), resets and scan (band S)
 
-The SRAM pins are all on the bottom edge. A row placed R0 has its pins facing
-down and a row placed MX faces up, and each channel has an R0 row above it and
-an MX row below it. The address and control pins sit in the middle of that
-edge and the data pins along its whole length. Halos are 20 um where a macro
-faces a channel or the spine, and 40 um where it faces a band, the corridor or
-the back of another macro. The channel widths below include them. Soft
-blockages keep the channel mouths free for routing.
+The SRAM pins are all on the bottom edge. A macro placed R0 has its pins facing
+down and one placed MX faces up. Each channel has an R0 macro above it and an
+MX macro below it, and each check-bit macro faces its band. The address and
+control pins sit in the middle of that edge and the data pins along its whole
+length. Halos are 20 um where a macro faces a channel or the spine, and 40 um
+where it faces a band, the corridor or the back of another macro. The channel
+widths below include them. Soft blockages keep the channel mouths free for
+routing.
 
 ============ ================= ============ ===== ==========
 Macro        Size (um)         Area (mm2)   Count Total (mm2)
@@ -376,79 +392,155 @@ Macro        Size (um)         Area (mm2)   Count Total (mm2)
 total                                       18    1.770
 ============ ================= ============ ===== ==========
 
-**Width.** A bank row is two 512x64 and one 512x16 side by side, 784.48 +
-784.48 + 236.8 = 1,806 um, and the macro column is 784 um. With the 250 um
-spine and its two 20 um halos and the 100 um east strip, the core is 784.48 +
-20 + 250 + 20 + 1,805.76 + 100 = 2,980 um wide, and it cannot be narrower in
-this arrangement. The east strip replaces the bank rows' east halo. It carries
-the registered copy of ``mc_rdata`` (about 130 wires) from channel A south to
-channel B, which has no other path around the bank rows, and it gives the
-corridor's east pins room to spread.
+**Arrangement.** The plan allowed two arrangements. With the check-bit macros
+in the bank rows, a row is 784.48 + 784.48 + 236.8 = 1,806 um and the core at
+least 2,980 um wide. At 3:2 and 62% that core holds 1.9 mm2 of placed cells,
+about 1.6 mm2 after synthesis with the allowance below, and a smaller design
+would leave it under 62%. With the check-bit macros out of the rows the core
+can be narrower, and the plan took 1.35 mm2 of synthesized cells as the
+breakpoint below which they move. The first synthesis gave 1.33 mm2 with flops
+counted as scan flops (r01), so the narrow arrangement is the one built. The
+current RTL gives 1.41 mm2, above that breakpoint but well below the 1.6 mm2 at
+which the full-width core would reach 62%, so the narrow arrangement stays. The
+floorplan script derives the outline from the measured cell area (r02) and no
+longer builds the full-width arrangement.
 
-**Height.** At 3:2 the core is 2,980 x 1,990 um (1,987 um rounded up). The corridor must be at one
-height on both sides, which means that the macro column fixes the heights and
-the bank channels take what remains on the east side.
+The check-bit macros could not go beside their banks. The bands beside the bank
+rows are 203 um, and a check-bit macro needs 191.34 um, its 20 um halo and at
+least 40 um of rows for its logic, 251 um in all. The column's stacks are lower
+than the bank rows, so the bands above and below the column are 283 um, and the
+check-bit macros stand there side by side over the east end of the column,
+banks 0 and 1 in band N and banks 2 and 3 in band S. They stand back to back
+with the column, leave 72 um of rows beside their pins, and their wires reach
+channels A and B down the spine. In r06 the two macros of a pair stand 0.32 um
+apart. The full sign-off run on the r06 layout found 20 well-spacing violations
+(NBL.c, NBL.d and NW.b1 in the PDK's rules) along that seam, so the pair needs
+a gap of at least 3.2 um, for which the band has room.
+
+**Outline.** The outline is derived from the synthesized cell area with flops
+counted as scan flops. An allowance covers what repair, the clock tree and
+hold cells add. In r01 placement alone added 13.7%, and the tree and hold cells
+add a few percent more, so we allow 17%. With the synthesis of the current RTL
+(56,323 cells, r02 onwards) the arithmetic is:
+
+============================================ ======================================
+Item                                         Value
+============================================ ======================================
+cells, flops as scan flops                   1,406,227 um2
+allowance, 17%                               239,059 um2
+SRAMs (18, sizes from their LEF)             1,770,374 um2
+placed area                                  3,415,660 um2
+core at 62% utilization                      5,509,129 um2
+core at 3:2, on the site and row grid        2,874.72 x 1,916.46 um
+die, with margins of 10.08 um and 11.34 um   2,894.88 x 1,939.14 um, 5.61 mm2
+============================================ ======================================
+
+The width is rounded up to the 0.48 um sites and the height to the 3.78 um
+rows, and the margins are the 10 um of the plan rounded up to the same grid.
+The die stays well under the specification's 7 mm2. The utilization of this
+outline is 57.7% with the synthesized cells and 62.0% with the allowance. The
+routed layout measured 62.4% (r05) and 62.2% (r06).
+
+**Width.** The narrowest core that holds the column, the spine with its halos,
+a bank row of two data macros and the east strip is 784.48 + 2 x 20 + 250 +
+2 x 784.48 + 100 = 2,743.4 um. The outline is 131.3 um wider than that, and we
+open the difference as a gap between the two data macros of each bank row, with
+the spine kept at 250 um. The gap gives the banks' logic room beside their pins
+(91 um of rows between the 20 um halos), and it gives the corridor a way north
+and south between the bank rows, which the SRAMs otherwise close on Metal1 to
+Metal4. With the spare width in the spine instead (366 um, r02), the global
+route overflowed at the corridor between banks 1 and 2, with 1,783 nets against
+1,078 tracks (r04). The east strip replaces the bank rows' east halo. It
+carries the registered copy of ``mc_rdata`` (about 130 wires) from channel A
+south to channel B, which has no other path around the bank rows, and it gives
+the corridor's east pins room to spread.
+
+**Height.** The bank side is laid out first. Each bank channel is 235 um with
+its halos, the corridor is 115 um, and the bands beside the bank rows take what
+is left. The column then stacks on the same corridor, and its bands take the
+rest of its height.
 
 ================== ============================================ ============================================
 Part (north first) Macro column (um)                            Bank rows (um)
 ================== ============================================ ============================================
-band N             260                                          260
-above corridor     40 + 64.36 + 160 + 64.36 + 40 + 64.36 + 160  40 + 191.34 + 234.76 (channel A) + 191.34
-                   + 64.36 + 40 = 697.44                        + 40 = 697.44
+band N             71.95 + 20 + 191.34 (C0, C1) + 40 = 323.29   203.05 + 40 = 243.05
+above corridor     64.36 + 120 + 64.36 + 40 + 64.36 + 120       191.34 + 235 (channel A) + 191.34 + 40
+                   + 64.36 + 40 = 577.44                        = 657.68
 corridor           115                                          115
-below corridor     40 + 118.78 + 340 + 118.78 + 40 = 657.56     40 + 191.34 + 194.88 (channel B) + 191.34
-                                                                + 40 = 657.56
-band S             260                                          260
-total              1,990                                        1,990
+below corridor     40 + 118.78 + 300 + 118.78 = 577.56          40 + 191.34 + 235 (channel B) + 191.34
+                                                                = 657.68
+band S             40 + 191.34 (C2, C3) + 20 + 71.83 = 323.17   40 + 203.05 = 243.05
+total              1,916.46                                     1,916.46
 ================== ============================================ ============================================
 
-The duplicate-tag arrays stack above the corridor as two pairs, each around a
-160 um compare channel, with U1 and U2 back to back. The tag arrays sit alone
-below it, around a 340 um channel that holds the tag check and compare, the
-LRU flops and the loop's address drivers (about 120 um of that channel is
-needed by the estimate). Channel A (235 um) holds the datapaths of banks 0 and
-1 and the beat register, and channel B (195 um) those of banks 2 and 3 with the
-beat copy. The bands get the remaining 520 um, 260 um each.
+The bank side uses 2 x (2 x 191.34 + 235) + 115 + 4 x 40 = 1,510.36 um, and
+the two bands beside the bank rows share the other 406.10 um. The column's
+stacks are 80 um lower, which gives its bands 80 um more. The script places
+each macro on the 3.78 um rows, so the built channels differ from these
+figures by up to 3 um (channels A and B 235.8 um, corridor 114.2 um, r06). The
+same arithmetic gives the least height of this arrangement. A column band must
+hold the 40 um halo and 251.34 um, so a bank-row band must be at least 171 um and the core at
+least 1,853 um high, or 2,780 um wide at 3:2. Below about 1.22 mm2 of
+synthesized cells the core would stay at that size and the utilization would
+fall below 62%. The built outline has 32 um to spare in each column band.
 
-**Area.** The core is 2.980 x 1.990 = 5.93 mm2, and 62% of it is 3.68 mm2,
-which leaves 1.91 mm2 for cells beside the 1.77 mm2 of SRAM. The estimate below
-is about 1.9 mm2, and this outline fits the planned design. With its pin margin
-it stays well under the specification's 7 mm2 (at 3:2, 7 mm2 would allow 3,240
-x 2,160 um). By the estimate the bands are the densest region (about 65%
-locally), while the spine, the compare channels and the corridor stay below
-40%. If the ports come out larger, the compare channels give up 40 um each to
-the bands first.
+====================== ================= ================= =====================================
+Part                   With halos (um)   Rows (um)         Holds
+====================== ================= ================= =====================================
+compare channels (2)   120               80                duplicate-tag check and compare
+tag channel            300               260               tag check and compare, LRU flops,
+                                                           the loop's address drivers
+channels A and B       235               195               two banks each, with the beat
+                                                           register (A) and its copy (B)
+corridor               195               115               miss buffers, write queue,
+                                                           pass-through
+spine                  290               250               sequencer, head registers, buses
+row gap                131.3             91                bank logic, north-south wires
+east strip             100               100               ``mc_rdata`` copy, east pins
+bands beside the rows  243               203               ports, response registers
+bands beside the       323               72 beside the     ports, registers (N), resets and
+column                                   check-bit macros  scan (S), check-bit capture
+====================== ================= ================= =====================================
 
-**Narrow die.** If synthesis gives less than 1.9 mm2 of cells, this width would
-put utilization below 62%. Narrowing the die needs a shorter bank row. Below
-the breakpoint the four 512x16 check-bit macros move out of the rows into the
-bands beside their banks. The rows are then 1,569 um, the core about 2,743 x
-1,829 um (5.02 mm2), and 62% of it leaves 1.34 mm2 for cells, which we take as
-a breakpoint of 1.35 mm2. At that height the macro column leaves only 474 um
-for both bands and the corridor. The channels must then shrink (compare
-channels to 120 um, tag channel to about 300 um), and the bands end up near 240
-um, just above the 231 um that a check-bit macro with its halo needs. The arrangement is
-tight, and it is worked out from the measured area only if the first synthesis
-lands below the breakpoint.
+The bank channels are sized for their banks because the first layouts of the
+narrow die tied them to the column. There the corridor was set by the column's
+stacks, and the bank channels took what remained between the rows, which left
+about 115 um of rows per channel (117 um in A and 112 um in B). That could not
+hold two banks' capture, correction, merge and pipeline. Placement put 373 of
+bank 1's registers and 234 of bank 0's in the corridor behind the macros, the
+global routes detoured around the rows, and none of those layouts reached
+detailed routing (r04). With the bank side laid out first the channels have
+196 and 195 um of rows, and the global route has no overflow (r05).
+
+The tag channel needs about 120 um by the estimate. At 300 um it leaves room
+for the loop's drivers, and the compare channels hold only the duplicate-tag
+check and compare. No run has measured how full the channels are.
 
 **Wiring.** The TDM bus keeps the north-south wiring small. Each band sends
 two head loads (about 45 bits each), its 72-bit write-data bus and the
 invalidation signals into the spine and receives its 131-bit response bus,
 about 340 wires per band. Near the corridor the spine carries both bands'
-wires, about 700 on some 1,000 vertical tracks of Metal2 and Metal4
-(estimate). The pass-through's 176 wires take about a third of the corridor's
-550 horizontal tracks on Metal3 and Metal5.
+wires, about 700 (estimate). The pass-through's 176 wires take about a third of
+the corridor's 550 horizontal tracks on Metal3 and Metal5. A cut at the top of
+the corridor in one of the layouts of r04 counted 2,595 nets, most of them bank
+and broadcaster logic that the macros had split from the rest of its unit,
+against 1,085 tracks on each vertical layer through the spine, the row gap and
+the east strip. With the bank channels of r05 the global route had no overflow,
+and 7% of the die was above 115% of the adjusted capacity, worst in the row gap
+at the top of the corridor (r05).
 
 **Pins.** Signals use Metal1 to Metal5. Pins on the north and south edges use
 the vertical Metal4, and pins on the east and west edges the horizontal Metal3
 and Metal5. A pin group must sit where its logic region meets the edge, since
 the macros block the lower layers. Groups that need a fine pitch are given 0.84
-um per layer (every second track), alternating between Metal3 and Metal5.
+um per layer (every second track), alternating between Metal3 and Metal5. The
+corridor's groups may also use the height of its two 40 um halos, 195 um in
+all.
 
 ===== ============================================== ===== ======================================
 Edge  Group and place                                Pins  Pitch needed
 ===== ============================================== ===== ======================================
-north ``cpu0_*`` west half, ``cpu1_*`` east half     538   269 per 1,490 um, about 5.5 um
+north ``cpu0_*`` west half, ``cpu1_*`` east half     538   269 per 1,437 um, about 5.3 um
 south ``cpu2_*`` west half, ``cpu3_*`` east half     538   as north
 east  ``mc_rd_*``, ``mc_wr_*``, ``pte_*`` at the     381   0.84 um per layer, 160 um of the
       corridor                                             195 um between banks 1 and 2
@@ -456,42 +548,82 @@ east  ``mc_rdata*`` at the mouth of channel A        134   0.84 um per layer, 56
 west  ``ahb_*`` in band N                            82    about 3 um
 west  ``ptw_*``, ``core_clk``, ``fab_clk`` at the    178   0.84 um per layer, 75 um
       corridor
-west  resets, ``scan_en``, ``test_mode``, scan       36    about 7 um
+west  resets, ``scan_en``, ``test_mode``, scan       36    about 8 um
       chains in band S
 ===== ============================================== ===== ======================================
 
 The 1,887 pins fit all four edges with room. The east corridor group is the
-only one that needs more than its region's height, and its outer pins reach the
-corridor through the east strip.
+only one that needs more than the corridor's own 115 um, and its outer pins
+reach the corridor through the halos and the east strip. The floorplan check
+(``checks/floorplan.tcl``) found every group on its edge and half in r05 and
+r06.
 
 Clocks and scan
 ---------------
 
 ``core_clk`` enters at the corridor's west mouth, which is the middle of the
-west edge, and a trunk drives it east along the corridor to the middle of the
-spine. From there the tree branches north and south along the spine, and east
-and west along the bands, the channels and the corridor. The SRAM clock pins
-hang on an early branch that leaves the trunk before the main tree's levels and
-reaches them about 0.5 ns before the flops (a target for clock tree
-synthesis). This gives the 6.4 ns reads more room to their capture flops and
-meets most of the address hold at the SRAM inputs without delay cells (see
-Timing budgets).
+west edge. Clock tree synthesis builds its tree in clusters of at most eight
+sinks, the fanout limit of the library, with a skew target of 0.15 ns. In the
+tree of r05 it has 14,776 sinks, 2,239 leaf buffers and 13 to 17 levels (r03).
+Our clock-tree check (``checks/clock_tree.tcl``) bounds the skew at 0.30 ns
+and the insertion delay at 3.20 ns. On the extracted wires of r06 the core
+tree has 0.367 ns of skew at the slow corner (2.687 to 3.054 ns) and 0.255 ns
+at the fast corner, with a mean insertion delay of 2.798 ns. The slow-corner
+skew is over the bound, because the branches behind clock gates are not yet
+balanced against the others.
 
-``fab_clk`` enters beside ``core_clk`` and serves two clusters through one
-trunk along the corridor. The west cluster holds pass-through stage 1 at the
-corridor's west end and the AHB slave, which is reached through the spine at
-the west end of band N. The east cluster holds stage 2. Only the pass-through
-stages are timed against each other across the clusters.
+The SRAM clock pins are taken off ``core_clk`` before the tree is built and
+hang on an early branch of their own. Each pair of SRAMs that face one channel
+or stand side by side in a band gets a ``sg13g2_buf_8`` at the middle of their
+clock pins, fed from the nearest net of the ungated tree whose arrival leaves
+the aimed lead over the flops' mean. A tap must be driven by a strong buffer
+and have a free load, so that the branch barely slows the flops behind it
+(r03). We aim at a lead of 0.5 ns, which the timing budgets take, and the
+clock-tree check accepts 0.2 to 0.8 ns. This gives the 6.4 ns reads more room
+to their capture flops and meets most of the address hold at the SRAM inputs
+without delay cells (see Timing budgets). A first branch driven from the port
+clocked the SRAMs about 2 ns ahead of the flops and was dropped (r03).
+
+================================== ==========================
+Tree                               SRAMs ahead of the flops
+================================== ==========================
+r05, estimated wires (r03)         0.272 to 0.583 ns
+r05, extracted wires               0.407 to 0.815 ns
+r06, extracted wires               0.592 to 1.086 ns
+================================== ==========================
+
+On the routed layouts the lead is above the 0.8 ns bound, so the taps are
+still to be moved on extracted wires.
+
+``fab_clk`` enters beside ``core_clk`` and serves two clusters. The west
+cluster holds pass-through stage 1 at the corridor's west end and the AHB
+slave, which is reached through the spine at the west end of band N. The east
+cluster holds stage 2. Only the pass-through stages are timed against each
+other across the clusters. Clock tree synthesis joins the clusters along the
+corridor in one tree of 471 sinks and six levels, and no trunk is built by
+hand (r03). On the extracted wires of r06 it has 0.228 ns of skew and 1.036 ns
+of insertion delay at the slow corner.
 
 Clock gates are ``sg13g2_slgcp_1`` behind the ``l2c_clock_gate`` wrapper, with
 the test enable driven by ``scan_en`` or ``test_mode``. They gate the buffer
 entries, the bank pipeline stages, the write-queue entries and the beat
 registers. Every flop is a scan flop. The flow stitches 16 chains after
-placement, 15 on ``core_clk`` and one on ``fab_clk``, balanced within each
-clock. By the estimate below that is about 850 flops per core chain and about
-600 on the fabric chain. Shift runs at 25 MHz. In ``test_mode`` the reset pins
-reach the flops directly, bypassing the release synchronizers, and the scan
-pins sit at the west end of band S.
+placement, balanced within each clock, 15 of 1,017 or 1,018 flops on
+``core_clk`` and one of 471 on ``fab_clk`` (r05, r06). No chain ends on a
+synchronizer's first stage. Shift runs at 25 MHz. In ``test_mode`` the reset
+pins reach the flops directly, bypassing the release synchronizers, and the
+scan pins sit at the west end of band S.
+
+The reset trees are built by location. After the first placement each release
+synchronizer, with its test-mode multiplexer, is moved to the middle of the
+flops that it resets, and its loads are split into quarters by place down to
+groups of eight, each driven by a ``sg13g2_buf_8`` at its middle. The upper
+levels are kept out of repair and estimated on Metal4 and Metal5. The trees
+are built before timing-driven placement, since repair rebuilds the reset nets
+otherwise. This took the core reset from 22 buffers to 6 (r02). On the routed
+layout of r05 the core reset reaches its flops 6.47 ns after the clock edge
+with 2.55 ns of recovery slack, and in shift mode ``core_rst_n`` reaches them
+with 3.9 ns to spare against the 8.0 ns bound.
 
 Timing budgets
 --------------
@@ -515,12 +647,13 @@ Each port is registered next to its pin, and these paths are short, with one
 exception. In the restructured RTL the acknowledges are captured beside the
 sequencer, up to about 1.5 mm from ``cpu1_inv_ack`` and ``cpu3_inv_ack``, which
 is about 0.6 ns at the 0.4 ns/mm that we assume for buffered Metal3 and Metal4
-wire at the slow corner (an estimate until the first placement).
+wire at the slow corner (an estimate).
 
 The SRAM read needs 6.4 ns at the slow corner, 6.72 ns with the derate, and
 the capture flop at the pins adds about 0.2 ns of setup and wire. That leaves
 about 0.8 ns of the 7.75 ns with ideal clocks, and the early branch adds its
-0.5 ns. The library's address hold at the SRAM inputs is up to about 0.85 ns at
+0.5 ns. Hold is repaired with a margin of 0.1 ns at the SRAM inputs and
+0.03 ns elsewhere (r03). The library's address hold at the SRAM inputs is up to about 0.85 ns at
 the slow corner for sharp slews, and the early branch covers most of it. The
 price is 0.5 ns on each path into the SRAMs, of which two are long.
 
@@ -564,7 +697,7 @@ total of 8.0 ns                                         5.00 ns
 ======================================================= ==================
 
 By these estimates the loop keeps about 3.7 ns and the t2 path about 3.0 ns. If
-the first placement shows less, the request's tag can be encoded and compared
+a layout shows less, the request's tag can be encoded and compared
 with the stored codeword directly, since a difference of at most one bit is a
 hit, which takes the decoder off the t2 path. The original revision's loop
 crosses the block three times (about 5 mm of wire) around the bank rows and the
@@ -575,35 +708,71 @@ The invalidations leave at the pins in t4, four cycles after the slot opens,
 within the specification's limit of five. Their path from the sharer flags to
 the port registers at the bands (up to about 2.6 mm) has the whole of t3.
 
+No run has reported the slot loop, the t2 path or the invalidation path on its
+own, and none of them is among the failing endpoints below, so the estimates
+above stand. The placed and routed paths are:
+
+======================================== ========== ========== ===============================
+Layout                                   Setup (ns) Hold (ns)  Worst paths
+======================================== ========== ========== ===============================
+r01, placed, ideal clocks                -0.294     --         head entry select and decoder
+                                                               in one cycle, a bank's word to
+                                                               all four ports' responses
+r06, router's extraction                 0.001      0.043      --
+r06, sign-off                            -0.541     0.045      48 endpoints on the response
+                                                               buses
+======================================== ========== ========== ===============================
+
+Both kinds of path in r01 were cut in the RTL. The port decodes its head from
+a head register of its own, and a bank's corrected word is registered once
+before it crosses to the ports, which puts the responses at t6. On the routed
+r06 layout the router's extraction meets setup and hold. The full sign-off run
+on that layout reads setup 0.54 ns worse, at the slow corner in the functional
+mode, on 48 endpoints of the response buses from the op pipeline across the
+spine to the port registers (``u_op`` to ``u_port2.rsp_data`` at worst). Its
+loads are about 10% higher, so it also finds 8 pins over the slew limit and 5
+over the capacitance limit at the slow corner. Hold passes at every corner and
+mode. The next layout is to be repaired against the sign-off parasitics, or
+with a margin of that size (r06).
+
 Power grid
 ----------
 
 Standard cells get Metal1 rails. TopMetal1 straps run north-south and
-TopMetal2 straps east-west over the whole core, each 10 um wide, with VDD and
-VSS alternating every 50 um. Over each SRAM, Metal5 straps cross the macro's
+TopMetal2 straps east-west over the whole core, each 4 um wide, in VDD and VSS
+pairs 5 um apart at a pitch of 75.6 um. That gives 26 TopMetal2 straps per
+rail. Over each SRAM, 2 um Metal5 straps at a 20 um pitch cross the macro's
 Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and join TopMetal1.
-The block's power pins are the TopMetal2 strap ends on the east and west
-edges, which the chip grid feeds at both ends.
+The block's power pins are the last 10 um at both ends of each TopMetal2
+strap, on the east and west edges, which the chip grid feeds at both ends.
 
 The static IR drop must stay within 3% on each rail, about 32 mV at 1.08 V.
-We plan with 150 mW (an estimate until the sustained workload gives the
-activity), which is about 140 mA per rail at 1.08 V and 7 mA in each of the 20
-TopMetal2 straps of a rail. A strap fed at both ends has its worst point in the
-middle, 1,490 um from either end, with a half-length resistance of 0.0145 x
-1,490 / 10 = 2.16 ohm. With the current drawn evenly along the strap, the drop
-there is 7 mA x 2.16 ohm / 4 = 3.8 mV. The via stacks and the Metal1 rails
+We plan with 150 mW (an estimate), which is about 140 mA per rail at 1.08 V and
+5.3 mA in each of the 26 TopMetal2 straps of a rail. A strap fed at both ends
+has its worst point in the middle, 1,447 um from either end, with a
+half-length resistance of 0.0145 x 1,447 / 4 = 5.25 ohm. With the current
+drawn evenly along the strap, the drop there is 5.3 mA x 5.25 ohm / 4 = 7.0 mV.
+The TopMetal1 straps share the current, and the via stacks and the Metal1 rails
 add less, which leaves the margin to the chip grid's share and to local hot
 spots at the SRAMs.
 
+The full sign-off run on the r06 layout measured the power and the drop. The
+power is 57.8 mW at the typical corner (1.20 V, 25 C) on the workload run, with
+activity from a simulation without cell delays, so glitch power is left out.
+The static drop, with ideal supplies at the TopMetal2 pins, is 2.0 mV on VDD
+and 2.2 mV on VSS (0.18%), and the check passes. The estimate above gives
+2.4 mV at that power, which agrees.
+
 TopMetal2 lines wider than 5 um must keep 5 um from a neighbor that runs beside
-them for more than 50 um (the PDK's TM2.bR), in straps and at the pins. The 10
-um straps at 50 um pitch have gaps of 40 um, and the flow measures the rule on
-the final layout.
+them for more than 50 um (the PDK's TM2.bR). The straps and pins are 4 um wide,
+so the rule does not apply to them, and the pairs keep 5 um anyway. Our
+TopMetal2 check (``checks/topmetal2.py``) found 52 TopMetal2 shapes on the
+layouts of r05 and r06, none wider than 5 um.
 
 Sizes
 -----
 
-The flop count is estimated unit by unit. A buffer entry holds 122 flops
+The flop count was estimated unit by unit. A buffer entry holds 122 flops
 (72 + 50). A port at 16 entries has 1,952 buffer flops and about 250 more in
 its response register, invalidation queue and pointers.
 
@@ -623,20 +792,48 @@ total                                           about 13,300
 =============================================== ===============
 
 At about 63.5 um2 for a scan flop (``sg13g2_sdfrbpq_1``) the flops take 0.84
-mm2. With about six other cells per flop at an assumed 13 um2 each, the 95,000
-cells come to about 1.9 mm2. Each step of ``ENTRIES`` adds 488 flops across the
-four ports, which with their read-out multiplexers is about 0.04 mm2, and the
-accepted range of 4 to 16 spans about 0.5 mm2. ``ENTRIES`` is set at the first
-synthesis to the value that brings the cell count nearest to 95,000, and the
-outline is then derived again from the measured area.
+mm2. With about six other cells per flop at an assumed 13 um2 each, the plan
+came to about 95,000 cells and 1.9 mm2. Each step of ``ENTRIES`` adds 488 flops
+across the four ports, which with their read-out multiplexers is about 0.04
+mm2.
 
-========================== ==================================== ======================================
-Figure                     Planned                              Measured
-========================== ==================================== ======================================
-cells                      about 95,000 (estimate)              to be measured at the first synthesis
-``ENTRIES``                16                                   to be measured at the first synthesis
-flops                      about 13,300 (estimate)              to be measured at the first synthesis
-cell area                  about 1.9 mm2 (estimate)             to be measured at the first synthesis
-SRAM area                  1.77 mm2 (macro sizes)               to be measured at the first synthesis
-core                       2,980 x 1,990 um, 5.93 mm2           to be measured at the first synthesis
-========================== ==================================== ======================================
+The measured figures are below. Cell counts leave out the SRAMs, and cell areas
+leave out the SRAMs and fill and count flops as scan flops after synthesis.
+"Sign-off of r06" is the full sign-off run on the r06 layout.
+
+============================ ============================ ====================================== ===============
+Figure                       Planned                      Measured                               Run
+============================ ============================ ====================================== ===============
+``ENTRIES``                  16                           16                                     all
+cells after synthesis        about 95,000 (estimate)      56,323                                 r02 onwards
+cells after synthesis,       --                           52,818                                 sign-off of r06
+buffers and ties aside
+earlier syntheses            --                           51,036 (49,576 without buffers) in     r01, r02
+                                                          r01, 57,089 in r02
+flops                        about 13,300 (estimate)      15,739, in 15 chains of 1,017 or       sign-off of
+                                                          1,018 on ``core_clk`` and one of 471   r06, r05, r06
+                                                          on ``fab_clk``
+cell area after synthesis    --                           1.406 mm2 (1.33 mm2 in r01)            r02
+cell area placed             --                           1.545 mm2                              r02
+cell area after clock tree   --                           1.626 mm2                              r03
+cell area routed             about 1.9 mm2 (estimate)     1.668 mm2 (r05), 1.655 mm2 (r06)       r05, r06
+cells placed and routed      --                           81,971, with 124,907 fill cells        r06
+utilization, floorplan       62% with the allowance       57.7%, 62.0% with the allowance        r02
+utilization, placed          --                           59.7% to 60.2% (r02), 60.0% (r06)      r02, r06
+utilization, clock tree      --                           61.3% to 61.7%                         r02, r03
+utilization, routed          62%                          62.4% (r05), 62.2% (r06)               r05, r06
+SRAM area                    1.77 mm2 (macro sizes)       1.770 mm2 (LEF)                        r02
+core                         --                           2,874.72 x 1,916.46 um, 5.51 mm2       r02
+die                          under 7 mm2                  2,894.88 x 1,939.14 um, 5.61 mm2       r02, r06
+============================ ============================ ====================================== ===============
+
+``ENTRIES`` stays at 16, the top of its accepted range of 4 to 16, and the
+design is still far below the plan's 95,000 cells. Synthesis gives 56,323
+cells, or 52,818 without buffers and ties, and the routed layout of r06 has
+81,971 cells with repair, the clock tree, hold cells and port buffers. The
+flops came out about 18% above the estimate, but synthesis needs only about
+2.5 other cells per flop instead of six, and that is where the count falls
+short. The cell area comes closer to the estimate (1.66 mm2 routed against
+1.9 mm2), because the flops take most of it. Nothing was padded to approach the
+planned count and nothing was cut, and the outline is derived from the measured
+area (see Floorplan).

@@ -1,0 +1,2 @@
+name,figure,value
+pyroxene_l2c,synth_cells,56323
