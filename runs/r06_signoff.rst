@@ -11,7 +11,8 @@ entries added. record failed because runs/signoff.csv had no row.
 The open items are the setup miss on the response buses, which the router's
 lighter extraction did not see, slew and capacitance on the same long wires,
 three scan inputs buffered before the chains were stitched, and well-spacing
-markers where standard cells meet one SRAM edge at x = 558 um. Each stands in
+markers at x = 558 um, in the 0.32 um seam between the two check-bit macros of
+each band, which need at least 3.2 um between them. Each stands in
 signoff/pending.
 
 Lines from the report::

@@ -16,8 +16,9 @@ set sram_hold_margin 0.1
 
 # Gate before detailed routing
 # A run whose global route overflows, or that misses setup by more than this, stops there. Global
-# routes read setup about 0.6 ns worse than extraction after detailed routing does.
-set route_min_slack -0.6
+# routes read setup about 0.6 ns worse than extraction after detailed routing does, and r06 passed
+# the old gate of -0.6 ns at -0.59 ns, so a small change of placement could stop a converging run.
+set route_min_slack -1.0
 
 # Antennas
 set antenna_diode sg13g2_antennanp

@@ -17,7 +17,8 @@ streamed to GDS at full size (layout run r06, commit c7bdb89, RTL of commit
 6f507a7), and the whole sign-off has run on that layout. It ends in SIGNOFF
 FAIL: setup misses by 0.54 ns at the slow corner, 13 pins are over their slew
 or capacitance limit, three scan inputs lacked a buffer, and DRC finds 20
-well-spacing markers along one SRAM edge. Each open item is listed with its
+well-spacing markers in the seam between the two check-bit macros of each
+band. Each open item is listed with its
 figure in [signoff/pending](signoff/pending). The testbench, coverage,
 mutants, equivalence, RTL match, LVS, IR drop, power and routing checks pass.
 The early-slot-release ECO has not been started.
