@@ -200,7 +200,11 @@ invalidate miss                          sharers cleared                        
 Four slots of six cycles give the 24-cycle rate. Every response leaves one
 cycle after its data has been corrected: each bank registers its corrected
 row, and only then does the word cross the block to the port, which keeps the
-correction and the long wire in different cycles. The fill beats leave in t6
+correction and the long wire in different cycles. A bank shows its row only in
+the cycles in which it is sent and zeros otherwise, so the response bus is the
+OR of the four banks' rows with no select. The op pipeline registers each
+port's load signal too, so no logic of the op pipeline lies on the path from a
+bank's row register to a port's response register. The fill beats leave in t6
 and t7, after both rows have been checked. A double error in the second row is
 found in t5, and a beat 0 sent earlier could not be taken back. The next slot's
 response comes in its t6, no earlier than t12, which leaves the band's

@@ -3,7 +3,9 @@
 // clock-gated pipeline: row read at t2 with the hit way from the tag compare, capture at the pins
 // in t3, check at t4 and the store or swap write at t5; a fill reads its second row at t3 and
 // checks it at t5. The corrected row, or a swap's old doubleword, is registered here before it
-// crosses to the ports. Returned fill beats are written in the cycles the pipeline leaves free.
+// crosses to the ports. It is shown only in the cycle it is sent and is zero otherwise, so the
+// response bus is the OR of the four banks' rows. Returned fill beats are written in the cycles
+// the pipeline leaves free.
 module l2c_bank #(
     parameter [1:0] BANK = 2'd0
 ) (
@@ -42,7 +44,7 @@ module l2c_bank #(
     output         old_error,
     output         first_error,
     output         second_error,
-    output reg [127:0] corrected_row,
+    output [127:0] response_row,
     output [1:0]   error_single,
     output [1:0]   error_double
 );
@@ -52,6 +54,8 @@ module l2c_bank #(
     reg s3_valid_q;
     reg s4_valid_q;
     reg s5_valid_q;
+    reg row_shown_q;
+    wire row_load;
 
     wire s2_load = bus_valid & (bus_addr[6:5] == BANK);
 
@@ -61,11 +65,13 @@ module l2c_bank #(
             s3_valid_q <= 1'b0;
             s4_valid_q <= 1'b0;
             s5_valid_q <= 1'b0;
+            row_shown_q <= 1'b0;
         end else begin
             s2_valid_q <= s2_load;
             s3_valid_q <= s2_valid_q;
             s4_valid_q <= s3_valid_q;
             s5_valid_q <= s4_valid_q;
+            row_shown_q <= row_load;
         end
     end
 
@@ -79,6 +85,7 @@ module l2c_bank #(
     wire s4_clk;
     wire s5_clk;
     reg  s4_rmw_q;
+    reg  s4_swap_q;
     wire capture_clk;
     wire corrected_clk;
 
@@ -127,10 +134,12 @@ module l2c_bank #(
     // t2: row and the op's work
     reg [5:0] s2_row_q;
     reg       s2_half_q;
+    reg       s2_swap_q;
 
     always @(posedge s2_clk) begin
         s2_row_q <= bus_addr[12:7];
         s2_half_q <= (bus_cmd != 2'b00) & bus_addr[4];
+        s2_swap_q <= bus_cmd == 2'b10;
     end
 
     reg [5:0]  s3_row_q;
@@ -139,6 +148,7 @@ module l2c_bank #(
     reg [1:0]  s3_way_q;
     reg        s3_fill_q;
     reg        s3_rmw_q;
+    reg        s3_swap_q;
     reg        s3_full_q;
     reg [7:0]  s3_be_q;
     reg [63:0] s3_data_q;
@@ -150,6 +160,7 @@ module l2c_bank #(
         s3_way_q <= hit_way;
         s3_fill_q <= bank_fill;
         s3_rmw_q <= bank_rmw;
+        s3_swap_q <= s2_swap_q;
         s3_full_q <= bank_full;
         s3_be_q <= write_be;
         s3_data_q <= write_data;
@@ -170,6 +181,7 @@ module l2c_bank #(
         s4_way_q <= s3_way_q;
         s4_fill_q <= s3_fill_q;
         s4_rmw_q <= s3_rmw_q;
+        s4_swap_q <= s3_swap_q;
         s4_full_q <= s3_full_q;
         s4_be_q <= s3_be_q;
         s4_data_q <= s3_data_q;
@@ -238,11 +250,16 @@ module l2c_bank #(
 
     // Corrected row for the response bus
     // Loaded at the end of t4 with a fill's first row or the old doubleword, and at the end of
-    // t5 with a fill's second row, which the ports take one cycle later.
+    // t5 with a fill's second row, which the ports take one cycle later. Only a fill's rows and a
+    // swap's old doubleword are shown, since the bus has no bank select.
     wire row_is_old = s4_valid_q & ~s4_fill_q;
+    reg [127:0] corrected_row;
 
     always @(posedge corrected_clk)
         corrected_row <= row_is_old ? {64'd0, old_data} : {low_corrected, high_corrected};
+
+    assign row_load = (s4_valid_q & (s4_fill_q | (s4_rmw_q & s4_swap_q))) | (s5_valid_q & s5_fill_q);
+    assign response_row = corrected_row & {128{row_shown_q}};
 
     // t5: second row of a fill
     assign second_error = s5_valid_q & s5_fill_q & (low_double | high_double);

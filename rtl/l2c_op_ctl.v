@@ -2,9 +2,9 @@
 // through t3 to t7. From the tag compare, the miss buffers and the checks of the port entry and
 // the write-bus word it orders the LRU update, the miss-buffer load, the write-queue entry, the
 // sharer invalidations, the t3 tag clear and the bank's work. Later stages take the bank's
-// checks to commit or cancel a swap, queue line clears, retire the head at t5 and load the
-// owner's response register from the banks' registered rows at t5 and t6. Stages are a plain
-// shift, so ops three cycles apart can overlap.
+// checks to commit or cancel a swap, queue line clears, retire the head at t5 and give each port
+// a registered response load for t5 and t6, when the ports take the banks' registered rows.
+// Stages are a plain shift, so ops three cycles apart can overlap.
 module l2c_op_ctl (
     input          clk,
     input          rst_n,
@@ -58,7 +58,6 @@ module l2c_op_ctl (
     input  [3:0]   bank_old_error,
     input  [3:0]   bank_first_error,
     input  [3:0]   bank_second_error,
-    input  [511:0] bank_row,
 
     // Later stages
     output         queue_resolve,
@@ -71,11 +70,10 @@ module l2c_op_ctl (
     output [3:0]   retire_expected,
     output [3:0]   retire,
 
-    // Response bus
+    // Response loads
     output [3:0]   rsp_load,
-    output         rsp_last,
-    output         rsp_err,
-    output [127:0] rsp_data
+    output reg     rsp_last,
+    output reg     rsp_err
 );
 
     // t2 registers
@@ -187,14 +185,10 @@ module l2c_op_ctl (
     reg [7:0]  op5_set;
     reg [1:0]  op5_way;
     reg        op5_retire;
-    reg        op5_err;
-    reg        op5_swap;
     reg        op5_fill_hit;
     reg        op5_first_error;
 
-    reg        op6_valid;
-    reg [1:0]  op6_owner;
-    reg [1:0]  op6_bank;
+    integer target;
 
     // Bank results of the op in each stage
     wire [1:0] bank4 = op4_set[1:0];
@@ -210,8 +204,7 @@ module l2c_op_ctl (
     assign queue_resolve = op4_valid & op4_swap_hit;
     assign queue_cancel = old_error;
 
-    // t5: single-beat response; fill beats follow only when both rows checked clean
-    wire single_beat = op5_valid & op5_retire;
+    // t5: fill beats follow only when both rows checked clean
     wire beat_first = op5_valid & op5_fill_hit & ~op5_first_error & ~second_error;
 
     // Stage shift
@@ -220,12 +213,10 @@ module l2c_op_ctl (
             op3_valid <= 1'b0;
             op4_valid <= 1'b0;
             op5_valid <= 1'b0;
-            op6_valid <= 1'b0;
         end else begin
             op3_valid <= op2_valid;
             op4_valid <= op3_valid;
             op5_valid <= op4_valid;
-            op6_valid <= beat_first;
         end
     end
 
@@ -252,13 +243,35 @@ module l2c_op_ctl (
         op5_set <= op4_set;
         op5_way <= op4_way;
         op5_retire <= op4_plain | swap_done;
-        op5_err <= op4_err;
-        op5_swap <= op4_swap_hit;
         op5_fill_hit <= op4_fill_hit;
         op5_first_error <= first_error;
+    end
 
-        op6_owner <= op5_owner;
-        op6_bank <= op5_set[1:0];
+    // Response loads
+    // The loads of t5 and t6 are registered per port, because they cross the block to the port
+    // bands. Only a fill's first beat still waits for its second row's check in t5. Slots are six
+    // cycles apart, so the one bank with a fill in t5 is the only one that can flag it, and the
+    // flags are ORed rather than selected.
+    wire single_next = op4_valid & (op4_plain | swap_done);
+    wire first_next = op4_valid & op4_fill_hit & ~first_error;
+    wire second_error_any = |bank_second_error;
+    reg [3:0] rsp_sure_q;
+    reg [3:0] rsp_first_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rsp_sure_q <= 4'd0;
+            rsp_first_q <= 4'd0;
+            rsp_last <= 1'b0;
+            rsp_err <= 1'b0;
+        end else begin
+            for (target = 0; target < 4; target = target + 1) begin
+                rsp_sure_q[target] <= (single_next & (op4_owner == target[1:0])) | (beat_first & (op5_owner == target[1:0]));
+                rsp_first_q[target] <= first_next & (op4_owner == target[1:0]);
+            end
+            rsp_last <= single_next | beat_first;
+            rsp_err <= single_next & op4_err;
+        end
     end
 
     // Line clears after an uncorrectable data error
@@ -281,19 +294,8 @@ module l2c_op_ctl (
             assign retire_expected[port] = retire_ahead & (op5_owner == port);
             assign retire[port] = retire_now & (op5_owner == port);
             assign op_running[port] = (bus_valid & (bus_owner == port)) | (op2_valid & (op2_owner == port)) | (op3_valid & (op3_owner == port)) | (op4_valid & (op4_owner == port)) | (op5_valid & (op5_owner == port));
-            assign rsp_load[port] = ((single_beat | beat_first) & (op5_owner == port)) | (op6_valid & (op6_owner == port));
+            assign rsp_load[port] = rsp_sure_q[port] | (rsp_first_q[port] & ~second_error_any);
         end
     endgenerate
-
-    // Response bus
-    // Each bank holds one registered row at a time, and slots on one bank are six cycles apart,
-    // so the row of stage 5 or 6 is still there when the ports take it. A fill's first row is
-    // put on the bus whatever its second row's check, because the port's load still masks it.
-    wire [1:0] row_bank = op6_valid ? op6_bank : bank5;
-    wire row_used = (single_beat & op5_swap) | (op5_valid & op5_fill_hit) | op6_valid;
-
-    assign rsp_last = single_beat | op6_valid;
-    assign rsp_err = single_beat & op5_err;
-    assign rsp_data = bank_row[128*row_bank +: 128] & {128{row_used}};
 
 endmodule

@@ -573,7 +573,6 @@ module pyroxene_l2c #(
         .bank_old_error     (bank_old_error),
         .bank_first_error   (bank_first_error),
         .bank_second_error  (bank_second_error),
-        .bank_row           (bank_row),
         .queue_resolve      (queue_resolve),
         .queue_cancel       (queue_cancel),
         .line_clear         (line_clear),
@@ -585,8 +584,7 @@ module pyroxene_l2c #(
         .retire             (retire),
         .rsp_load           (rsp_load),
         .rsp_last           (rsp_last),
-        .rsp_err            (rsp_err),
-        .rsp_data           (rsp_data)
+        .rsp_err            (rsp_err)
     );
 
     // Tag pipeline
@@ -760,7 +758,7 @@ module pyroxene_l2c #(
         .old_error    (bank_old_error[0]),
         .first_error  (bank_first_error[0]),
         .second_error (bank_second_error[0]),
-        .corrected_row (bank_row[127:0]),
+        .response_row (bank_row[127:0]),
         .error_single (bank_single[1:0]),
         .error_double (bank_double[1:0])
     );
@@ -791,7 +789,7 @@ module pyroxene_l2c #(
         .old_error    (bank_old_error[1]),
         .first_error  (bank_first_error[1]),
         .second_error (bank_second_error[1]),
-        .corrected_row (bank_row[255:128]),
+        .response_row (bank_row[255:128]),
         .error_single (bank_single[3:2]),
         .error_double (bank_double[3:2])
     );
@@ -822,7 +820,7 @@ module pyroxene_l2c #(
         .old_error    (bank_old_error[2]),
         .first_error  (bank_first_error[2]),
         .second_error (bank_second_error[2]),
-        .corrected_row (bank_row[383:256]),
+        .response_row (bank_row[383:256]),
         .error_single (bank_single[5:4]),
         .error_double (bank_double[5:4])
     );
@@ -853,10 +851,14 @@ module pyroxene_l2c #(
         .old_error    (bank_old_error[3]),
         .first_error  (bank_first_error[3]),
         .second_error (bank_second_error[3]),
-        .corrected_row (bank_row[511:384]),
+        .response_row (bank_row[511:384]),
         .error_single (bank_single[7:6]),
         .error_double (bank_double[7:6])
     );
+
+    // Response bus
+    // A bank's row is zero unless it goes out, so the rows are ORed with no bank select.
+    assign rsp_data = bank_row[127:0] | bank_row[255:128] | bank_row[383:256] | bank_row[511:384];
 
     // Error counters and status
     l2c_err_count #(.SOURCES(23)) u_err (
