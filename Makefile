@@ -15,7 +15,7 @@ PYTHON_EXE ?= python3
 .DEFAULT_GOAL := place
 
 include tools/tools.mk
--include tb/sim.mk model/murphi/model.mk
+-include tb/sim.mk tb/gate.mk model/murphi/model.mk
 
 .PHONY: synth floorplan place cts route gds report report-cts report-route early check-floorplan check-layout \
 	check-route signoff signoff-timing ci layout-picture clean
@@ -153,9 +153,12 @@ check-layout: gds
 # The whole run takes long: its log goes to a file, and only the verdict is printed.
 SIGNOFF_OUT = build/signoff
 
-signoff: check-layout
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run's figures.
+SIGNOFF_FLAGS ?=
+
+signoff: gds
 	@mkdir -p $(SIGNOFF_OUT)
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j 8 --out $(SIGNOFF_OUT)/$(DESIGN) > $(SIGNOFF_OUT)/$(DESIGN).log 2>&1; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN) > $(SIGNOFF_OUT)/$(DESIGN).log 2>&1; \
 		status=$$?; tail -3 $(SIGNOFF_OUT)/$(DESIGN).log; exit $$status
 
 signoff-timing: gds
@@ -170,18 +173,16 @@ check-route: route
 
 # Continuous integration
 # The bench on both revisions, synthesis with its cell count, the flow through detailed routing, the
-# early sign-off and the floorplan check. Negative slack or router violations fail unless
-# signoff/pending lists them.
+# early sign-off, the floorplan check, sign-off's placement, routing and slack on the routed layout,
+# and the scan and reset runs of the routed netlist with their self-checks.
 ci:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench
 	$(MAKE) --no-print-directory sim sim-original
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check-floorplan
-	@# The route stage is reported, not gated, while the committed flow stops at its global-route gate
-	@# (the ci_route row of signoff/pending); a routed layout then also runs check-route.
-	@if $(MAKE) --no-print-directory route; then $(MAKE) --no-print-directory check-route; \
-		else echo "ci: OPEN route: the flow stopped before detailed routing, see signoff/pending (ci_route)"; fi
+	$(MAKE) --no-print-directory check-route
+	$(MAKE) --no-print-directory sim-scan sim-reset-x sim-scan-selfcheck sim-reset-x-selfcheck
 
 clean:
 	rm -rf $(BUILD)

@@ -12,12 +12,14 @@ read_def $::env(DEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source flow/parasitics.tcl
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-# Extraction reaches the timer only through a SPEF file.
-set spef [file join [file dirname $::env(DEF)] clock_tree_$corner.spef]
+
+# Extraction reaches the timer only through a SPEF file, scaled to the corner.
+set spef [file join [file dirname $::env(DEF)] clock_tree.spef]
 write_spef $spef
-read_spef $spef
+scale_spef $spef $spef.$corner [dict get $corner_capacitance $corner]
+read_spef $spef.$corner
 
 set failures 0
 proc check {ok message} {

@@ -112,6 +112,39 @@ foreach inst $macros {
     check [expr {[cells_in {*}$back] == 0}] "$name has no cell within 40 um of its back"
 }
 
+# Tag channel
+set tag_channel_density 0.70
+set tag_channel_share 90.0
+# The tag pipeline's logic sits between the two tag arrays, whose pins face each other. Its cells
+# must fill the channel to no more than the placement density, and most of them must lie in it.
+set tag_upper [lindex [lmap inst $macros { if {[string match *u_tag01* [$inst getName]]} { set inst } else continue }] 0]
+set tag_lower [lindex [lmap inst $macros { if {[string match *u_tag23* [$inst getName]]} { set inst } else continue }] 0]
+set channel [list [[$tag_lower getBBox] xMin] [expr {[[$tag_lower getBBox] yMax] + $near}] [[$tag_upper getBBox] xMax] [expr {[[$tag_upper getBBox] yMin] - $near}]]
+lassign $channel channel_x0 channel_y0 channel_x1 channel_y1
+set channel_area [expr {[um [expr {$channel_x1 - $channel_x0}]] * [um [expr {$channel_y1 - $channel_y0}]]}]
+set channel_used 0.0
+set tag_cells 0
+set tag_inside 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set inside [expr {$x > $channel_x0 && $x < $channel_x1 && $y > $channel_y0 && $y < $channel_y1}]
+    if {$inside} { set channel_used [expr {$channel_used + [um [$master getWidth]] * [um [$master getHeight]]}] }
+    if {[string match u_tags.* [$inst getName]]} {
+        incr tag_cells
+        incr tag_inside $inside
+    }
+}
+set channel_utilization [expr {100.0 * $channel_used / $channel_area}]
+set tag_share [expr {$tag_cells ? 100.0 * $tag_inside / $tag_cells : 0.0}]
+check [expr {$channel_utilization <= 100.0 * $tag_channel_density}] [format "tag channel %.0f x %.0f um, %.1f%% used, within the placement density of %.0f%%" \
+    [um [expr {$channel_x1 - $channel_x0}]] [um [expr {$channel_y1 - $channel_y0}]] $channel_utilization [expr {100.0 * $tag_channel_density}]]
+check [expr {$tag_cells > 0 && $tag_share >= $tag_channel_share}] [format "%d of %d tag pipeline cells (%.1f%%) in the tag channel, at least %.0f%%" \
+    $tag_inside $tag_cells $tag_share $tag_channel_share]
+
 # Pin sides
 set middle [expr {([$core xMin] + [$core xMax]) / 2}]
 set rules {
@@ -151,7 +184,12 @@ proc loads_through_buffers {net {inverted 0}} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set master [[$iterm getInst] getMaster]
-        if {[regexp {^sg13g2_(buf|dlygate|inv)} [$master getName] all kind]} {
+        set through [regexp {^sg13g2_(buf|dlygate|inv)} [$master getName] all kind]
+        if {[string match scan_out_gate_* [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+            set through 1
+            set kind and
+        }
+        if {$through} {
             set parity [expr {$kind eq "inv" ? !$inverted : $inverted}]
             foreach output [[$iterm getInst] getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {

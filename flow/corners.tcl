@@ -21,3 +21,14 @@ proc sram_hold_margin {margin} {
         set_clock_uncertainty -hold [expr {0.05 + $margin}] [sta::db_to_sta_pin [$inst findITerm A_CLK]]
     }
 }
+
+# Routed parasitics by corner
+proc read_routed_parasitics {spef} {
+    global rcx_rules corner_capacitance
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $spef.spef
+    foreach {corner factor} $corner_capacitance {
+        scale_spef $spef.spef $spef.$corner.spef $factor
+        read_spef -corner $corner $spef.$corner.spef
+    }
+}

@@ -165,7 +165,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Setup repair
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 

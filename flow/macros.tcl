@@ -99,15 +99,21 @@ foreach bank {0 1 2 3} y $bank_ys orient {R0 MX R0 MX} {
 # Check-bit macros
 # They stand side by side in the bands over the east end of the column, where the bands are tallest,
 # back to back with the column and with their pins facing the band. The spine's ends stay open, and
-# their wires reach channels A and B down the spine.
+# their wires reach channels A and B down the spine. The two of a band keep check_gap between them:
+# abutted on the site grid they left a 0.32 um seam, in which the kit's rules NBL.c, NBL.d and NW.b1
+# flagged their well and buried-layer edges (run r06).
 set check_width [lindex [macro_size $block *u_bank0*${check_part}*] 0]
+if {$column_east - 2 * $check_width - $check_gap < $core_x0} {
+    error [format "macros: two check-bit macros and their gap need %.1f um, the column gives %.1f um" \
+        [expr {2 * $check_width + $check_gap}] [expr {$column_east - $core_x0}]]
+}
 foreach banks {{0 1} {2 3}} y [list [expr {$upper_top + $halo_other}] [expr {$lower_bottom - $halo_other - $check_height}]] \
         orient {MX R0} {
-    set x [expr {$column_east - 2 * $check_width}]
+    set x [expr {$column_east - 2 * $check_width - $check_gap}]
     foreach bank $banks {
         set inst [find_macro *u_bank${bank}*${check_part}*]
         put_macro $inst $x $y $orient
-        set x [lindex [macro_box $inst] 2]
+        set x [expr {[lindex [macro_box $inst] 2] + $check_gap}]
     }
 }
 

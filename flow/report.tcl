@@ -19,7 +19,7 @@ if {$stage eq "placed"} {
     estimate_parasitics -placement
 } elseif {$stage eq "route"} {
     set_propagated_clock [all_clocks]
-    extract_parasitics -for_timing -ext_model_file $rcx_rules
+    read_routed_parasitics $::env(OUT_DIR)/reports/route_parasitics
 } else {
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement

@@ -55,7 +55,7 @@ proc split_reset_net {net name} {
         set buffer [insert_buffer -buffer_cell $reset_buffer -load_pins $pins -location $location \
             -buffer_name ${name}_$index -net_name ${name}_$index]
         set inst [$block findInst [get_full_name $buffer]]
-        set_net_routing -layers $reset_layers [get_nets [[[$inst findITerm X] getNet] getName]]
+        route_net_on_layers [[[$inst findITerm X] getNet] getName] $reset_layers
         set_dont_touch $buffer
         split_reset_net [[$inst findITerm X] getNet] ${name}_$index
         incr index
@@ -107,6 +107,6 @@ proc build_reset_tree {sync name} {
     puts [format "reset: %s moved to %.0f %.0f um, %d loads, %d buffers taken off" \
         $sync [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [llength $loads] [llength $buffers]]
 
-    set_net_routing -layers $reset_layers [get_nets [$net getName]]
+    route_net_on_layers [$net getName] $reset_layers
     split_reset_net $net $name
 }

@@ -25,7 +25,7 @@ puts [format "route: global route before repair, setup %.3f ns (TNS %.3f) at the
     [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] [worst_slack -min -corner fast]]
 for {set round 0} {$round < $repair_rounds} {incr round} {
     global_route -start_incremental
-    repair_design
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     repair_timing -setup -setup_margin 0.0
     detailed_placement
     global_route -end_incremental
@@ -57,20 +57,33 @@ check_placement -verbose
 detailed_route -output_drc $::env(OUT_DIR)/reports/route_drc.rpt -droute_time_limit $route_time_limit -verbose 1
 
 # Repair on extracted wires
-# Setup, then hold at both corners with the SRAM margin, and the nets that changed are routed again.
-extract_parasitics -for_timing -ext_model_file $rcx_rules
-puts [format "route: routed, setup %.3f ns (TNS %.3f) at the slow corner, hold %.3f ns slow and %.3f ns fast" \
-    [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0.0
-sram_hold_margin [expr {$sram_hold_margin - $hold_margin}]
-repair_timing -hold -hold_margin $hold_margin
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-detailed_placement
-global_route -end_incremental
-detailed_route -output_drc $::env(OUT_DIR)/reports/route_drc.rpt -droute_time_limit $route_time_limit -verbose 1
+# Each round times both corners on the extracted wires, scaled as sign-off reads them, repairs slew
+# and load, setup, then hold at both corners with the SRAM margin, and slew and load once more,
+# since the other repairs can break them again. Only the changed nets are routed again. The rounds
+# end once nothing is left to repair.
+proc routed_state {} {
+    list [worst_slack -max -corner slow] [worst_slack -min -corner slow] [worst_slack -min -corner fast] \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]
+}
+for {set round 0} {1} {incr round} {
+    read_routed_parasitics $::env(OUT_DIR)/route
+    lassign [routed_state] setup hold_slow hold_fast slews loads
+    puts [format "route: routed round %d, setup %.3f ns (TNS %.3f) at the slow corner, hold %.3f ns slow and %.3f ns fast, %d slew and %d load violations" \
+        $round $setup [total_negative_slack -max -corner slow] $hold_slow $hold_fast $slews $loads]
+    if {$round == $routed_rounds || ($setup >= $routed_setup_margin && min($hold_slow, $hold_fast) >= 0.0 && $slews + $loads == 0)} break
+
+    global_route -start_incremental
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    repair_timing -setup -setup_margin $routed_setup_margin
+    sram_hold_margin [expr {$sram_hold_margin - $hold_margin}]
+    repair_timing -hold -hold_margin $hold_margin
+    read_sdc $::env(SDC)
+    set_propagated_clock [all_clocks]
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $::env(OUT_DIR)/reports/route_drc.rpt -droute_time_limit $route_time_limit -verbose 1
+}
 
 # Fill and supplies
 filler_placement $fill_cells

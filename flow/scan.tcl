@@ -115,7 +115,18 @@ proc connect_chain {block chain flops} {
         incr index
     }
 
-    # The RTL ties each scan output low behind its port buffer; the tail's Q takes over that buffer's input.
+    # Scan output gate
+    # The RTL ties each scan output low. The tail reaches its port only under test_mode, so that the
+    # port stays low in the functional mode, as in the RTL, rather than showing a flop without reset.
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_out_gate] scan_out_gate_$chain]
+    $gate setLocation {*}[[lindex $flops end] getLocation]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect [port_net $block test_mode]
+    set previous [odb::dbNet_create $block scan_out_gated_$chain]
+    [$gate findITerm X] connect $previous
+
+    # The tail takes over the input of the port buffer that the RTL's tie drove.
     set out [$block findBTerm scan_out\[$chain\]]
     set out_net [$out getNet]
     set driver ""

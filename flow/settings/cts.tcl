@@ -26,9 +26,17 @@ set sram_groups {
     band_south    {*u_bank2*u_check* *u_bank3*u_check*}
 }
 
+# Electrical margins
+# Slew and load keep a tenth of their limits in hand for what later wires add. Repair to the
+# limits left pins up to 10% over them on the routed layout (run r07a).
+set slew_margin 10
+set cap_margin 10
+
 # Repair
+# Setup keeps a margin here, since global routes read the long wires round the SRAMs nearly 3 ns
+# worse than the placement's estimate did (run r07a), and cells still move freely at this stage.
 # Hold is repaired at both corners with a small margin, and the SRAM clock pins get more, since the
 # macros' input hold grows with slew and our estimate of it is rough.
-set setup_margin 0.0
+set setup_margin 0.4
 set hold_margin 0.03
 set sram_hold_margin 0.1

@@ -18,9 +18,12 @@ set corridor_height 115.0
 
 # Spine, east strip and the gap in the bank rows
 # The east strip takes the place of the bank rows' east halo. A gap narrower than the least below is
-# not opened, and the spine takes that width instead.
+# not opened, and the spine takes that width instead. The row gap carries most north-south wires
+# between the channels and the corridor: at 131 um its global routes asked up to 149% of what
+# detailed routing can fill (runs r08 and r10), and r10 stopped there, so the east strip, which
+# carries few wires, gave it 40 um.
 set spine_width 250.0
-set east_strip_width 100.0
+set east_strip_width 60.0
 set row_gap_least 60.0
 
 # Keep-outs around the SRAMs
@@ -28,6 +31,10 @@ set row_gap_least 60.0
 set halo_channel 20.0
 set halo_other 40.0
 set mouth_depth 30.0
+
+# Space between the two check-bit macros of a band, above the kit's least well and buried-layer
+# spacing of 3.2 um between separate macros
+set check_gap 4.0
 
 # Least room for logic between a check-bit macro's pins and the core edge, and least band beside the
 # bank rows for the ports

@@ -6,6 +6,7 @@ set place_seed 1
 # Scan chains
 set core_chains 15
 set fab_chains 1
+set scan_out_gate sg13g2_and2_1
 
 # SRAM capture flops
 # Distance from the pin edge, just beyond the channel halo

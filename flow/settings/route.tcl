@@ -7,6 +7,12 @@
 # little, since larger cuts sent the long response and bank nets on detours of millimetres.
 set layer_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1}
 
+# Electrical margins
+# Slew and load keep a tenth of their limits in hand for what later wires add. Repair to the
+# limits left pins up to 10% over them on the routed layout (run r07a).
+set slew_margin 10
+set cap_margin 10
+
 # Repair on the global routes
 # The second round takes up what the rerouted nets of the first one changed. A third one made it
 # worse again (-0.50 to -2.15 ns), as its rerouted nets found new detours.
@@ -19,6 +25,12 @@ set sram_hold_margin 0.1
 # routes read setup about 0.6 ns worse than extraction after detailed routing does, and r06 passed
 # the old gate of -0.6 ns at -0.59 ns, so a small change of placement could stop a converging run.
 set route_min_slack -1.0
+
+# Repair on extracted wires
+# At most this many rounds, each with a detailed route of the changed nets. Setup keeps a little in
+# hand for the fill and the wires that the last round adds.
+set routed_rounds 4
+set routed_setup_margin 0.05
 
 # Antennas
 set antenna_diode sg13g2_antennanp
