@@ -117,7 +117,9 @@ Run                         What it covers
                             first cycle out of reset, a reset in each of 14
                             cycles of an INJECT write, registers read in the
                             middle of a long core reset, a core reset during
-                            status reads
+                            status reads, and a STATUS read in the middle of a
+                            core reset asserted in each of 12 cycles of the
+                            status crossing's handshake
 ``+test=registers``         the register map, writes to read-only and unmapped
                             offsets, INJECT with ARM 0, narrow writes, and
                             transfers with ``hsel``, ``htrans`` or ``hready`` low,
@@ -140,7 +142,8 @@ Run                         What it covers
                             line clear and a tag write pending together, a fill
                             beat written in t4 of a fill, swap or partial store
                             hit on its bank, and a store and a fill beat writing
-                            two banks in one cycle under a bank injection
+                            banks 0 and 1, or banks 0 and 2, in one cycle under
+                            a bank injection
 ``+test=sets``              every set: four ways filled, hits in a pattern of the
                             set's own, a store, a fifth line and all lines read
                             back, so that each set's pseudo-LRU and each bank row
@@ -236,34 +239,51 @@ mutants, control logic         20 of 20   sign-off mutants, twelve runs
 With the first nine runs alone the mutants gave 24 of 30 and 18 of 20, which
 fails. The new parts of ``errors`` (single errors in every bank), ``fetches``
 (a line clear beside a tag write) and the ``sets`` run caught four of those
-survivors. Four survive and are listed below.
+survivors. Four survived the sign-off draw. Mutants 15 and 20 are now caught
+by both bench builds. Mutant 4 fails in the simulator but changes nothing in
+the Verilator build, and mutant 19 changes no output at all. The sign-off
+mutant run has not been repeated since.
 
-====== ===================================================== ===================
-Number Mutant                                                Why no run fails
-====== ===================================================== ===================
-4      the port select of the write-bus word is out of       the bus word's
-       range                                                 data reaches no
-                                                             output apart from
-                                                             its check
-15     bank 0's write drops out of the injection priority    ``fetches`` writes
-                                                             banks 0 and 1 in
-                                                             one cycle under an
-                                                             armed flip, in both
-                                                             orders, and no
-                                                             output changes
-19     the data SRAM's read register also loads in a write   ``fetches`` and
-       cycle                                                 ``random`` write
-                                                             fill beats in t4 of
-                                                             hits on their bank,
-                                                             and no output
-                                                             changes
-20     the status crossing's first synchronizer flop stuck   the crossing is
-       at 1                                                  only bounded (8
-                                                             ``fab_clk``
-                                                             cycles), so the
-                                                             bench reads after
-                                                             it settles
-====== ===================================================== ===================
+====== ===================================================== ====================
+Number Mutant                                                Result
+====== ===================================================== ====================
+4      the write-bus word's port offset multiplied by 584    ``errors`` and ten
+       instead of 72                                         other runs fail in
+                                                             the simulator, since
+                                                             ports 1 to 3 select
+                                                             beyond the vector
+                                                             and read X. The
+                                                             Verilator build
+                                                             keeps the index to
+                                                             nine bits, and 584
+                                                             is 72 + 512, so it
+                                                             computes the
+                                                             unmutated word and
+                                                             no stimulus can
+                                                             catch it there
+15     bank 0's write drops out of bank 2's injection        ``fetches`` fails
+       priority                                              (banks 0 and 2
+                                                             written in one
+                                                             cycle)
+19     bank 0's low data array also reads in a write cycle   cannot be caught,
+                                                             see below
+20     the status crossing's first liveness flop stuck at 1  ``resets`` fails
+                                                             (a core reset that
+                                                             finds the request
+                                                             toggle at rest
+                                                             leaves the last
+                                                             copy showing)
+====== ===================================================== ====================
+
+Mutant 19 changes only what the array shows on its outputs after a write.
+The capture registers load at the end of t3 and, for a fill, at the end of t4,
+and each time the last access to the array was the read of t2 or t3. A bank
+is not written in a cycle in which a slot uses it (t2, t3 and t5), a fill beat
+written in t4 shows only after the edge that ends t4, and without early
+release the t5 write of one slot never meets the t2 or t3 of the next on the
+same bank. A scratch copy of the design with a shadow array that reads in
+write cycles showed different array outputs after writes in every run, but
+never at a capture.
 
 The points that coverage did not reach are a miss meeting the failure of the
 fetch it waits on in one cycle, the reset synchronizers' ``test_mode`` bypass,
