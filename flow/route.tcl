@@ -63,16 +63,50 @@ detailed_route -output_drc $::env(OUT_DIR)/reports/route_drc.rpt -droute_time_li
 # end once nothing is left to repair.
 proc routed_state {} {
     list [worst_slack -max -corner slow] [worst_slack -min -corner slow] [worst_slack -min -corner fast] \
-        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [llength [slow_clock_pins]]
+}
+
+# Register clock pins whose edge is slower than the clock slew limit at the slow corner
+proc slow_clock_pins {} {
+    global clock_slew_limit
+    set pins {}
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property $pin slew_max] > $clock_slew_limit} { lappend pins $pin }
+    }
+    return $pins
+}
+
+# Each clock net with slow sinks gets a buffer beside them, which drives them over a short wire.
+set clock_buffers 0
+proc buffer_slow_clock_pins {} {
+    global clock_buffers clock_slew_buffer
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set by_net [dict create]
+    foreach pin [slow_clock_pins] { dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin }
+    dict for {net pins} $by_net {
+        set x 0.0
+        set y 0.0
+        foreach pin $pins {
+            lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] pin_x pin_y
+            set x [expr {$x + $pin_x}]
+            set y [expr {$y + $pin_y}]
+        }
+        set location [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]]
+        insert_buffer -buffer_cell $clock_slew_buffer -load_pins $pins -location $location \
+            -buffer_name clock_slew_$clock_buffers -net_name clock_slew_$clock_buffers
+        puts "route: [llength $pins] clock pins of $net behind clock_slew_$clock_buffers"
+        incr clock_buffers
+    }
 }
 for {set round 0} {1} {incr round} {
     read_routed_parasitics $::env(OUT_DIR)/route
-    lassign [routed_state] setup hold_slow hold_fast slews loads
-    puts [format "route: routed round %d, setup %.3f ns (TNS %.3f) at the slow corner, hold %.3f ns slow and %.3f ns fast, %d slew and %d load violations" \
-        $round $setup [total_negative_slack -max -corner slow] $hold_slow $hold_fast $slews $loads]
-    if {$round == $routed_rounds || ($setup >= $routed_setup_margin && min($hold_slow, $hold_fast) >= 0.0 && $slews + $loads == 0)} break
+    lassign [routed_state] setup hold_slow hold_fast slews loads clock_slews
+    puts [format "route: routed round %d, setup %.3f ns (TNS %.3f) at the slow corner, hold %.3f ns slow and %.3f ns fast, %d slew and %d load violations, %d slow clock pins" \
+        $round $setup [total_negative_slack -max -corner slow] $hold_slow $hold_fast $slews $loads $clock_slews]
+    if {$round == $routed_rounds || ($setup >= $routed_setup_margin && min($hold_slow, $hold_fast) >= 0.0 && $slews + $loads + $clock_slews == 0)} break
 
     global_route -start_incremental
+    buffer_slow_clock_pins
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     repair_timing -setup -setup_margin $routed_setup_margin
     sram_hold_margin [expr {$sram_hold_margin - $hold_margin}]

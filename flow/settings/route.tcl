@@ -29,8 +29,15 @@ set route_min_slack -1.0
 # Repair on extracted wires
 # At most this many rounds, each with a detailed route of the changed nets. Setup keeps a little in
 # hand for the fill and the wires that the last round adds.
-set routed_rounds 4
+set routed_rounds 6
 set routed_setup_margin 0.05
+
+# Clock slew at the registers
+# Sign-off bounds the clock edge at every register to 150 ps at the typical corner, which the slow
+# corner reads about 1.3 times slower. On the first routed layout of these scripts three flops of one
+# leaf cluster, beyond an SRAM from its buffer, saw 167 ps there and 217 ps at the slow corner.
+set clock_slew_limit 0.18
+set clock_slew_buffer sg13g2_buf_8
 
 # Antennas
 set antenna_diode sg13g2_antennanp
