@@ -129,11 +129,13 @@ floorplan, clock-tree and TopMetal2 checks in ``checks/``.
      - All four duplicate-tag arrays stack above the corridor with two
        compare channels, and the tag arrays sit below it around a 300 um
        channel.
-     - layout runs r05 and r06, with ``checks/floorplan.tcl`` (macros facing
-       their channels, halos free)
-     - open. The macros stand as planned and the layout routes, but no
-       record gives the tag channel's placed utilization or shows that the
-       tag logic fits inside the channel
+     - layout runs r05, r06 and r11a, with ``checks/floorplan.tcl`` (macros
+       facing their channels, halos free, and the tag channel's use)
+     - closed on r11a. The tag channel between the halos is 784 x 261 um and
+       52.8% used after placement, under the placement density of 70%, and
+       1,238 of the 1,286 tag pipeline cells (96.3%) lie in it, against the
+       check's least of 90%. The check failed as it should on the unplaced
+       floorplan (0 of 978 cells in the channel)
    * - R12. ``mc_rdata`` fed both bank channels, which are about 590 um apart
        with SRAM rows between them, and the only short path was the 40 um east
        halo that the corridor's 381 pins already needed.

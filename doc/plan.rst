@@ -304,6 +304,13 @@ after it became the head), and each port therefore behaves identically cycle
 for cycle. The original revision is kept as a patch that make applies to a copy
 of the RTL.
 
+**Freeze.** The RTL of the frozen revision is that of commit f5f89f7, the last
+change being the response bus of r07, which the routed timing of r06 called
+for. Sign-off met timing on the layout built from it (r11a). From that commit
+on, an RTL change needs a reason from a report, a review row or a failing test,
+given in its commit message and its run record. The early slot release is
+applied to the frozen revision as an ECO (below).
+
 Early slot release (ECO)
 ------------------------
 
@@ -416,25 +423,26 @@ than the bank rows, so the bands above and below the column are 283 um, and the
 check-bit macros stand there side by side over the east end of the column,
 banks 0 and 1 in band N and banks 2 and 3 in band S. They stand back to back
 with the column, leave 72 um of rows beside their pins, and their wires reach
-channels A and B down the spine. In r06 the two macros of a pair stand 0.32 um
-apart. The full sign-off run on the r06 layout found 20 well-spacing violations
-(NBL.c, NBL.d and NW.b1 in the PDK's rules) along that seam, so the pair needs
-a gap of at least 3.2 um, for which the band has room.
+channels A and B down the spine. In r06 the two macros of a pair stood 0.32 um
+apart, and the full sign-off run on that layout found 20 well-spacing violations
+(NBL.c, NBL.d and NW.b1 in the PDK's rules) along the seam. The rules ask for
+3.2 um between separate buried layers, so from r07 the two macros of a pair
+stand 4 um apart, for which the band has room.
 
 **Outline.** The outline is derived from the synthesized cell area with flops
 counted as scan flops. An allowance covers what repair, the clock tree and
 hold cells add. In r01 placement alone added 13.7%, and the tree and hold cells
 add a few percent more, so we allow 17%. With the synthesis of the current RTL
-(56,323 cells, r02 onwards) the arithmetic is:
+(56,229 cells from r07, 56,323 before) the arithmetic is:
 
 ============================================ ======================================
 Item                                         Value
 ============================================ ======================================
-cells, flops as scan flops                   1,406,227 um2
-allowance, 17%                               239,059 um2
+cells, flops as scan flops                   1,406,035 um2
+allowance, 17%                               239,026 um2
 SRAMs (18, sizes from their LEF)             1,770,374 um2
-placed area                                  3,415,660 um2
-core at 62% utilization                      5,509,129 um2
+placed area                                  3,415,435 um2
+core at 62% utilization                      5,508,766 um2
 core at 3:2, on the site and row grid        2,874.72 x 1,916.46 um
 die, with margins of 10.08 um and 11.34 um   2,894.88 x 1,939.14 um, 5.61 mm2
 ============================================ ======================================
@@ -443,21 +451,24 @@ The width is rounded up to the 0.48 um sites and the height to the 3.78 um
 rows, and the margins are the 10 um of the plan rounded up to the same grid.
 The die stays well under the specification's 7 mm2. The utilization of this
 outline is 57.7% with the synthesized cells and 62.0% with the allowance. The
-routed layout measured 62.4% (r05) and 62.2% (r06).
+routed layout measured 62.4% (r05), 62.2% (r06) and 62.7% (r11a).
 
 **Width.** The narrowest core that holds the column, the spine with its halos,
 a bank row of two data macros and the east strip is 784.48 + 2 x 20 + 250 +
-2 x 784.48 + 100 = 2,743.4 um. The outline is 131.3 um wider than that, and we
+2 x 784.48 + 60 = 2,703.4 um. The outline is 171.3 um wider than that, and we
 open the difference as a gap between the two data macros of each bank row, with
 the spine kept at 250 um. The gap gives the banks' logic room beside their pins
-(91 um of rows between the 20 um halos), and it gives the corridor a way north
+(131 um of rows between the 20 um halos), and it gives the corridor a way north
 and south between the bank rows, which the SRAMs otherwise close on Metal1 to
 Metal4. With the spare width in the spine instead (366 um, r02), the global
 route overflowed at the corridor between banks 1 and 2, with 1,783 nets against
 1,078 tracks (r04). The east strip replaces the bank rows' east halo. It
 carries the registered copy of ``mc_rdata`` (about 130 wires) from channel A
 south to channel B, which has no other path around the bank rows, and it gives
-the corridor's east pins room to spread.
+the corridor's east pins room to spread. It was 100 um wide until r10. With a
+131 um gap the global routes asked up to 149% of what detailed routing can fill
+in the gap between the channels and the corridor, and r10 stopped there, so
+the strip gave 40 um to the gap (r11a).
 
 **Height.** The bank side is laid out first. Each bank channel is 235 um with
 its halos, the corridor is 115 um, and the bands beside the bank rows take what
@@ -499,8 +510,8 @@ channels A and B       235               195               two banks each, with 
 corridor               195               115               miss buffers, write queue,
                                                            pass-through
 spine                  290               250               sequencer, head registers, buses
-row gap                131.3             91                bank logic, north-south wires
-east strip             100               100               ``mc_rdata`` copy, east pins
+row gap                171.3             131               bank logic, north-south wires
+east strip             60                60                ``mc_rdata`` copy, east pins
 bands beside the rows  243               203               ports, response registers
 bands beside the       323               72 beside the     ports, registers (N), resets and
 column                                   check-bit macros  scan (S), check-bit capture
@@ -518,7 +529,8 @@ detailed routing (r04). With the bank side laid out first the channels have
 
 The tag channel needs about 120 um by the estimate. At 300 um it leaves room
 for the loop's drivers, and the compare channels hold only the duplicate-tag
-check and compare. No run has measured how full the channels are.
+check and compare. On the placed r11a layout the tag channel's rows are 52.8%
+used, and 96.3% of the tag pipeline's cells lie in it (floorplan check).
 
 **Wiring.** The TDM bus keeps the north-south wiring small. Each band sends
 two head loads (about 45 bits each), its 72-bit write-data bus and the
@@ -712,9 +724,11 @@ The invalidations leave at the pins in t4, four cycles after the slot opens,
 within the specification's limit of five. Their path from the sharer flags to
 the port registers at the bands (up to about 2.6 mm) has the whole of t3.
 
-No run has reported the slot loop, the t2 path or the invalidation path on its
-own, and none of them is among the failing endpoints below, so the estimates
-above stand. The placed and routed paths are:
+No run has reported the slot loop or the invalidation path on its own, and
+neither is among the failing endpoints below. The t2 path was, on r07a, where
+the duplicate-tag compare reached ``inv_sent`` 0.85 ns late by the router's
+extraction, with unbuffered wires between its gates. Repair closed it on the
+later layouts without the direct compare. The placed and routed paths are:
 
 ======================================== ========== ========== ===============================
 Layout                                   Setup (ns) Hold (ns)  Worst paths
@@ -725,19 +739,29 @@ r01, placed, ideal clocks                -0.294     --         head entry select
 r06, router's extraction                 0.001      0.043      --
 r06, sign-off                            -0.541     0.045      48 endpoints on the response
                                                                buses
+r07a, sign-off                           -1.222     --         error-injection mask to the
+                                                               ports' entries, duplicate-tag
+                                                               compare to ``inv_sent``
+r08, sign-off                            -0.441     0.035      a bank's shown row to the
+                                                               ports' response registers
+r11a, router's scaled extraction         0.053      0.059      --
+r11a, sign-off                           0.250      0.073      --
 ======================================== ========== ========== ===============================
 
 Both kinds of path in r01 were cut in the RTL. The port decodes its head from
 a head register of its own, and a bank's corrected word is registered once
-before it crosses to the ports, which puts the responses at t6. On the routed
-r06 layout the router's extraction meets setup and hold. The full sign-off run
-on that layout reads setup 0.54 ns worse, at the slow corner in the functional
-mode, on 48 endpoints of the response buses from the op pipeline across the
-spine to the port registers (``u_op`` to ``u_port2.rsp_data`` at worst). Its
-loads are about 10% higher, so it also finds 8 pins over the slew limit and 5
-over the capacitance limit at the slow corner. Hold passes at every corner and
-mode. The next layout is to be repaired against the sign-off parasitics, or
-with a margin of that size (r06).
+before it crosses to the ports, which puts the responses at t6. On r06 the
+full sign-off run read setup 0.54 ns worse than the router, on 48 endpoints
+from the op pipeline's response select across the spine to the port
+registers. The RTL then took the select off that path (r07, section "The
+slot"). The rest of the gap was the flow's: its extraction took the vias
+at almost no resistance, and sign-off times the slow corner with 12% more
+wire capacitance than the typical extraction and the fast corner with 12%
+less. The flow now extracts with the technology LEF's via resistance, scales
+the extraction per corner as sign-off does, and repairs in rounds until
+setup, hold, slew and load are met. On r11a sign-off met setup by 0.25 ns and
+hold by 0.073 ns, and every slew and load limit, in both modes and at every
+corner (runs r07 to r11).
 
 Power grid
 ----------
