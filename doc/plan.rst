@@ -746,6 +746,7 @@ r08, sign-off                            -0.441     0.035      a bank's shown ro
                                                                ports' response registers
 r11a, router's scaled extraction         0.053      0.059      --
 r11a, sign-off                           0.250      0.073      --
+r12, whole sign-off, clean checkout      0.194      0.073      --
 ======================================== ========== ========== ===============================
 
 Both kinds of path in r01 were cut in the RTL. The port decodes its head from

@@ -17,10 +17,24 @@ Run                     Stage  WNS (ns) TNS (ns) Hold (ns) Overflow DRC   Area (
 ``r04_global_route``    groute -2.10    --       --        no       --    --
 ``r05_bank_channels``   route  -0.014   -0.032   0.057     no       0     1,668,178
 ``r06_port_buffers``    route  0.001    0        0.043     no       0     1,655,063
+``r07_r11_closure``     route  -0.845   -5.58    0.062     no       0     1,650,376
+  (r07a)
+``r07_r11_closure``     route  0.021    0        -0.015    no       0     1,661,392
+  (r08)
+``r07_r11_closure``     groute stopped  --       --        yes      --    --
+  (r09, r10)
+``r07_r11_closure``     route  0.053    0        0.055     no       0     1,683,094
+  (r11a)
+``r12_signoff``         route  0.051    0        0.055     no       0     1,682,782
 ======================= ====== ======== ======== ========= ======== ===== ==========
 
-Sign-off read the routed layouts at -0.633 ns (r05) and -0.541 ns (r06) of
-setup (``make signoff-timing``), see their records.
+Sign-off read the routed layouts at -0.633 ns (r05), -0.541 ns (r06),
+-1.222 ns (r07a), -0.441 ns (r08), +0.250 ns (r11a) and +0.194 ns (r12) of
+setup, see their records. From r11a on the route stage's figures come from
+the extraction scaled to each corner as sign-off reads it (1.12 and 0.88 times
+the typical capacitance). Those of r08 come from the unscaled extraction with
+the LEF's via resistance, and the earlier ones from the router's extraction
+with vias of almost no resistance.
 
 Columns
 -------

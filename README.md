@@ -12,31 +12,35 @@ at 125 MHz, with 18 SRAM macros.
 
 ## Status
 
-Not signed off. The block is synthesized, placed, clock-tree built, routed and
-streamed to GDS at full size (layout run r06, commit c7bdb89, RTL of commit
-6f507a7), and the whole sign-off has run on that layout. It ends in SIGNOFF
-FAIL: setup misses by 0.54 ns at the slow corner, 13 pins are over their slew
-or capacitance limit, three scan inputs lacked a buffer, and DRC finds 20
-well-spacing markers in the seam between the two check-bit macros of each
-band. Each open item is listed with its
-figure in [signoff/pending](signoff/pending). The testbench, coverage,
-mutants, equivalence, RTL match, LVS, IR drop, power and routing checks pass.
-The early-slot-release ECO has not been started.
+**SIGNOFF PASS** on layout r12: `make signoff` from a clean checkout of commit d88c7f8 passed all 29 applicable sign-off checks (see [runs/r12_signoff.rst](runs/r12_signoff.rst)). Figures below are from that run unless a row says otherwise.
+
+The block is synthesized, placed, clock-tree built, routed and streamed to GDS
+at full size (layout run r12), and `make signoff` has rebuilt every stage from
+a clean checkout of commit d88c7f8 and run the whole sign-off on it. The RTL is
+frozen at commit f5f89f7 (see the plan's RTL revisions). Open items are listed
+with their figures in [signoff/pending](signoff/pending): the project's own
+clock-tree check still finds 0.58 ns of core_clk skew at the slow corner
+(0.31 ns at the fast one) and an SRAM clock lead of up to 0.88 ns, beyond the
+bounds that it sets itself (0.30 ns and 0.8 ns), while sign-off's clock checks
+pass. Two of sign-off's 30 mutants survive (4 and 19); the verification
+document gives why no legal stimulus reaches an output through them. The
+early-slot-release ECO has not been started.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk setup, slow corner | 8.0 ns, 0.25 ns uncertainty, 5% OCV | WNS -0.541 ns (open) | sign-off on r06 |
-| hold, slow and fast corners | no negative slack | +0.045 ns | sign-off on r06 |
-| fab_clk, shift mode | 10 ns and 40 ns | met | sign-off on r06 |
-| per-core interval, all hitting | at most 24 cycles | 24 | bench run workload, commit 6f507a7 |
-| burst stall, ENTRIES requests | 0 cycles | 0 | bench run workload, commit 6f507a7 |
-| cells | about 95,000 | 56,323 after synthesis, about 82,000 placed, ENTRIES = 16 | sign-off on r06 |
-| die area | under 7 mm2 | 5.61 mm2 (2,894.9 x 1,939.1 um) | r06 |
-| utilization | 62% | 62.2% routed | r06 |
-| IR drop | 3% per rail | passes | sign-off on r06 |
-| power, workload | | 57.8 mW | sign-off on r06 |
-| DRC | no marker | 20 markers, 3 rules (open) | sign-off on r06 |
-| LVS | clean | clean | sign-off on r06 |
+| core_clk setup, slow corner | 8.0 ns, 0.25 ns uncertainty, 5% OCV | WNS +0.194 ns | sign-off on r12 |
+| hold, every corner and mode | no negative slack | +0.073 ns | sign-off on r12 |
+| fab_clk, shift mode | 10 ns and 40 ns | met | sign-off on r12 |
+| per-core interval, all hitting | at most 24 cycles | 24 | bench run workload, commit c07611d |
+| burst stall, ENTRIES requests | 0 cycles | 0 | bench run workload, commit c07611d |
+| cells | about 95,000 | 56,229 after synthesis, 86,147 placed and routed, ENTRIES = 16 | r12 |
+| die area | under 7 mm2 | 5.61 mm2 (2,894.9 x 1,939.1 um) | r12 |
+| utilization | 62% | 62.7% routed | r12 |
+| IR drop | 3% per rail | 0.196% (2.35 mV) | sign-off on r12 |
+| power, workload | | 56.3 | sign-off on r12 |
+| DRC | no marker | 0 markers (density not checked) | sign-off on r12 |
+| LVS | clean | clean | sign-off on r12 |
+| scan chains | 16, balanced per clock | 15 of 1,019 or 1,020 flops on core_clk, one of 471 on fab_clk, all shift end to end | make sim-scan on r12 |
 
 The cell count stays far below the planned 95,000 with every unit at full
 size and the largest accepted buffer depth, see the plan's Sizes section.
@@ -49,21 +53,22 @@ The test command, which CI runs:
     make ci
 
 It runs the sign-off's lock, design and bench checks, the testbench on both
-RTL revisions, synthesis with the cell count, placement, the early sign-off
-check on the placed layout and the project's floorplan check. It then runs
-the route stage and reports it without failing: a clean build of the
-committed flow stops at its global-route gate (-2.09 ns), although the r06
-layout was routed by the flow shortly before its last edits. That gap is
-open (ci_route in signoff/pending). `make model` runs the protocol
-model checks (rumur) outside CI. `make signoff` rebuilds every stage from
-a clean checkout and runs the whole sign-off.
+RTL revisions, synthesis with the cell count, placement with the early
+sign-off check and the project's floorplan check, the route stage with
+sign-off's placement, macro, grid, routing and slack checks on the routed
+layout, and the scan-shift and four-state reset runs of the routed netlist
+with their self-checks. `make signoff` rebuilds every stage whose inputs
+changed and runs the whole sign-off (about 70 minutes, most of it DRC), and
+`make check-layout` runs the project's own floorplan, clock-tree and
+TopMetal2 checks on the routed layout. `make model` runs the protocol model
+checks (rumur) outside CI.
 
 Required tools: the `signoff` command (the project's sign-off; only SIGNOFF
 PASS counts), the team's synthesis, layout, simulation and equivalence tools
 (see [tools/README.rst](tools/README.rst) for which tool runs each step and
-their versions), OpenROAD and KLayout for pictures and the GDS, and the IHP
-SG13G2 process kit in `$PDK_ROOT`. `build/` must be a link to a folder outside
-the checkout.
+their versions), OpenROAD and KLayout for pictures, the GDS and the own
+checks, and the IHP SG13G2 process kit in `$PDK_ROOT`. `build/` must be a
+link to a folder outside the checkout.
 
 ## Documents
 
