@@ -606,10 +606,12 @@ Tree                               SRAMs ahead of the flops
 r05, estimated wires (r03)         0.272 to 0.583 ns
 r05, extracted wires               0.407 to 0.815 ns
 r06, extracted wires               0.592 to 1.086 ns
+r12, scaled extraction, slow       0.547 to 0.882 ns
 ================================== ==========================
 
 On the routed layouts the lead is above the 0.8 ns bound, so the taps are
-still to be moved on extracted wires.
+still to be moved on extracted wires. Sign-off times the SRAM reads and
+address hold with the lead as built and passes on r12.
 
 ``fab_clk`` enters beside ``core_clk`` and serves two clusters. The west
 cluster holds pass-through stage 1 at the corridor's west end and the AHB
@@ -624,9 +626,11 @@ Clock gates are ``sg13g2_slgcp_1`` behind the ``l2c_clock_gate`` wrapper, with
 the test enable driven by ``scan_en`` or ``test_mode``. They gate the buffer
 entries, the bank pipeline stages, the write-queue entries and the beat
 registers. Every flop is a scan flop. The flow stitches 16 chains after
-placement, balanced within each clock, 15 of 1,017 or 1,018 flops on
-``core_clk`` and one of 471 on ``fab_clk`` (r05, r06). No chain ends on a
-synchronizer's first stage. Shift runs at 25 MHz. In ``test_mode`` the reset
+placement, balanced within each clock, 15 of 1,019 or 1,020 flops on
+``core_clk`` and one of 471 on ``fab_clk`` (r12). No chain ends on a
+synchronizer's first stage. Each chain's last flop reaches its ``scan_out``
+port through an AND gate with ``test_mode``, so the port stays low in the
+functional mode, as the RTL ties it. Shift runs at 25 MHz. In ``test_mode`` the reset
 pins reach the flops directly, bypassing the release synchronizers, and the
 scan pins sit at the west end of band S.
 
