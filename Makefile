@@ -18,7 +18,7 @@ include tools/tools.mk
 -include tb/sim.mk tb/gate.mk model/murphi/model.mk
 
 .PHONY: synth floorplan place cts route gds report report-cts report-route early check-floorplan check-layout \
-	check-route signoff signoff-timing ci layout-picture clean
+	check-route signoff signoff-timing ci layout-picture views check-views-selfcheck clean
 
 # Content stamps
 # A stage runs again only when the sha256 of its inputs and settings differs from the one kept beside
@@ -148,6 +148,31 @@ check-layout: gds
 	done; \
 	$(PYTHON_EXE) checks/topmetal2.py $(BUILD)/final/$(DESIGN).gds || status=1; \
 	exit $$status
+
+# Hand-off views
+# Each corner's timing model and SPEF and each mode's SDC come from a session of their own, then the
+# LEF abstract and the netlists. The GDS is copied beside them.
+VIEWS_INPUTS = $(BUILD)/route.sha256 flow/views.tcl flow/lefs.tcl flow/parasitics.tcl $(SDC_FILES) tools/tools.mk $(PNR_SETTINGS)
+
+views: gds
+	$(call stage,views,$(VIEWS_INPUTS),,$(BUILD)/views/$(DESIGN).lef,\
+		rm -rf $(BUILD)/views && \
+		for corner in slow fast; do VIEW=timing CORNER=$$corner SDC=$(FUNC_SDC) OUT_DIR=$(BUILD) $(PNR_RUN) flow/views.tcl || exit 1; done && \
+		for sdc in $(FUNC_SDC) $(SHIFT_SDC); do VIEW=constraints SDC=$$sdc OUT_DIR=$(BUILD) $(PNR_RUN) flow/views.tcl || exit 1; done && \
+		VIEW=layout OUT_DIR=$(BUILD) $(PNR_RUN) flow/views.tcl && \
+		cp $(BUILD)/final/$(DESIGN).gds $(BUILD)/views/)
+	@$(PYTHON_EXE) checks/views.py $(BUILD)/views $(BUILD)/final/$(DESIGN).def
+
+# The slow model given as the fast one must fail the views check.
+check-views-selfcheck: views
+	@if $(PYTHON_EXE) checks/views.py $(BUILD)/views $(BUILD)/final/$(DESIGN).def \
+		$(BUILD)/views/$(DESIGN)_slow.lib $(BUILD)/views/$(DESIGN)_slow.lib > $(BUILD)/logs/check_views_selfcheck.log 2>&1; then \
+		echo "FAIL the slow model given as the fast one went unnoticed, log $(BUILD)/logs/check_views_selfcheck.log"; exit 1; \
+	elif grep -q '^FAIL fast clock-to-output' $(BUILD)/logs/check_views_selfcheck.log; then \
+		echo "PASS the slow model given as the fast one is caught"; \
+	else \
+		echo "FAIL the views check failed on something else, log $(BUILD)/logs/check_views_selfcheck.log"; exit 1; \
+	fi
 
 # Sign-off
 # The whole run takes long: its log goes to a file, and only the verdict is printed.

@@ -1,0 +1,75 @@
+# Hand-off views of the routed layout, one kind per session
+# VIEW=timing writes the Liberty model and the SPEF of one CORNER, VIEW=constraints the SDC of one
+# MODE, and VIEW=layout the LEF abstract and the netlists.
+source flow/lefs.tcl
+set view $::env(VIEW)
+set views $::env(OUT_DIR)/views
+file mkdir $views
+
+# One corner per session
+# With both corners loaded, the fast model got the slow corner's clock latency and clock-to-output,
+# which hides hold misses at the top. The SDC of each mode is written against the slow corner.
+set corner [expr {$view eq "timing" ? $::env(CORNER) : "slow"}]
+set voltage [dict get {slow 1p08V_125C fast 1p32V_m40C} $corner]
+set sram_voltage [dict get {slow 1p08V_125C fast 1p32V_m55C} $corner]
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_${corner}_${voltage}.lib
+foreach size $sram_sizes {
+    read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_${corner}_${sram_voltage}.lib
+}
+read_db $::env(OUT_DIR)/route.odb
+source flow/parasitics.tcl
+set design [[ord::get_db_block] getName]
+
+# LEF abstract and netlists
+# The logical netlist leaves out the fill cells, which have no pins, and the power-aware one keeps
+# every cell for LVS.
+if {$view eq "layout"} {
+    write_abstract_lef -bloat_occupied_layers $views/$design.lef
+    write_verilog -remove_cells [get_lib_cells sg13g2_fill_*] $views/$design.v
+    write_verilog -include_pwr_gnd $views/$design.pg.v
+    exit
+}
+
+# Constraints with the tree built
+# The port budgets refer to the registers' mean clock arrival, so the written SDC names the
+# register clock pin nearest that mean as each port's reference.
+set ::clock_tree_built 1
+if {$view eq "constraints"} {
+    read_spef $views/${design}_slow.spef
+    read_sdc $::env(SDC)
+    set_propagated_clock [all_clocks]
+    write_sdc -digits 4 $views/${design}_[file rootname [file tail $::env(SDC)]].sdc
+    exit
+}
+
+# Parasitics of the corner
+# Extraction gives typical wires, scaled to the corner as sign-off reads them.
+extract_parasitics -ext_model_file $env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+write_spef $views/${design}_$corner.typical.spef
+scale_spef $views/${design}_$corner.typical.spef $views/${design}_$corner.spef [dict get $corner_capacitance $corner]
+file delete $views/${design}_$corner.typical.spef
+read_spef $views/${design}_$corner.spef
+
+# Timing model
+# The model is written from the functional constraints without the input driving cell, which the
+# model would otherwise count into every arc from an input, the clock ports included.
+set ports_sdc [open constraints/ports.sdc]
+set text [read $ports_sdc]
+close $ports_sdc
+regsub -all -line {^set_driving_cell .*$} $text {} text
+set model_ports [open $views/ports_$corner.sdc w]
+puts $model_ports $text
+close $model_ports
+
+set func_sdc [open $::env(SDC)]
+set text [read $func_sdc]
+close $func_sdc
+regsub -all -line {^source constraints/ports\.sdc$} $text "source $views/ports_$corner.sdc" text
+set model_sdc [open $views/model_$corner.sdc w]
+puts $model_sdc $text
+close $model_sdc
+
+read_sdc $views/model_$corner.sdc
+set_propagated_clock [all_clocks]
+write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+file delete $views/ports_$corner.sdc $views/model_$corner.sdc

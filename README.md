@@ -60,7 +60,9 @@ layout, and the scan-shift and four-state reset runs of the routed netlist
 with their self-checks. `make signoff` rebuilds every stage whose inputs
 changed and runs the whole sign-off (about 70 minutes, most of it DRC), and
 `make check-layout` runs the project's own floorplan, clock-tree and
-TopMetal2 checks on the routed layout. `make model` runs the protocol model
+TopMetal2 checks on the routed layout. `make views` writes the hand-off views
+(GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode) and checks
+them, see [doc/integration.rst](doc/integration.rst). `make model` runs the protocol model
 checks (rumur) outside CI.
 
 Required tools: the `signoff` command (the project's sign-off; only SIGNOFF
@@ -74,6 +76,7 @@ link to a folder outside the checkout.
 
 - [doc/plan.rst](doc/plan.rst): the specification, with floorplan and clocking
 - [doc/interface.rst](doc/interface.rst): ports and registers, cycle by cycle
+- [doc/integration.rst](doc/integration.rst): hand-off views, pins, power, clocks and budgets for the chip
 - [doc/design_review.rst](doc/design_review.rst): review findings and the test or run for each
 - [doc/verification.rst](doc/verification.rst): the testbench and reference model
 - [doc/model_check.rst](doc/model_check.rst): protocol model checks
