@@ -18,7 +18,7 @@ include tools/tools.mk
 -include tb/sim.mk tb/gate.mk model/murphi/model.mk
 
 .PHONY: synth floorplan place cts route gds report report-cts report-route early check-floorplan check-layout \
-	check-route signoff signoff-timing ci layout-picture views check-views-selfcheck clean
+	check-route signoff signoff-timing ci layout-picture views check-views-selfcheck check-antenna check-antenna-selfcheck clean
 
 # Content stamps
 # A stage runs again only when the sha256 of its inputs and settings differs from the one kept beside
@@ -148,6 +148,14 @@ check-layout: gds
 	done; \
 	$(PYTHON_EXE) checks/topmetal2.py $(BUILD)/final/$(DESIGN).gds || status=1; \
 	exit $$status
+
+# Antenna ratios of the GDS with the stricter copy of the kit's deck (about 25 minutes)
+check-antenna: gds
+	@$(PYTHON_EXE) checks/antenna.py $(BUILD)/final/$(DESIGN).gds $(DESIGN) $(BUILD)/antenna
+
+# A Metal1 plate on an inverter input must fail the antenna check.
+check-antenna-selfcheck:
+	@$(PYTHON_EXE) checks/antenna.py --selfcheck $(BUILD)/antenna_selfcheck
 
 # Hand-off views
 # Each corner's timing model and SPEF and each mode's SDC come from a session of their own, then the

@@ -76,3 +76,20 @@ of d88c7f8 in 19 minutes.
 
 The reports are in ``build/signoff/pyroxene_l2c`` of the clean checkout's
 build folder, which is not kept in the repository.
+
+Hand-off views and antennas
+---------------------------
+
+``make views`` wrote the hand-off views of the same layout, and
+``checks/views.py`` passed all 25 of its items. The fast model's
+clock-to-output is at most 0.47 of the slow model's on each of the 1,053
+clocked outputs (worst ``pte_req_out[0]``, 1.176 against 2.480 ns), so
+neither model carries the other corner's delays. The slow model gives a
+minimum ``core_clk`` period of 7.95 ns. The models leave out the clock-domain
+crossing bounds, as the writer warns for exceptions with ``-to``.
+
+``make check-antenna`` ran the kit's antenna deck, made stricter so that each
+metal level counts only the diffusion joined up to it, on the GDS. It found
+no marker in its 31 rules (about 25 minutes). Its self-check, a 400 um2 Metal1
+plate on an inverter input, gave 14 markers from Ant.b_Metal1 upwards, and
+the kit's own deck flags that plate too.

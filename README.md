@@ -62,7 +62,8 @@ changed and runs the whole sign-off (about 70 minutes, most of it DRC), and
 `make check-layout` runs the project's own floorplan, clock-tree and
 TopMetal2 checks on the routed layout. `make views` writes the hand-off views
 (GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode) and checks
-them, see [doc/integration.rst](doc/integration.rst). `make model` runs the protocol model
+them, see [doc/integration.rst](doc/integration.rst). `make check-antenna`
+runs a stricter copy of the kit's antenna deck on the GDS (about 25 minutes). `make model` runs the protocol model
 checks (rumur) outside CI.
 
 Required tools: the `signoff` command (the project's sign-off; only SIGNOFF
