@@ -205,12 +205,13 @@ check-route: route
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j 8 --only placement,macros,grid,routing,slack --out $(SIGNOFF_OUT)/$(DESIGN).route
 
 # Continuous integration
-# The bench on both revisions, synthesis with its cell count, the flow through detailed routing, the
-# early sign-off, the floorplan check, sign-off's placement, routing and slack on the routed layout,
-# and the scan and reset runs of the routed netlist with their self-checks.
+# The bench on both revisions and on the ECO revision, synthesis with its cell count, the flow
+# through detailed routing, the early sign-off, the floorplan check, sign-off's placement, routing
+# and slack on the routed layout, and the scan and reset runs of the routed netlist with their
+# self-checks.
 ci:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench
-	$(MAKE) --no-print-directory sim sim-original
+	$(MAKE) --no-print-directory sim sim-original sim-eco sim-eco-all
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check-floorplan

@@ -12,8 +12,9 @@ criterion, medium for a missed target or a floorplan that does not close, and
 low for a fallback that does not work. A row is closed when the test or run
 that covers it exists and passes, and the row then names that run and its
 commit. The bench runs are those of Verification, section "Runs". All twelve
-passed on both RTL revisions at commit 6f507a7, while the eco run cannot pass
-until the ECO exists. The layout runs r01 to r06 are recorded in Runs and were
+passed on both RTL revisions at commit 6f507a7. The eco run passes on the ECO
+revision, which ``eco/rtl.patch`` makes from the frozen RTL, while the layout
+ECO has not been built. The layout runs r01 to r06 are recorded in Runs and were
 committed with 3704664 (r01) and c7bdb89 (r02 to r06), together with the
 floorplan, clock-tree and TopMetal2 checks in ``checks/``.
 
@@ -82,17 +83,16 @@ floorplan, clock-tree and TopMetal2 checks in ``checks/``.
      - high
      - A slot releases early only when the next owner's head is on another
        bank.
-     - bench run eco (``make sim-eco``), which fails while CTRL.ESR_EN reads
-       0
-     - open until the ECO exists
+     - bench run eco on the ECO revision (``make sim-eco``)
+     - closed in the ECO revision's RTL, layout ECO open
    * - R7. (ECO) With ``mc_wr_ready`` low and three stores queued, a released
        store filled the queue and the next owner, chosen from three entries,
        met a full queue.
      - high
      - Queue space counts stores and swaps granted and not yet entered.
      - bench run eco with long ``mc_wr_ready`` stalls, and the model's check
-       that the write queue never overflows
-     - open until the ECO exists
+       that the write queue never overflows, on the ECO revision
+     - closed in the ECO revision's RTL, layout ECO open
    * - R8. An LDSTUB meeting a double error put 0xFF into the write queue
        before the error was found, so the refetch returned 0xFF and the lock
        never freed. A partial store merged into the bad word and re-encoded it
@@ -192,8 +192,8 @@ floorplan, clock-tree and TopMetal2 checks in ``checks/``.
      - high
      - A hitting swap enters in t2 as a held entry, committed in t4 when its
        old word checks clean and cancelled on a double error.
-     - bench run eco, which fails while CTRL.ESR_EN reads 0
-     - open until the ECO exists
+     - bench run eco on the ECO revision
+     - closed in the ECO revision's RTL, layout ECO open
    * - L5. An invalidate run while its line was being fetched found nothing,
        and the fill then brought the line in behind it.
      - high

@@ -339,9 +339,23 @@ release decision:
   of 0.70 everywhere.
 
 The ECO adds the CTRL flop and its synchronizer, a release flop beside the
-sequencer and the gating of the slot end, which we estimate at about 80 cells.
+sequencer and the gating of the slot end, which we estimated at about 80 cells.
 It is applied by a script on the frozen revision's routed database, with its
 RTL change as a patch in ``eco/``.
+
+The patch (``eco/rtl.patch``) adds four flops: ``esr_en_q`` on ``fab_clk``,
+the two stages of its ``l2c_sync2`` on ``core_clk``, and ``release_q`` in the
+sequencer. ``release_q`` is loaded in t2 when CTRL.ESR_EN is set, the op is a
+store or swap hit that writes its bank, and the owner chosen in the same cycle
+has its head on another bank (or no owner is chosen). Each head's bank is
+compared with the op's before the owner select, which keeps the compare off
+the choice path. In t3 a registered sharer flag cancels the release, and
+otherwise the slot ends and the next one opens. The new logic, synthesized on
+its own against the existing nets, is 22 cells with the four flops. A whole
+synthesis of the patched RTL gives 338 more cells and also changes registers
+that the patch does not touch (it infers three clock gates over
+``u_regs.inject_fields_q`` and renames those 21 registers), so the layout ECO
+inserts only the new logic into the routed database.
 
 Floorplan
 ---------

@@ -152,8 +152,11 @@ Run                         What it covers
 
 Three more targets run outside the sign-off list. ``make sim-random-start``
 runs the resets test from a random start state of every flop in the design.
-``make sim-eco`` runs ``+test=eco +eco=1``, which fails until CTRL.ESR_EN can be
-set. ``make sim-selfcheck`` runs ``+test=idle_fill +break_model=1``, in which the
+``make sim-eco`` applies ``eco/rtl.patch`` to a copy of the RTL and runs
+``+test=eco +eco=1`` on that ECO revision, ``make sim-eco-all`` runs the twelve
+sign-off runs on it with ``+eco=1`` (CTRL.ESR_EN then stays clear except where
+a run writes it), and ``make sim-eco-verilator`` runs the eco test in
+Verilator. ``make sim-selfcheck`` runs ``+test=idle_fill +break_model=1``, in which the
 model flips one bit of every first fill beat, and passes only if the bench then
 reports ``cpuN_rsp_data`` mismatches and ``BENCH FAIL``.
 
@@ -161,7 +164,8 @@ Design-review findings
 ----------------------
 
 The findings are those of Pyroxene-L2C design review. Every run named below
-passes on both revisions, except the ECO runs, which cannot run yet.
+passes on both revisions. The ECO rows (R6, R7 and L4) are covered by the eco
+run on the ECO revision.
 
 ====== ================================================ ========================== ======
 Item   Failing case                                     Covered by                 Result
@@ -178,8 +182,8 @@ R4     two misses allocate one line twice               ``collisions``,         
                                                         on every tag write
 R5     revisions differ cycle by cycle                  every run on ``sim`` and   pass
                                                         ``sim-original``
-R6     early release reads a word before the write      ``eco``                    not run
-R7     write queue overflows after early release        ``eco`` with long write    not run
+R6     early release reads a word before the write      ``eco`` (ECO revision)     pass
+R7     write queue overflows after early release        ``eco`` with long write    pass
                                                         stalls, model overflow
                                                         check
 R8     swap with a double error returns its own value   ``errors`` (swap, LDSTUB,  pass
@@ -197,7 +201,7 @@ L2     a cleared duplicate-tag double error loses the   ``errors``              
 L3     fill beat 0 leaves before the second row is      ``errors`` (double error   pass
        checked                                          in the second row),
                                                         ``workload``
-L4     a released swap and the next store enter the     ``eco``                    not run
+L4     a released swap and the next store enter the     ``eco`` (ECO revision)     pass
        queue in one cycle
 L5     an invalidate during a fetch leaves the line     ``collisions``,            pass
                                                         ``entries``
@@ -221,7 +225,11 @@ RTL (``make sim``,
 12 sign-off runs, original RTL  12 pass       not run       none
 (``make sim-original``)
 resets from a random start      1 pass        not run       none
-eco                             1 fail        not run       CTRL.ESR_EN reads 0
+eco, ECO revision               1 pass        1 pass        none
+(``make sim-eco``,
+``make sim-eco-verilator``)
+12 sign-off runs, ECO revision  12 pass       not run       none
+(``make sim-eco-all``)
 self-check                      pass          not run       expected ones seen
 =============================== ============= ============= ==================
 
@@ -292,8 +300,17 @@ and a second line clear queued while one is pending. They are explained below.
 Not covered yet
 ---------------
 
-- Early slot release (R6, R7 and L4) needs the ECO revision, since CTRL.ESR_EN
-  reads 0 in this one.
+- Early slot release is exercised by the one eco run. A monitor on the
+  sequencer, used for one run and not kept in the repository, counted 73
+  releases in it (49 stores and 24 swaps), 64 of which opened the next slot in
+  t3, and 39 hits kept because the next owner was on the same bank. Each of
+  R6 (a store to the same doubleword in the next slot) and L4 (a released
+  swap's t5 meeting the next slot's store) was reached once, and R7 (a release
+  with three entries queued and ``mc_wr_ready`` low) twice. Directed cases for
+  each would make these stronger.
+- The eco run was seen to fail on four broken copies of the patch made by hand
+  (release on the same bank, release despite a sharer, release of misses, and
+  no release at all), with 2,681 to 3,068 mismatches each.
 - A miss whose t2 falls in the write cycle of the last beat of the fetch it
   would wait on cannot be made, since both use the line's bank in that cycle.
   A miss whose t2 comes after the fetch has seen an error waits on it and runs

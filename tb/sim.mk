@@ -1,4 +1,4 @@
-# Testbench runs on the RTL, on the original RTL and on the ECO bit
+# Testbench runs on the RTL, on the original RTL and on the ECO revision
 include tools/sim_bench.mk
 
 BENCH_DIR = build/bench
@@ -42,7 +42,7 @@ define bench_runs
 	test $$failed -eq 0
 endef
 
-.PHONY: sim sim-original sim-random-start sim-eco sim-selfcheck sim-verilator
+.PHONY: sim sim-original sim-random-start eco-rtl sim-eco sim-eco-all sim-eco-verilator sim-selfcheck sim-verilator
 
 sim: BENCH_RUNS_LIST = $(BENCH_RUNS)
 sim:
@@ -64,12 +64,26 @@ sim-random-start:
 	@echo "+test=resets +seed=3" > $(BENCH_DIR)/random_start.txt
 	$(call bench_runs,$(BENCH_DIR)/rtl.f,$(BENCH_DIR)/random_start,$(SIM_RANDOM_START))
 
-# Early slot release; fails until CTRL.ESR_EN can be set.
+# ECO revision, patched in a copy
+ECO_RTL = build/eco/rtl
+
+# The copy is made afresh on every call, since it takes under a second.
+eco-rtl:
+	@rm -rf $(ECO_RTL) && mkdir -p $(dir $(ECO_RTL)) && cp -r rtl $(ECO_RTL)
+	@cd $(dir $(ECO_RTL)) && patch -s -p1 < $(CURDIR)/eco/rtl.patch
+
+# Early slot release with CTRL.ESR_EN set and cleared
 sim-eco: BENCH_RUNS_LIST = $(BENCH_DIR)/eco.txt
-sim-eco:
-	@$(call bench_list,$(BENCH_DIR)/rtl.f,rtl)
+sim-eco: eco-rtl
+	@$(call bench_list,$(BENCH_DIR)/eco.f,$(ECO_RTL))
 	@echo "+test=eco +eco=1" > $(BENCH_DIR)/eco.txt
-	$(call bench_runs,$(BENCH_DIR)/rtl.f,$(BENCH_DIR)/eco,)
+	$(call bench_runs,$(BENCH_DIR)/eco.f,$(BENCH_DIR)/eco,)
+
+# The sign-off runs on the ECO revision, of which only the registers run writes CTRL.ESR_EN
+sim-eco-all: BENCH_RUNS_LIST = $(BENCH_RUNS)
+sim-eco-all: eco-rtl
+	@$(call bench_list,$(BENCH_DIR)/eco.f,$(ECO_RTL))
+	$(call bench_runs,$(BENCH_DIR)/eco.f,$(BENCH_DIR)/eco_all,+eco=1)
 
 # The comparison must fail when the model is perturbed.
 sim-selfcheck:
@@ -83,17 +97,16 @@ sim-selfcheck:
 		echo "FAIL the perturbed model went unnoticed"; exit 1; \
 	fi
 
-sim-verilator: BENCH_RUNS_LIST = $(BENCH_RUNS)
-sim-verilator:
-	@$(call bench_list,$(BENCH_DIR)/verilator.f,rtl)
-	@sed -i 's/^$(SIM_LIBRARY) /-v /g' $(BENCH_DIR)/verilator.f
-	$(VERILATOR_BENCH) -Mdir $(BENCH_DIR)/verilator -f $(BENCH_DIR)/verilator.f > $(BENCH_DIR)/verilator_build.log 2>&1
+# $(1) file list, $(2) build folder; one line per run, then the totals
+define verilator_runs
+	@sed -i 's/^$(SIM_LIBRARY) /-v /g' $(1)
+	$(VERILATOR_BENCH) -Mdir $(2) -f $(1) > $(2)_build.log 2>&1
 	@passed=0; failed=0; \
 	while read -r args; do \
 		case "$$args" in ''|'#'*) continue ;; esac; \
 		name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
-		log=$(BENCH_DIR)/verilator/$$name.log; \
-		timeout 600 $(BENCH_DIR)/verilator/Vpyroxene_l2c_tb $$args +period_ns=8 > $$log 2>&1; \
+		log=$(2)/$$name.log; \
+		timeout 600 $(2)/Vpyroxene_l2c_tb $$args +period_ns=8 > $$log 2>&1; \
 		if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
 			passed=$$((passed + 1)); echo "PASS $$name"; \
 		else \
@@ -102,3 +115,15 @@ sim-verilator:
 	done < $(BENCH_RUNS_LIST); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+endef
+
+sim-verilator: BENCH_RUNS_LIST = $(BENCH_RUNS)
+sim-verilator:
+	@$(call bench_list,$(BENCH_DIR)/verilator.f,rtl)
+	$(call verilator_runs,$(BENCH_DIR)/verilator.f,$(BENCH_DIR)/verilator)
+
+sim-eco-verilator: BENCH_RUNS_LIST = $(BENCH_DIR)/eco.txt
+sim-eco-verilator: eco-rtl
+	@$(call bench_list,$(BENCH_DIR)/verilator_eco.f,$(ECO_RTL))
+	@echo "+test=eco +eco=1" > $(BENCH_DIR)/eco.txt
+	$(call verilator_runs,$(BENCH_DIR)/verilator_eco.f,$(BENCH_DIR)/verilator_eco)

@@ -1,0 +1,160 @@
+--- a/rtl/l2c_regs.v
++++ b/rtl/l2c_regs.v
+@@ -36,6 +36,7 @@
+     input  [15:0] ue_count
+ );
+ 
++    localparam [5:0] CTRL_WORD = 6'h00;
+     localparam [5:0] STATUS_WORD = 6'h01;
+     localparam [5:0] DUP_ERR_WORD = 6'h02;
+     localparam [5:0] CE_COUNT_WORD = 6'h03;
+@@ -48,6 +49,7 @@
+     reg        write_q;
+     reg [5:0]  write_word_q;
+     reg [31:0] rdata_q;
++    reg        esr_en_q;
+     reg        arm_q;
+     reg        inject_loaded_q;
+     reg [20:0] inject_fields_q;
+@@ -144,8 +146,21 @@
+     assign inject_bit_b = core_fields_q[20:13];
+ 
+     // CTRL
+-    // ESR_EN is reserved in this revision, so the core side sees it clear.
+-    assign ctrl_esr_en = 1'b0;
++    wire esr_en_next = (write_q & (write_word_q == CTRL_WORD)) ? ahb_hwdata[0] : esr_en_q;
++
++    always @(posedge fab_clk or negedge fab_rst_n) begin
++        if (!fab_rst_n)
++            esr_en_q <= 1'b0;
++        else
++            esr_en_q <= esr_en_next;
++    end
++
++    l2c_sync2 u_esr_en_sync (
++        .clk   (core_clk),
++        .rst_n (core_rst_n),
++        .d     (esr_en_q),
++        .q     (ctrl_esr_en)
++    );
+ 
+     // Status copy
+     l2c_handshake_stream #(
+@@ -170,6 +185,7 @@
+ 
+     always @(*) begin
+         case (ahb_haddr[7:2])
++            CTRL_WORD:     read_value = {31'd0, esr_en_next};
+             STATUS_WORD:   read_value = {23'd0, copy_ready, 3'd0, copy_dup_error, copy_timeout};
+             DUP_ERR_WORD:  read_value = {23'd0, copy_dup_err_log};
+             CE_COUNT_WORD: read_value = {16'd0, copy_ce_count};
+--- a/rtl/l2c_slot_seq.v
++++ b/rtl/l2c_slot_seq.v
+@@ -3,7 +3,8 @@
+ // chosen round-robin from registered eligibility, together with its tag and duplicate-tag read
+ // addresses, so the slot loop from the acknowledge flops to the SRAM enables is a few gates.
+ // A slot runs from t0 until its last invalidation is acknowledged (at the earliest after t5)
+-// or until t20 when an acknowledge is missing.
++// or until t20 when an acknowledge is missing. With CTRL.ESR_EN set, a store or swap hit with
++// no sharer ends it after t2 when the next owner's head is on another bank.
+ module l2c_slot_seq (
+     input          clk,
+     input          rst_n,
+@@ -30,6 +31,11 @@
+     input          op2_write,
+     input          tag_write_pending,
+ 
++    // Early slot release
++    input          esr_enable,
++    input          write_hit,
++    input  [1:0]   op2_bank,
++
+     // Invalidation acknowledges
+     input  [3:0]   inv_ack,
+     input  [3:0]   inv_sent,
+@@ -189,16 +195,18 @@
+     // Slot state
+     // phase_q is the t number of the current cycle. The end of a slot is only known in the
+     // cycle after it, from the acknowledge flops, so end_check_q and end_forced_q say that
+-    // the previous cycle was t5 or later, and t20.
++    // the previous cycle was t5 or later, and t20, and release_q that it was a releasing t2.
+     reg        active_q;
+     reg [4:0]  phase_q;
+     reg        end_check_q;
+     reg        end_forced_q;
+     reg [3:0]  remaining_q;
+     reg [3:0]  ack_q;
++    reg        release_q;
+ 
+     wire acknowledged = ~|(remaining_q & ~ack_q);
+-    wire ended = (end_check_q & acknowledged) | end_forced_q;
++    wire released = release_q & ~|inv_sent;
++    wire ended = (end_check_q & acknowledged) | end_forced_q | released;
+     wire in_progress = active_q & ~ended;
+ 
+     assign slot_free = ~in_progress;
+@@ -242,6 +250,27 @@
+         end
+     end
+ 
++    // Early slot release
++    // A store or swap hit decides at t2 against the owner chosen in the same cycle, because the
++    // next op's t2 read meets this op's t5 write and must be on another bank. Each head's bank is
++    // compared before the owner select, which keeps the compare off the choice path. A sharer
++    // flag registered at the end of t2 cancels the release in t3.
++    reg [3:0] bank_differs;
++
++    always @* begin
++        for (port = 0; port < 4; port = port + 1)
++            bank_differs[port] = port_addr[port][6:5] != op2_bank;
++    end
++
++    wire next_bank_differs = ~choice_valid | bank_differs[choice];
++
++    always @(posedge clk or negedge rst_n) begin
++        if (!rst_n)
++            release_q <= 1'b0;
++        else
++            release_q <= esr_enable & write_hit & next_bank_differs;
++    end
++
+     // Write bus
+     wire next_write = slot_cmd[0] ^ slot_cmd[1];
+ 
+--- a/rtl/pyroxene_l2c.v
++++ b/rtl/pyroxene_l2c.v
+@@ -427,6 +427,8 @@
+     wire [3:0]   queue_valid;
+     wire [107:0] queue_line;
+     wire         op2_write;
++    wire [31:0]  op2_addr;
++    wire         bank_rmw;
+     wire         tag_write_pending;
+     wire [3:0]   ack_timeout;
+     wire         slot_start;
+@@ -468,6 +470,9 @@
+         .queue_count        (queue_count),
+         .op2_write          (op2_write),
+         .tag_write_pending  (tag_write_pending),
++        .esr_enable         (ctrl_esr_en),
++        .write_hit          (bank_rmw),
++        .op2_bank           (op2_addr[6:5]),
+         .inv_ack            ({cpu3_inv_ack, cpu2_inv_ack, cpu1_inv_ack, cpu0_inv_ack}),
+         .inv_sent           (inv_sent),
+         .ack_timeout        (ack_timeout),
+@@ -497,7 +502,6 @@
+     wire         op2_valid;
+     wire [1:0]   op2_owner;
+     wire [1:0]   op2_cmd;
+-    wire [31:0]  op2_addr;
+     wire         op2_way;
+     wire         tag_hit;
+     wire [1:0]   hit_way;
+@@ -515,7 +519,6 @@
+     wire         sharer_enable;
+     wire         fill_hit;
+     wire         bank_fill;
+-    wire         bank_rmw;
+     wire         bank_full;
+     wire [2:0]   check_single;
+     wire [2:0]   check_double;
