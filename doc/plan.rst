@@ -593,20 +593,26 @@ Clocks and scan
 
 ``core_clk`` enters at the corridor's west mouth, which is the middle of the
 west edge. Clock tree synthesis builds its tree in clusters of at most eight
-sinks, the fanout limit of the library, with a skew target of 0.15 ns. In the
-tree of r05 it has 14,776 sinks, 2,239 leaf buffers and 13 to 17 levels (r03).
-Our clock-tree check (``checks/clock_tree.tcl``) bounds the skew at 0.30 ns
-and the insertion delay at 3.20 ns. On the extracted wires of r06 the core
-tree has 0.367 ns of skew at the slow corner (2.687 to 3.054 ns) and 0.255 ns
-at the fast corner, with a mean insertion delay of 2.798 ns. The slow-corner
-skew is over the bound, because the branches behind clock gates are not yet
-balanced against the others.
+sinks, the fanout limit of the library, with a skew target of 0.15 ns. It uses
+``sg13g2_buf_8``, ``buf_16``, ``inv_8`` and ``inv_16`` only, and the wider
+routing rule on every level but the nets at the registers, because smaller
+tree cells came out far slower than estimated behind nets that detour round
+the SRAM rows (r13). In r13h the tree has 15,287 sinks, 2,128 leaf buffers and
+12 to 15 levels. Our clock-tree check (``checks/clock_tree.tcl``) bounds the
+skew at 0.30 ns and the insertion delay at 3.20 ns. On the scaled extraction
+of r13h the core tree has 0.358 ns of skew at the slow corner (2.288 to
+2.646 ns) and 0.205 ns at the fast corner, with a mean insertion delay of
+2.429 ns. The slow-corner skew is over the bound. No layer up to Metal5
+crosses an SRAM row from north to south, so tree nets that cross the rows
+detour by up to four times their length, which the tree builder does not see.
 
 The SRAM clock pins are taken off ``core_clk`` before the tree is built and
 hang on an early branch of their own. Each pair of SRAMs that face one channel
 or stand side by side in a band gets a ``sg13g2_buf_8`` at the middle of their
-clock pins, fed from the nearest net of the ungated tree whose arrival leaves
-the aimed lead over the flops' mean. A tap must be driven by a strong buffer
+clock pins, fed through a second one beside the tap's driver from the nearest
+net of the ungated tree whose arrival leaves the aimed lead over the flops'
+late mean. The second buffer takes the long wire, so that the tap carries one
+input pin. A tap must be driven by a strong buffer
 and have a free load, so that the branch barely slows the flops behind it
 (r03). We aim at a lead of 0.5 ns, which the timing budgets take, and the
 clock-tree check accepts 0.2 to 0.8 ns. This gives the 6.4 ns reads more room
@@ -621,11 +627,14 @@ r05, estimated wires (r03)         0.272 to 0.583 ns
 r05, extracted wires               0.407 to 0.815 ns
 r06, extracted wires               0.592 to 1.086 ns
 r12, scaled extraction, slow       0.547 to 0.882 ns
+r13h, scaled extraction, slow      0.472 to 0.763 ns
 ================================== ==========================
 
-On the routed layouts the lead is above the 0.8 ns bound, so the taps are
-still to be moved on extracted wires. Sign-off times the SRAM reads and
-address hold with the lead as built and passes on r12.
+Up to r12 the lead was aimed against the mean of the early and late arrivals,
+which lay 0.18 ns below the late mean that the check reads, and the groups
+were wired straight to their taps, which slowed the flops behind those taps.
+Both were changed in r13. Sign-off times the SRAM reads and address hold with
+the lead as built.
 
 ``fab_clk`` enters beside ``core_clk`` and serves two clusters. The west
 cluster holds pass-through stage 1 at the corridor's west end and the AHB
@@ -633,8 +642,8 @@ slave, which is reached through the spine at the west end of band N. The east
 cluster holds stage 2. Only the pass-through stages are timed against each
 other across the clusters. Clock tree synthesis joins the clusters along the
 corridor in one tree of 471 sinks and six levels, and no trunk is built by
-hand (r03). On the extracted wires of r06 it has 0.228 ns of skew and 1.036 ns
-of insertion delay at the slow corner.
+hand (r03). On the scaled extraction of r13h it has 0.125 ns of skew and
+1.072 ns of mean insertion delay at the slow corner.
 
 Clock gates are ``sg13g2_slgcp_1`` behind the ``l2c_clock_gate`` wrapper, with
 the test enable driven by ``scan_en`` or ``test_mode``. They gate the buffer

@@ -24,11 +24,14 @@ foreach inst [$block getInsts] {
 }
 
 # Trees
-clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $max_skew
+clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $max_skew -buf_list $clock_cells -apply_ndr $clock_rule_levels
 
 # SRAM branch
 # Each group of SRAMs gets one buffer at the middle of its clock pins, fed from the net of the
-# ungated tree whose arrival leaves the SRAMs the chosen lead over the flops' mean.
+# ungated tree whose arrival leaves the SRAMs the chosen lead over the flops' mean. A second buffer
+# beside the tap's driver takes the long wire to the group, so that the tap carries one input pin.
+# Wired straight to their taps, the groups' wires of up to 1.2 mm slowed the flops behind those
+# taps by up to 0.14 ns and took the skew of run r12's tree from 0.15 to 0.28 ns.
 proc box_centre {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
@@ -66,10 +69,24 @@ proc tree_taps {root} {
     return $taps
 }
 
+# Flops' mean latency
+# The late arrival, as the clock tree check reads it. The mean of early and late arrivals lay 0.18 ns
+# lower on r12 and clocked the SRAMs that much further ahead than aimed.
+proc flop_mean_latency {} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+        if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    expr {$total / $count}
+}
+
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set flop_mean [mean_clock_arrival core_clk slow]
+set flop_mean [flop_mean_latency]
 set taps [tree_taps $clock_port_net]
 set tap_arrival [dict create]
 foreach net $taps { dict set tap_arrival $net [get_property [sta::db_to_sta_pin [driver_pin_iterm $net]] arrival_max_rise] }
@@ -131,14 +148,19 @@ foreach {group patterns} $sram_groups {
     set buffer [insert_buffer -buffer_cell $sram_clock_buffer -load_pins $pins \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name sram_clock_$group -net_name sram_clock_$group]
-    lappend groups $group [$block findInst [get_full_name $buffer]] $members $x $y
+    set buffer [$block findInst [get_full_name $buffer]]
+    lassign [box_centre [[[driver_pin_iterm $tap] getInst] getBBox]] tap_x tap_y
+    set feed [insert_buffer -buffer_cell $sram_clock_buffer -load_pins [list [sta::db_to_sta_pin [$buffer findITerm A]]] \
+        -location [list [expr {double($tap_x) / $dbu}] [expr {double($tap_y) / $dbu}]] \
+        -buffer_name sram_clock_feed_$group -net_name sram_clock_feed_$group]
+    lappend groups $group [$block findInst [get_full_name $feed]] $buffer $members $x $y
 }
 detailed_placement
 estimate_parasitics -placement
 
 # Second pass with each branch's measured delay
-foreach {group buffer members x y} $groups {
-    set input [$buffer findITerm A]
+foreach {group feed buffer members x y} $groups {
+    set input [$feed findITerm A]
     set branch [expr {[group_latency $members] - [dict get $tap_arrival [$input getNet]]}]
     lassign [box_centre [[[driver_pin_iterm [$input getNet]] getInst] getBBox]] tap_x tap_y
     lassign [box_centre [$buffer getBBox]] buffer_x buffer_y
@@ -148,11 +170,14 @@ foreach {group buffer members x y} $groups {
     set tap [nearest_tap [expr {$flop_mean - $sram_clock_lead - $branch}] $x $y]
     $input disconnect
     $input connect $tap
-    set_dont_touch [get_cells [$buffer getName]]
+    lassign [box_centre [[[driver_pin_iterm $tap] getInst] getBBox]] tap_x tap_y
+    $feed setLocation $tap_x $tap_y
+    set_dont_touch [get_cells [list [$feed getName] [$buffer getName]]]
 }
+detailed_placement
 estimate_parasitics -placement
-foreach {group buffer members x y} $groups {
-    set tap [[$buffer findITerm A] getNet]
+foreach {group feed buffer members x y} $groups {
+    set tap [[$feed findITerm A] getNet]
     puts [format "cts: SRAM group %s, tap %s at %.3f ns, clocked at %.3f ns, %.3f ns ahead of the flops" $group \
         [$tap getName] [dict get $tap_arrival $tap] [group_latency $members] [expr {$flop_mean - [group_latency $members]}]]
 }

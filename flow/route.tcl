@@ -63,7 +63,18 @@ detailed_route -output_drc $::env(OUT_DIR)/reports/route_drc.rpt -droute_time_li
 # end once nothing is left to repair.
 proc routed_state {} {
     list [worst_slack -max -corner slow] [worst_slack -min -corner slow] [worst_slack -min -corner fast] \
-        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [llength [slow_clock_pins]]
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [llength [slow_clock_pins]] \
+        [clock_skew core_clk]
+}
+
+# Latest less earliest clock arrival of a clock's flops, as the clock tree check takes it
+proc clock_skew {clock} {
+    set arrivals {}
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+        if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}
 }
 
 # Register clock pins whose edge is slower than the clock slew limit at the slow corner
@@ -76,11 +87,15 @@ proc slow_clock_pins {} {
     return $pins
 }
 
-# Each clock net with slow sinks gets a buffer beside them, which drives them over a short wire.
+# Each clock net with slow sinks gets a copy of its driver beside them, fed from the driver's own
+# input, so that they keep their depth in the tree. A buffer in front of them added a stage and made
+# them the tree's latest registers, 0.29 ns behind the rest of their leaf (run r12). Sinks of a net
+# that no tree buffer or inverter drives still get a buffer.
 set clock_buffers 0
 proc buffer_slow_clock_pins {} {
     global clock_buffers clock_slew_buffer
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
     set by_net [dict create]
     foreach pin [slow_clock_pins] { dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin }
     dict for {net pins} $by_net {
@@ -91,21 +106,101 @@ proc buffer_slow_clock_pins {} {
             set x [expr {$x + $pin_x}]
             set y [expr {$y + $pin_y}]
         }
-        set location [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]]
-        insert_buffer -buffer_cell $clock_slew_buffer -load_pins $pins -location $location \
-            -buffer_name clock_slew_$clock_buffers -net_name clock_slew_$clock_buffers
-        puts "route: [llength $pins] clock pins of $net behind clock_slew_$clock_buffers"
+        set x [expr {$x / [llength $pins]}]
+        set y [expr {$y / [llength $pins]}]
+        set name clock_slew_$clock_buffers
         incr clock_buffers
+
+        set driver [[get_pins -of_objects [get_nets $net] -filter "direction == output"] instance]
+        set master [get_property $driver ref_name]
+        if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+            insert_buffer -buffer_cell $clock_slew_buffer -load_pins $pins -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+                -buffer_name $name -net_name $name
+            puts "route: [llength $pins] clock pins of $net behind $name"
+            continue
+        }
+        # The copy starts on the register nearest the middle of the pins, which lies in a row, since
+        # the middle itself can fall on an SRAM.
+        set nearest ""
+        foreach pin $pins {
+            lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] pin_x pin_y
+            set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
+                set copy_x $pin_x
+                set copy_y $pin_y
+            }
+        }
+
+        set driver [$block findInst [get_full_name $driver]]
+        set output_net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+        set input_net [[$driver findITerm A] getNet]
+        set copy [odb::dbInst_create $block [$driver getMaster] $name]
+        set copy_net [odb::dbNet_create $block $name]
+        $copy_net setSigType CLOCK
+        $copy setLocation $copy_x $copy_y
+        $copy setPlacementStatus PLACED
+        [$copy findITerm A] connect $input_net
+        [$copy findITerm [expr {[string match sg13g2_buf_* $master] ? "X" : "Y"}]] connect $copy_net
+        foreach pin $pins {
+            set iterm [sta::sta_to_db_pin $pin]
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        puts "route: [llength $pins] clock pins of $net moved to $name, a copy of [$driver getName]"
+
+        # A driver left with no load goes
+        if {[llength [$output_net getITerms]] == 1} {
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $output_net
+        }
     }
 }
+
+# Pins over their slew limit on the extracted wires, at any corner
+proc slew_violators {} {
+    with_output_to_variable text { report_check_types -max_slew -violators }
+    set pins {}
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $text] {
+        if {$pin ni $pins} { lappend pins $pin }
+    }
+    return $pins
+}
+
+# Drivers of lasting slew violations
+# A pin that is still over its limit after a round of repair gets the strongest buffer or inverter of
+# its driver's kind. On run r13f repair left a 0.58 pF detour round the bank rows, driven by an
+# inv_4, at 2.66 ns against the limit of 2.51 ns for three rounds. The new size is kept from the
+# later repairs, which time the net on its short global route and sized it back down (run r13g).
+proc size_up_slow_drivers {pins} {
+    foreach pin $pins {
+        set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+        if {[llength $driver] != 1} continue
+        set cell [get_cells -of_objects $driver]
+        if {![regexp {^sg13g2_(buf|inv)_\d+$} [get_property $cell ref_name] - kind]} continue
+        if {[get_property $cell ref_name] eq "sg13g2_${kind}_16"} continue
+        replace_cell $cell sg13g2_${kind}_16
+        set_dont_touch $cell
+        puts "route: [get_full_name $cell] drives $pin over its slew limit, now sg13g2_${kind}_16"
+    }
+}
+
+set previous_slew_pins {}
 for {set round 0} {1} {incr round} {
     read_routed_parasitics $::env(OUT_DIR)/route
-    lassign [routed_state] setup hold_slow hold_fast slews loads clock_slews
-    puts [format "route: routed round %d, setup %.3f ns (TNS %.3f) at the slow corner, hold %.3f ns slow and %.3f ns fast, %d slew and %d load violations, %d slow clock pins" \
-        $round $setup [total_negative_slack -max -corner slow] $hold_slow $hold_fast $slews $loads $clock_slews]
+    lassign [routed_state] setup hold_slow hold_fast slews loads clock_slews skew
+    set slew_pins [slew_violators]
+    set lasting_slew_pins {}
+    foreach pin $slew_pins {
+        if {$pin in $previous_slew_pins} { lappend lasting_slew_pins $pin }
+    }
+    set previous_slew_pins $slew_pins
+    puts [format "route: routed round %d, setup %.3f ns (TNS %.3f) at the slow corner, hold %.3f ns slow and %.3f ns fast, %d slew and %d load violations, %d slow clock pins, core_clk skew %.3f ns" \
+        $round $setup [total_negative_slack -max -corner slow] $hold_slow $hold_fast $slews $loads $clock_slews $skew]
     if {$round == $routed_rounds || ($setup >= $routed_setup_margin && min($hold_slow, $hold_fast) >= 0.0 && $slews + $loads + $clock_slews == 0)} break
 
     global_route -start_incremental
+    size_up_slow_drivers $lasting_slew_pins
     buffer_slow_clock_pins
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     repair_timing -setup -setup_margin $routed_setup_margin

@@ -5,11 +5,23 @@
 set cluster_size 8
 set max_skew 0.15
 
+# The tree is built from drive strengths 8 and 16 alone. Behind clock nets that detour round the
+# SRAM rows the smaller cells' stages came out slower than the tree builder's estimate, up to 0.2 ns
+# for sizes 1 and 2 (run r12) and 0.26 ns for size 4 (run r13b), against 0.11 ns for sizes 8 and 16,
+# and held the latest registers of the gated bank stages.
+set clock_cells {sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_8 sg13g2_inv_16}
+
+# Every level of the tree but the nets at the registers gets the wider rule, where the default gave
+# it to the upper half only. The same tree then read 0.360 ns of skew after the first detailed route
+# (run r13e) instead of 0.435 ns (run r13c). The router still drops the rule on some 180 nets where
+# it is crowded.
+set clock_rule_levels full
+
 # SRAM branch
-# Each pair of SRAMs that face one channel gets a buffer of its own, fed from the ungated tree where
-# its arrival leaves the SRAMs clocked this far ahead of the flops' mean. The branch delay is a first
-# guess of the buffer and its wires, which the second pass replaces by the measured one, and the
-# window is how far a tap's arrival may stray from the aim.
+# Each pair of SRAMs that face one channel gets a buffer of its own, fed through a second one from
+# the ungated tree where its arrival leaves the SRAMs clocked this far ahead of the flops' mean. The
+# branch delay is a first guess of both buffers and their wires, which the second pass replaces by
+# the measured one, and the window is how far a tap's arrival may stray from the aim.
 set sram_clock_buffer sg13g2_buf_8
 set sram_clock_lead 0.5
 set sram_branch_delay 0.35
