@@ -52,10 +52,10 @@ with flat timing of a top that instantiates the block.
 Outline and pins
 ----------------
 
-The block is 2,894.88 x 1,939.14 um (5.61 mm2, run r12). Signals are routed on
+The block is 2,894.88 x 1,939.14 um (5.61 mm2, r13h). Signals are routed on
 Metal1 to Metal5 and the power grid uses TopMetal1 and TopMetal2, so the
 abstract blocks every layer over the whole outline and nothing of the top may
-cross the block. The 1,887 signal pins sit on the edges as follows (r12).
+cross the block. The 1,887 signal pins sit on the edges as follows (r13h).
 
 ===== ==================================================== ============== ======
 Edge  Ports                                                Layers         Pins
@@ -76,8 +76,8 @@ Power
 The block has one supply pair, ``VDD`` and ``VSS`` at 1.2 V. Its pins are the
 ends of the TopMetal2 straps on the east and west edges, each 4 um wide, with
 26 straps per rail at a pitch of 75.6 um. The chip grid must feed
-every strap at both ends. Sign-off measured a static drop of 2.35 mV (0.196%)
-inside the block with every strap end as a source (r12). The 3% limit holds for
+every strap at both ends. Sign-off measured a static drop of 2.57 mV (0.214%,
+on VSS) inside the block with every strap end as a source (r13h). The 3% limit holds for
 the block and the chip grid together, so the chip grid may add up to 2.8% at
 the strap ends. TopMetal2 lines wider than 5 um keep 5 um from a neighbour
 that runs beside them for more than 50 um (the PDK's rule TM2.bR). The block's
@@ -90,15 +90,15 @@ Clocks and timing
 ``core_clk`` (8.0 ns) and ``fab_clk`` (10.0 ns) are asynchronous to each other
 and enter on the west edge. Each has its own tree inside the block. The
 insertion delays from the pin to the registers on the routed layout are
-below (r12, the project's clock-tree check on the extracted wires).
+below (r13h, the project's clock-tree check on the extracted wires).
 
 =========== ======= ================= ================= ======================
 Clock       Corner  Mean to registers Range             SRAM clock pins
 =========== ======= ================= ================= ======================
-``core_clk`` slow   2.797 ns          2.611 to 3.194 ns 0.55 to 0.88 ns ahead
-``core_clk`` fast   1.210 ns          1.121 to 1.429 ns
-``fab_clk``  slow   1.068 ns          0.907 to 1.148 ns
-``fab_clk``  fast   0.484 ns          0.360 to 0.551 ns
+``core_clk`` slow   2.429 ns          2.288 to 2.646 ns 0.47 to 0.76 ns ahead
+``core_clk`` fast   1.079 ns          1.020 to 1.225 ns
+``fab_clk``  slow   1.072 ns          1.052 to 1.177 ns
+``fab_clk``  fast   0.472 ns          0.458 to 0.543 ns
 =========== ======= ================= ================= ======================
 
 Every port is registered at the boundary. The port budgets below are the
@@ -119,9 +119,9 @@ Ports                                 Clock    Input and output
 ``scan_en``                           both     2.0 ns (input)
 ===================================== ======== ===================
 
-The slow model's minimum period for ``core_clk`` is 7.95 ns against the 8.0 ns
-clock, and sign-off met setup by 0.194 ns and hold by 0.073 ns in both modes
-with 5% OCV (r12). The resets assert asynchronously and are released through
+The slow model's minimum period for ``core_clk`` is 7.94 ns against the 8.0 ns
+clock, and sign-off met setup by 0.359 ns and hold by 0.070 ns in both modes
+with 5% OCV (r13h). The resets assert asynchronously and are released through
 synchronizers inside the block. Each reset pin is bounded to 8.0 ns from the
 pin to its flops and has no clocked budget. The minimum reset lengths and the
 effect of each reset alone are given in Pyroxene-L2C interface, section

@@ -26,13 +26,17 @@ Run                     Stage  WNS (ns) TNS (ns) Hold (ns) Overflow DRC   Area (
 ``r07_r11_closure``     route  0.053    0        0.055     no       0     1,683,094
   (r11a)
 ``r12_signoff``         route  0.051    0        0.055     no       0     1,682,782
+``r13_clock_tree``      route  0.056    0        0.052     no       0     1,724,271
+  (r13f)
+``r13_clock_tree``      route  0.056    0        0.052     no       0     1,724,281
+  (r13h)
 ======================= ====== ======== ======== ========= ======== ===== ==========
 
 Sign-off read the routed layouts at -0.633 ns (r05), -0.541 ns (r06),
--1.222 ns (r07a), -0.441 ns (r08), +0.250 ns (r11a) and +0.194 ns (r12) of
-setup, see their records. From r11a on the route stage's figures come from
-the extraction scaled to each corner as sign-off reads it (1.12 and 0.88 times
-the typical capacitance). Those of r08 come from the unscaled extraction with
+-1.222 ns (r07a), -0.441 ns (r08), +0.250 ns (r11a), +0.194 ns (r12) and
++0.359 ns (r13f, r13h) of setup, see their records. From r11a on the route
+stage's figures come from the extraction scaled to each corner as sign-off
+reads it (1.12 and 0.88 times the typical capacitance). Those of r08 come from the unscaled extraction with
 the LEF's via resistance, and the earlier ones from the router's extraction
 with vias of almost no resistance.
 

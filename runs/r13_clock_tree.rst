@@ -84,6 +84,38 @@ and passed sign-off's slack and electrical checks (setup +0.359 ns, hold
 +0.070 ns). It has 88,049 cells and 1.724 mm2 of cell area (63.4%), against
 86,147 cells and 1.683 mm2 on r12, since the tree's cells are larger.
 
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a clean checkout of commit
+b08ea44 with an empty build folder. It rebuilt every stage and reproduced
+r13h exactly (the same routed rounds), and the whole sign-off ended in
+SIGNOFF PASS: 29 checks passed, and frozen, rebuilt, levels, faults and record
+did not apply. ``runs/signoff.csv`` is committed as the run wrote it.
+
+============ ===================================== =====================
+Check        r12                                   r13h
+============ ===================================== =====================
+slack        setup +0.194 ns, hold +0.073 ns       setup +0.359 ns (``u_regs.core_fields_q[7]``
+                                                   to ``u_port0.head_entry_q[16]``), hold
+                                                   +0.070 ns, shift setup +4.60 ns
+clocks       port skew 0.378 ns on core_clk        port skew 0.219 ns on core_clk, clock
+                                                   slew 70 ps at the typical corner
+electrical   passed                                passed
+ir           0.196% (VDD)                          0.190% on VDD, 0.214% on VSS (2.57 mV)
+power        56.29 mW                              62.01 mW, of which 20.84 mW in the clock
+                                                   network
+drc, lvs     no marker, clean                      no marker (density not checked), clean
+coverage     99.7% of lines, 98.9% of branches     the same
+mutants      28 of 30, control 20 of 20            the same, survivors 4 and 19
+============ ===================================== =====================
+
+The power rose by 5.7 mW, because the tree now uses only the largest cells and
+the wider rule on every level. The cell area rose by 2.5% and the routed
+utilization from 62.7% to 63.4%. ``make views`` on r13h passed its check, and
+``make check-layout`` gave the figures in the table above. The stricter antenna
+check was run on r12 only.
+
 What stays open
 ---------------
 

@@ -12,34 +12,43 @@ at 125 MHz, with 18 SRAM macros.
 
 ## Status
 
-**SIGNOFF PASS** on layout r12: `make signoff` from a clean checkout of commit d88c7f8 passed all 29 applicable sign-off checks (see [runs/r12_signoff.rst](runs/r12_signoff.rst)). Figures below are from that run unless a row says otherwise.
+**SIGNOFF PASS** on layout r13h: `make signoff` from a clean checkout of commit b08ea44 passed all 29 applicable sign-off checks (see [runs/r13_clock_tree.rst](runs/r13_clock_tree.rst)). Figures below are from that run unless a row says otherwise.
 
 The block is synthesized, placed, clock-tree built, routed and streamed to GDS
-at full size (layout run r12), and `make signoff` has rebuilt every stage from
-a clean checkout of commit d88c7f8 and run the whole sign-off on it. The RTL is
-frozen at commit f5f89f7 (see the plan's RTL revisions). Open items are listed
-with their figures in [signoff/pending](signoff/pending): the project's own
-clock-tree check still finds 0.58 ns of core_clk skew at the slow corner
-(0.31 ns at the fast one) and an SRAM clock lead of up to 0.88 ns, beyond the
-bounds that it sets itself (0.30 ns and 0.8 ns), while sign-off's clock checks
-pass. Two of sign-off's 30 mutants survive (4 and 19); the verification
-document gives why no legal stimulus reaches an output through them. The
-early-slot-release ECO has not been started.
+at full size, and `make signoff` has rebuilt every stage from a clean checkout
+of commit b08ea44 and run the whole sign-off on it (layout run r13h, which
+keeps r12's placement with a new clock tree). The RTL is frozen at commit
+f5f89f7 (see the plan's RTL revisions). `make views` writes the hand-off views,
+see [doc/integration.rst](doc/integration.rst).
+
+Open items are listed with their figures in [signoff/pending](signoff/pending):
+the project's own clock-tree check finds 0.358 ns of core_clk skew at the slow
+corner against the 0.30 ns bound that it sets itself, while the fast corner,
+the SRAM clock lead and sign-off's clock checks pass. Two of sign-off's 30
+mutants survive (4 and 19); the verification document gives why no legal
+stimulus reaches an output through them.
+
+The early-slot-release ECO exists as an RTL patch (`eco/rtl.patch`), and the
+bench passes on the patched copy (`make sim-eco`, `make sim-eco-all`). Its
+layout step on the frozen routed database, its sign-off configuration and its
+views have not been built yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk setup, slow corner | 8.0 ns, 0.25 ns uncertainty, 5% OCV | WNS +0.194 ns | sign-off on r12 |
-| hold, every corner and mode | no negative slack | +0.073 ns | sign-off on r12 |
-| fab_clk, shift mode | 10 ns and 40 ns | met | sign-off on r12 |
-| per-core interval, all hitting | at most 24 cycles | 24 | bench run workload, commit c07611d |
-| burst stall, ENTRIES requests | 0 cycles | 0 | bench run workload, commit c07611d |
-| cells | about 95,000 | 56,229 after synthesis, 86,147 placed and routed, ENTRIES = 16 | r12 |
-| die area | under 7 mm2 | 5.61 mm2 (2,894.9 x 1,939.1 um) | r12 |
-| utilization | 62% | 62.7% routed | r12 |
-| IR drop | 3% per rail | 0.196% (2.35 mV) | sign-off on r12 |
-| power, workload | | 56.3 | sign-off on r12 |
-| DRC | no marker | 0 markers (density not checked) | sign-off on r12 |
-| LVS | clean | clean | sign-off on r12 |
+| core_clk setup, slow corner | 8.0 ns, 0.25 ns uncertainty, 5% OCV | WNS +0.359 ns | sign-off on r13h |
+| hold, every corner and mode | no negative slack | +0.070 ns | sign-off on r13h |
+| fab_clk, shift mode | 10 ns and 40 ns | met | sign-off on r13h |
+| port skew at port registers | at most 0.5 ns | 0.219 ns (core_clk, slow corner) | sign-off on r13h |
+| per-core interval, all hitting | at most 24 cycles | 24 | sign-off bench on b08ea44 |
+| burst stall, ENTRIES requests | 0 cycles | 0 | sign-off bench on b08ea44 |
+| cells | about 95,000 | 56,229 after synthesis, 88,049 placed and routed, ENTRIES = 16 | r13h |
+| die area | under 7 mm2 | 5.61 mm2 (2,894.9 x 1,939.1 um) | r13h |
+| utilization | 62% | 63.4% routed | r13h |
+| IR drop | 3% per rail | 0.214% (2.57 mV, VSS) | sign-off on r13h |
+| power, workload | | 62.0 mW at the typical corner | sign-off on r13h |
+| DRC | no marker | 0 markers (density not checked) | sign-off on r13h |
+| LVS | clean | clean | sign-off on r13h |
+| antennas, stricter deck | no marker | 0 markers | make check-antenna on r12 |
 | scan chains | 16, balanced per clock | 15 of 1,019 or 1,020 flops on core_clk, one of 471 on fab_clk, all shift end to end | make sim-scan on r12 |
 
 The cell count stays far below the planned 95,000 with every unit at full
