@@ -35,7 +35,9 @@ def strict_deck(out_dir):
     return deck
 
 
+# The deck reads a relative report path from the GDS's folder, so every path is made absolute.
 def run(gds, top, out_dir):
+    out_dir = out_dir.resolve()
     out_dir.mkdir(parents=True, exist_ok=True)
     deck = strict_deck(out_dir)
     report = out_dir / "antenna.lyrdb"
