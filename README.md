@@ -29,9 +29,11 @@ mutants survive (4 and 19); the verification document gives why no legal
 stimulus reaches an output through them.
 
 The early-slot-release ECO exists as an RTL patch (`eco/rtl.patch`), and the
-bench passes on the patched copy (`make sim-eco`, `make sim-eco-all`). Its
-layout step on the frozen routed database, its sign-off configuration and its
-views have not been built yet.
+bench passes on the patched copy (`make sim-eco`, `make sim-eco-all`). A first
+layout step on the frozen routed database (`eco/`, run
+[e01](runs/e01_eco_first.rst)) changes 84 cells, routes clean and is proved
+equal to the patched RTL, but misses setup by 0.563 ns and is not yet read by
+the Makefile. The ECO's sign-off configuration and views have not been built.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
