@@ -113,8 +113,8 @@ mutants      28 of 30, control 20 of 20            the same, survivors 4 and 19
 The power rose by 5.7 mW, because the tree now uses only the largest cells and
 the wider rule on every level. The cell area rose by 2.5% and the routed
 utilization from 62.7% to 63.4%. ``make views`` on r13h passed its check, and
-``make check-layout`` gave the figures in the table above. The stricter antenna
-check was run on r12 only.
+``make check-layout`` gave the figures in the table above. ``make
+check-antenna`` found no marker in r13h's GDS.
 
 What stays open
 ---------------

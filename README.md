@@ -50,7 +50,7 @@ the Makefile. The ECO's sign-off configuration and views have not been built.
 | power, workload | | 62.0 mW at the typical corner | sign-off on r13h |
 | DRC | no marker | 0 markers (density not checked) | sign-off on r13h |
 | LVS | clean | clean | sign-off on r13h |
-| antennas, stricter deck | no marker | 0 markers | make check-antenna on r12 |
+| antennas, stricter deck | no marker | 0 markers | make check-antenna on r13h |
 | scan chains | 16, balanced per clock | 15 of 1,019 or 1,020 flops on core_clk, one of 471 on fab_clk, all shift end to end | make sim-scan on r12 |
 
 The cell count stays far below the planned 95,000 with every unit at full
