@@ -15,8 +15,8 @@ The cores reach the block on its north and south edges and the memory
 controller on its east edge. The I/O DMA path from the SpaceWire controllers to
 the memory controller crosses it from west to east, and the AHB-Lite fabric
 reaches its registers on the west edge. The block is built flat in IHP SG13G2
-at 125 MHz with 18 SRAMs, planned at about 95,000 cells, and then receives one
-functional ECO, early slot release.
+at 125 MHz with 18 SRAMs, planned at about 56,000 cells (first estimated at
+about 95,000), and then receives one functional ECO, early slot release.
 
 What is seen at the ports and registers is specified in Pyroxene-L2C
 interface, and this plan refers to it for port-level rules. The restructured
@@ -861,7 +861,9 @@ leave out the SRAMs and fill and count flops as scan flops after synthesis.
 Figure                       Planned                      Measured                               Run
 ============================ ============================ ====================================== ===============
 ``ENTRIES``                  16                           16                                     all
-cells after synthesis        about 95,000 (estimate)      56,323                                 r02 onwards
+cells after synthesis        about 56,000, at most        56,323                                 r02 onwards
+                             112,000 (first estimate
+                             about 95,000)
 cells after synthesis,       --                           52,818                                 sign-off of r06
 buffers and ties aside
 earlier syntheses            --                           51,036 (49,576 without buffers) in     r01, r02
@@ -880,16 +882,21 @@ utilization, clock tree      --                           61.3% to 61.7%        
 utilization, routed          62%                          62.4% (r05), 62.2% (r06)               r05, r06
 SRAM area                    1.77 mm2 (macro sizes)       1.770 mm2 (LEF)                        r02
 core                         --                           2,874.72 x 1,916.46 um, 5.51 mm2       r02
-die                          under 7 mm2                  2,894.88 x 1,939.14 um, 5.61 mm2       r02, r06
+die                          at most 5.62 mm2 (2,894.88   2,894.88 x 1,939.14 um, 5.61 mm2       r02, r06
+                             x 1,939.14 um, fixed at RTL
+                             freeze)
 ============================ ============================ ====================================== ===============
 
-``ENTRIES`` stays at 16, the top of its accepted range of 4 to 16, and the
-design is still far below the plan's 95,000 cells. Synthesis gives 56,323
-cells, or 52,818 without buffers and ties, and the routed layout of r06 has
-81,971 cells with repair, the clock tree, hold cells and port buffers. The
-flops came out about 18% above the estimate, but synthesis needs only about
-2.5 other cells per flop instead of six, and that is where the count falls
-short. The cell area comes closer to the estimate (1.66 mm2 routed against
-1.9 mm2), because the flops take most of it. Nothing was padded to approach the
-planned count and nothing was cut, and the outline is derived from the measured
-area (see Floorplan).
+``ENTRIES`` stays at 16, the top of its accepted range of 4 to 16. The first
+estimate of about 95,000 cells came from the flop count with six other cells
+per flop. Synthesis gives 56,323 cells, or 52,818 without buffers and ties, and
+the planned size was corrected to the measured 56,000 cells at ``ENTRIES`` =
+16, with a ceiling of 112,000. The routed layout of r06 has 81,971 cells with
+repair, the clock tree, hold cells and port buffers. The flops came out about
+18% above the estimate, but synthesis needs only about 2.5 other cells per flop
+instead of six, and that is where the first estimate was high. The cell area
+comes closer to it (1.66 mm2 routed against 1.9 mm2), because the flops take
+most of it. Nothing was padded and nothing was cut. The outline is derived from
+the measured area (see Floorplan), and at RTL freeze it became a limit of both
+revisions: a die of at most 5,620,000 um2, which the 2,894.88 x 1,939.14 um die
+meets.
