@@ -14,7 +14,7 @@ PYTHON_EXE ?= python3
 
 .DEFAULT_GOAL := place
 
-include tools/tools.mk
+include tools/tools.mk tools/equiv.mk
 -include tb/sim.mk tb/gate.mk model/murphi/model.mk
 
 .PHONY: synth floorplan place cts route gds report report-cts report-route early check-floorplan check-layout \
