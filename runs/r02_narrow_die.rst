@@ -45,7 +45,8 @@ In r01 the path from ``u_core_rst`` to the flops ran through 22 buffers to about
 5.8 ns. The placer had put the synchronizer near its port in band S, and repair
 then strung ``load_slew`` and ``rebuffer`` cells along the reset nets. Part of
 that was the router's cure against crosstalk on reset nets and SRAM inputs,
-which no limit asks for and which we turned off in ``tools/laypnr.tcl``.
+which no limit asks for and which we turned off in the router's settings
+(described in ``tools/README.rst``).
 
 ``flow/reset_tree.tcl`` now moves each synchronizer, with its test-mode
 multiplexer, to the middle of the flops that it resets after the first placement,
