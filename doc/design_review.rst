@@ -12,9 +12,10 @@ criterion, medium for a missed target or a floorplan that does not close, and
 low for a fallback that does not work. A row is closed when the test or run
 that covers it exists and passes, and the row then names that run and its
 commit. The bench runs are those of Verification, section "Runs". All twelve
-passed on both RTL revisions at commit 6f507a7. The eco run passes on the ECO
-revision, which ``eco/rtl.patch`` makes from the frozen RTL, while the layout
-ECO has not been built. The layout runs r01 to r06 are recorded in Runs and were
+passed on both RTL revisions at commit 6f507a7. The ECO runs, listed in the
+same section, pass on the ECO revision, which ``eco/rtl.patch`` makes from the
+frozen RTL (Verification, section "Results"), and the layout ECO is recorded
+in Runs (e01). The layout runs r01 to r06 are recorded in Runs and were
 committed with 3704664 (r01) and c7bdb89 (r02 to r06), together with the
 floorplan, clock-tree and TopMetal2 checks in ``checks/``.
 
@@ -83,15 +84,21 @@ floorplan, clock-tree and TopMetal2 checks in ``checks/``.
      - high
      - A slot releases early only when the next owner's head is on another
        bank.
-     - bench run eco on the ECO revision (``make sim-eco``)
+     - ECO bench runs eco_same_word (a store, swap or fill of the same
+       doubleword or bank in the next slot, and of the same doubleword in
+       the slot after a release), eco (random traffic with the bit set and
+       cleared) and eco_off (the same stimuli with the bit clear), on the ECO
+       revision (``make sim-eco``)
      - closed in the ECO revision's RTL, layout ECO open
    * - R7. (ECO) With ``mc_wr_ready`` low and three stores queued, a released
        store filled the queue and the next owner, chosen from three entries,
        met a full queue.
      - high
      - Queue space counts stores and swaps granted and not yet entered.
-     - bench run eco with long ``mc_wr_ready`` stalls, and the model's check
-       that the write queue never overflows, on the ECO revision
+     - ECO bench runs eco_full_queue (a release with three entries queued and
+       ``mc_wr_ready`` low, the stall ending at 12 points), eco (long
+       ``mc_wr_ready`` stalls) and eco_off, with the model's check that the
+       write queue never overflows, on the ECO revision
      - closed in the ECO revision's RTL, layout ECO open
    * - R8. An LDSTUB meeting a double error put 0xFF into the write queue
        before the error was found, so the refetch returned 0xFF and the lock
@@ -192,7 +199,9 @@ floorplan, clock-tree and TopMetal2 checks in ``checks/``.
      - high
      - A hitting swap enters in t2 as a held entry, committed in t4 when its
        old word checks clean and cancelled on a double error.
-     - bench run eco on the ECO revision
+     - ECO bench runs eco_swap_store (a released swap's entry and the next
+       slot's store or swap, with entries queued, with a cancelled swap and
+       with ``mc_wr_ready`` at 50%), eco and eco_off, on the ECO revision
      - closed in the ECO revision's RTL, layout ECO open
    * - L5. An invalidate run while its line was being fetched found nothing,
        and the fill then brought the line in behind it.

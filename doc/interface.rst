@@ -52,6 +52,17 @@ A fabric reset alone clears the AHB registers and both pass-through stages
 has passed both stages). The core domain sees the control registers' reset
 values within three ``core_clk`` cycles of the assertion of ``fab_rst_n``.
 
+With ``test_mode`` high, each internal reset follows its pin and the
+synchronizers are bypassed, so a release takes effect two cycles of its clock
+earlier: the core domain's first cycle out of reset begins with edge E0-1
+(the edge before the pin is sampled high), ``cpuN_req_ready`` and
+``mc_rdata_ready`` are first high in the cycle that begins with edge E0+255,
+and ``ahb_hreadyout`` is high from the cycle that begins with edge F0. Assertion
+is asynchronous in both cases. ``test_mode`` also holds every clock gate open,
+so it is meant for scan and for resets with the core idle. It must not change
+in the first three cycles after a release, while the synchronizer still differs
+from the pin.
+
 Ports
 -----
 
@@ -159,6 +170,15 @@ from then on. The first transfer may start in that cycle. A transfer is taken wh
 in its address phase. Only word accesses (``hsize`` = 010) write; narrower
 writes are ignored. Reads return the whole word in the data phase. Unmapped
 addresses read zero and ignore writes.
+
+A read returns the register as it stands after any write in the same cycle.
+A read whose address phase is the data phase of a write to the same register
+therefore returns the written value. For example, a write of 1 to ``CTRL``
+followed at once by a read of ``CTRL`` reads 1 in the ECO revision (0 without
+it), and an ``INJECT`` write that arms reads back at once with ``ARM`` = 1 and
+the new fields. A write that the register ignores (a narrow write, a read-only
+or unmapped offset, ``INJECT`` with ``ARM`` = 0 or while ``ARM`` reads 1)
+leaves the value read unchanged.
 
 Pass-through (``fab_clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -418,7 +438,18 @@ its command. A beat with ``mc_rdata_err`` is not written.
 After the last beat is written, the miss buffer's tag write is pending.
 
 A beat whose id has no fetching miss buffer takes a write cycle and is not
-written. Once a fetch has seen ``mc_rdata_err`` on a beat, none of its beats from then
+written. It waits, as any beat does, for a cycle in which no slot uses the bank
+of the line that miss buffer id held in the cycle before. That is the line of
+core id's last fill or swap miss, including a miss that waited on another
+buffer, and a core reset keeps it. For example, after core 1's fill of a line
+in set 6 has completed, a beat with id 1 and no read behind it waits while
+slots use bank 2. Two cases are left open, and the reference model reports
+them as errors of the stimulus rather than comparing them: such a beat
+meeting a slot that uses any bank before core id's first miss after power-up,
+when the line has no defined value, and miss buffer id starting or ending a
+fetch while such a beat waits.
+
+Once a fetch has seen ``mc_rdata_err`` on a beat, none of its beats from then
 on is written, but each still takes its write cycle, so ``mc_rdata_ready``
 behaves the same. After its last beat the fetch has failed: no tag is
 written, and the miss buffer is failed until the owner's request runs in
@@ -610,6 +641,10 @@ memory controller back-pressure             ``mc_wr_ready`` low fills the
                                             being eligible; fills and
                                             invalidates go on
 responses of different cores                order between cores is free
+AHB read in the cycle after a write to the  returns the written value (see
+same register                               AHB-Lite slave)
+beat with no fetch while slots use banks    waits for the bank of its core's
+                                            last miss (see Misses and fills)
 reads of different ids from memory          order is free
 =========================================== ==================================
 
@@ -624,3 +659,30 @@ slot whose next owner is on the same bank. When no port was chosen in t2, the
 slot still ends after t2 and t3 is a free cycle. The rest of the op (t3 to t5)
 runs in its bank pipeline under the next slot, and still reserves its bank in
 t3 and t5.
+
+A released op still counts against the write queue from its grant until it
+enters at t2, like any store or swap (see Eligibility). Where requests meet
+after a release, the outcomes are so:
+
+=========================================== ==================================
+Case                                        Outcome
+=========================================== ==================================
+next owner's head on the same bank, for     no release, and the next slot
+example a store to the same doubleword      opens after t5 and reads the
+                                            written doubleword
+store to the released op's doubleword two   the slot opens at the earliest in
+slots later                                 the released op's t6 and reads the
+                                            written doubleword
+release with three entries queued and       the op's entry fills the queue, so
+``mc_wr_ready`` low                         no store or swap is eligible in
+                                            its t2, and a fill or invalidate
+                                            on another bank may take the next
+                                            slot
+released swap and the next slot's store or  the swap's held entry is committed
+swap                                        (or cancelled) at its t4, and the
+                                            next op enters at its own t2, the
+                                            swap's t5, behind it
+=========================================== ==================================
+
+``CTRL.ESR_EN`` is cleared by a fabric reset. With it clear, every port
+behaves exactly as in the revision without the ECO.

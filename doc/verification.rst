@@ -14,7 +14,11 @@ payloads while a valid is low, ``ahb_hreadyout`` low up to edge F0+2, header
 fields used after correction (or as stored under a double error), and the
 injection rules (a second INJECT write while ARM reads 1 is ignored, a core
 reset keeps an armed injection, a fabric reset drops it, and the lower-numbered
-bank takes a flip when two banks write in one cycle).
+bank takes a flip when two banks write in one cycle). It also follows the
+interface on a register read right behind a write (the written value), on the
+bank that a beat with no fetch waits for (that of its core's last miss, kept
+across a core reset), and on ``test_mode``, which takes the reset pins past
+their synchronizers.
 
 A stored codeword is kept as clean data beside a count of flipped bits, because
 a single flip is corrected and data under a double flip never reaches a port.
@@ -24,33 +28,35 @@ under a double error, so the model keeps them with the flipped bits in place.
 Bench structure
 ---------------
 
-============================= ================================================
-File                          Contents
-============================= ================================================
-``tb/pyroxene_l2c_tb.sv``     top ``pyroxene_l2c_tb``: clocks, resets, the
-                              design as ``dut``, the model, the comparison,
-                              the watchdog and the tests
-``tb/l2c_core_agent.sv``      one per core: a request queue offered under
-                              valid/ready, invalidation acknowledges with a
-                              set delay (one cycle, later or never), counts of
-                              completions, errors and stalls
-``tb/l2c_memory_agent.sv``    memory image, read latency, beat interleaving, a
-                              late second beat, beats with no read behind them,
-                              ``mc_rd_ready`` and ``mc_wr_ready`` back-pressure,
-                              ``mc_rdata_err`` on a chosen beat of a line
-``tb/l2c_ahb_master.sv``      AHB-Lite master on ``fab_clk`` with back-to-back
-                              address phases, held while ``ahb_hreadyout`` is low
-``tb/l2c_tb_pkg.sv``          command and register codes, the random generator
+============================== ================================================
+File                           Contents
+============================== ================================================
+``tb/pyroxene_l2c_tb.sv``      top ``pyroxene_l2c_tb``: clocks, resets, the
+                               design as ``dut``, the model, the comparison,
+                               the watchdog and the tests
+``tb/l2c_core_agent.sv``       one per core: a request queue offered under
+                               valid/ready, invalidation acknowledges with a
+                               set delay (one cycle, later or never), counts of
+                               completions, errors and stalls
+``tb/l2c_memory_agent.sv``     memory image, read latency, beat interleaving, a
+                               late second beat, beats with no read behind them,
+                               ``mc_rd_ready`` and ``mc_wr_ready`` back-pressure,
+                               ``mc_rdata_err`` on a chosen beat of a line
+``tb/l2c_ahb_master.sv``       AHB-Lite master on ``fab_clk`` with back-to-back
+                               address phases, held while ``ahb_hreadyout`` is low
+``tb/l2c_tb_pkg.sv``           command and register codes, the random generator
 ``tests/cases/bench_runs.txt`` the runs, one line of plusargs each
-``tb/sim.mk``                 make targets for the simulator
-============================= ================================================
+``tests/cases/eco_runs.txt``   the runs on the ECO revision
+``tb/sim.mk``                  make targets for the simulator
+============================== ================================================
 
 The comparison works as follows. On ``core_clk`` every output is compared in
 every cycle. Payloads must be zero while their valid is low, and
 ``mc_wr_data`` is compared on the strobed bytes while ``mc_wr_valid`` is high.
 On ``fab_clk`` the pass-through outputs, ``ahb_hreadyout`` and ``ahb_hresp``
 are compared in every cycle, and ``ahb_hrdata`` in the data phase of every read
-whose register value is settled. Values from the core domain (STATUS, DUP_ERR,
+whose register value is settled, a read right behind a write to the same
+register included. Values from the core domain (STATUS, DUP_ERR,
 the counters and INJECT's ARM bit) are settled once they have not changed for
 100 ns before the read, which covers the crossing's 8 ``fab_clk`` cycles. The
 tests read registers through a task that waits for this and fails if the read
@@ -63,7 +69,16 @@ actual value, and any mismatch, model error or bench error ends the run with
 The model itself checks the rules that the specification promises, and reports
 a model error when one breaks: no line is allocated twice in a set, the write
 queue never overflows, and no read data arrives for a fetch before its read was
-sent.
+sent. It also reports the two cases that the interface leaves open for a beat
+with no fetch (a busy bank before its core's first miss, and its miss buffer
+starting or ending a fetch while it waits), so that no run compares them.
+
+The model counts the events that the directed runs are written to reach: early
+releases, releases held back because the next owner is on the same bank or the
+same doubleword, releases with a full queue and ``mc_wr_ready`` low, released
+swaps meeting the next slot's write, chances to release with the bit clear,
+cycles in which a beat with no fetch waited, and reads right behind a write to
+the same register. Each directed run fails when its events were not reached.
 
 The bench takes ``ENTRIES`` as its own parameter, equal to the design's default
 of 16, since it may not read the design's parameter. Errors are injected only
@@ -76,8 +91,11 @@ dropped a generator state that was written from the top or passed only to an
 Runs
 ----
 
-The twelve sign-off runs are listed in ``tests/cases/bench_runs.txt`` and in
-``design.json``. Together they take under 3 s in Verilator.
+``tests/cases/bench_runs.txt`` lists fifteen runs. The first twelve are the
+sign-off runs, also listed in ``design.json``, and together they take under 3 s
+in Verilator. Sign-off takes twelve runs at most, so the last three
+(``write_read``, ``beat_bank`` and ``test_mode``) run only in the make targets
+below, and sign-off's coverage and mutants do not see them.
 
 =========================== ======================================================
 Run                         What it covers
@@ -148,15 +166,65 @@ Run                         What it covers
                             set's own, a store, a fifth line and all lines read
                             back, so that each set's pseudo-LRU and each bank row
                             (sets ``s`` and ``s`` + 128 alike) are exercised
+``+test=write_read``        reads in the cycle right after a write to the same
+                            register: ``CTRL`` set and cleared, a narrow write,
+                            read-only and unmapped offsets, ``INJECT`` written
+                            with ``ARM`` 0, narrow, arming and while armed; fails
+                            unless all 13 such reads were compared
+``+test=beat_bank``         beats with no fetch sent at 18 offsets into a stream
+                            of slots on one bank: an id whose core last missed
+                            on that bank (waits), one whose core missed on
+                            another bank (goes ahead), one whose core's miss
+                            waited on another buffer, and the first id again
+                            after a core reset
+``+test=test_mode``         ``test_mode`` high through a core reset, a fabric
+                            reset with reads waiting for the first cycle, and
+                            both together twice, the core idle, then traffic
+                            with ``test_mode`` low
 =========================== ======================================================
 
-Three more targets run outside the sign-off list. ``make sim-random-start``
-runs the resets test from a random start state of every flop in the design.
-``make sim-eco`` applies ``eco/rtl.patch`` to a copy of the RTL and runs
-``+test=eco +eco=1`` on that ECO revision, ``make sim-eco-all`` runs the twelve
-sign-off runs on it with ``+eco=1`` (CTRL.ESR_EN then stays clear except where
-a run writes it), and ``make sim-eco-verilator`` runs the eco test in
-Verilator. ``make sim-selfcheck`` runs ``+test=idle_fill +break_model=1``, in which the
+The ECO revision has runs of its own in ``tests/cases/eco_runs.txt``, each
+with ``+eco=1``. The directed runs set ``CTRL.ESR_EN`` before their traffic
+(and fail if it does not read back), except ``eco_off``.
+
+=========================== ======================================================
+Run                         What it covers
+=========================== ======================================================
+``+test=eco``               stores, swaps and fills on one word and on two banks,
+                            long write stalls and random traffic, with the bit
+                            set and then cleared
+``+test=eco_same_word``     (R6) a store or swap followed in the next slot by a
+                            store, swap or fill of the same doubleword, of
+                            another line on the same bank, and, after a release
+                            to another bank, of the same doubleword two slots
+                            later, each read back by a swap; fails unless the
+                            release was held 6 times for the doubleword and 12
+                            times for the bank, and 6 releases were seen
+``+test=eco_full_queue``    (R7) three stores queued with ``mc_wr_ready`` low,
+                            then a releasing store or swap, a store on another
+                            bank and in half the cases a fill on a third, with
+                            the stall ending at 12 different points; fails
+                            unless 12 releases met a full queue
+``+test=eco_swap_store``    (L4) a released swap and the next slot's store or
+                            swap, with two entries already queued under a stall,
+                            with a double error that cancels the swap's held
+                            entry, and with ``mc_wr_ready`` at 100% and 50%;
+                            fails unless 6 released swaps met the next write
+``+test=eco_off``           the three directed stimuli above with the bit clear,
+                            after a fabric reset that found it set and after it
+                            was set and cleared, compared with the model in the
+                            frozen revision's behaviour; fails unless the
+                            stimuli offered release chances
+=========================== ======================================================
+
+``make sim``, ``make sim-original`` and ``make sim-verilator`` run the fifteen
+runs on the restructured RTL, on the original RTL and in Verilator. ``make
+sim-random-start`` runs the resets test from a random start state of every
+flop in the design. ``make sim-eco`` applies ``eco/rtl.patch`` to a copy of the
+RTL and runs the ECO runs on it, ``make sim-eco-all`` runs the fifteen runs on
+it with ``+eco=1`` (``CTRL.ESR_EN`` then stays clear except where a run writes
+it), and ``make sim-eco-verilator`` runs the ECO runs in Verilator. CI runs
+``make sim sim-original sim-eco sim-eco-all``. ``make sim-selfcheck`` runs ``+test=idle_fill +break_model=1``, in which the
 model flips one bit of every first fill beat, and passes only if the bench then
 reports ``cpuN_rsp_data`` mismatches and ``BENCH FAIL``.
 
@@ -164,8 +232,9 @@ Design-review findings
 ----------------------
 
 The findings are those of Pyroxene-L2C design review. Every run named below
-passes on both revisions. The ECO rows (R6, R7 and L4) are covered by the eco
-run on the ECO revision.
+passes on both revisions. The ECO rows (R6, R7 and L4) are covered by the ECO
+runs on the ECO revision, and ``eco_off`` runs the same stimuli with the bit
+clear.
 
 ====== ================================================ ========================== ======
 Item   Failing case                                     Covered by                 Result
@@ -182,10 +251,12 @@ R4     two misses allocate one line twice               ``collisions``,         
                                                         on every tag write
 R5     revisions differ cycle by cycle                  every run on ``sim`` and   pass
                                                         ``sim-original``
-R6     early release reads a word before the write      ``eco`` (ECO revision)     pass
-R7     write queue overflows after early release        ``eco`` with long write    pass
-                                                        stalls, model overflow
-                                                        check
+R6     early release reads a word before the write      ``eco_same_word``,         pass
+                                                        ``eco``, ``eco_off``
+R7     write queue overflows after early release        ``eco_full_queue``,        pass
+                                                        ``eco`` with long write
+                                                        stalls, ``eco_off``,
+                                                        model overflow check
 R8     swap with a double error returns its own value   ``errors`` (swap, LDSTUB,  pass
                                                         partial store)
 R9     store stream starves a fill                      ``collisions`` (bound of   pass
@@ -201,8 +272,8 @@ L2     a cleared duplicate-tag double error loses the   ``errors``              
 L3     fill beat 0 leaves before the second row is      ``errors`` (double error   pass
        checked                                          in the second row),
                                                         ``workload``
-L4     a released swap and the next store enter the     ``eco`` (ECO revision)     pass
-       queue in one cycle
+L4     a released swap and the next store enter the     ``eco_swap_store``,        pass
+       queue in one cycle                               ``eco``, ``eco_off``
 L5     an invalidate during a fetch leaves the line     ``collisions``,            pass
                                                         ``entries``
 L6     misses waiting on a failed fetch never run       ``errors``, ``fetches``    pass
@@ -212,45 +283,67 @@ L6     misses waiting on a failed fetch never run       ``errors``, ``fetches`` 
 Results
 -------
 
-The figures below were made from commit 47e4efa with this revision of the
-model, the bench and the run list. The simulator ran with two threads, and
-Verilator is the sign-off bench build.
+The bench figures below were made with this revision of the model, the bench
+and the run lists, on the RTL of commit e8fc5c4, and on the ECO revision made
+from ``eco/rtl.patch`` as it stood with them (the release's bank rule checked
+in t3 from registered state). Verilator is the sign-off bench build.
 
 =============================== ============= ============= ==================
 Runs                            Simulator     Verilator     Mismatches
 =============================== ============= ============= ==================
-12 sign-off runs, restructured  12 pass       12 pass       none
-RTL (``make sim``,
+15 runs, restructured RTL       15 pass       15 pass       none
+(``make sim``,
 ``make sim-verilator``)
-12 sign-off runs, original RTL  12 pass       not run       none
+15 runs, original RTL           15 pass       not run       none
 (``make sim-original``)
 resets from a random start      1 pass        not run       none
-eco, ECO revision               1 pass        1 pass        none
+5 ECO runs, ECO revision        5 pass        5 pass        none
 (``make sim-eco``,
 ``make sim-eco-verilator``)
-12 sign-off runs, ECO revision  12 pass       not run       none
+15 runs, ECO revision           15 pass       not run       none
 (``make sim-eco-all``)
 self-check                      pass          not run       expected ones seen
 =============================== ============= ============= ==================
 
-============================== ========== =====================================
-Figure                         Value      Made by
-============================== ========== =====================================
-``core_op_interval_cycles``    24.00      ``+test=workload``
-``burst_stall_cycles``         0          ``+test=workload``
-line and branch coverage       pass       sign-off coverage, twelve runs, three
-                                          points not reached (below)
-mutants, all modules           26 of 30   sign-off mutants, twelve runs
-mutants, control logic         20 of 20   sign-off mutants, twelve runs
-============================== ========== =====================================
+The coverage and mutant figures are those of sign-off's own run on layout
+r13h, made from a clean checkout of commit b08ea44 with the twelve sign-off
+runs (Runs, r13). That run gave SIGNOFF PASS, its coverage and mutants checks
+included.
+
+============================== ============ ===================================
+Figure                         Value        Made by
+============================== ============ ===================================
+``core_op_interval_cycles``    24.00        ``+test=workload``
+``burst_stall_cycles``         0            ``+test=workload``
+line coverage                  99.7%        sign-off on r13h, passed (three
+                                            points not reached, below)
+branch coverage                98.9%        sign-off on r13h, passed
+mutants, all modules           28 of 30     sign-off on r13h, passed,
+                                            survivors 4 and 19
+mutants, control logic         20 of 20     sign-off on r13h, passed
+releases held for the same     6            ``+test=eco_same_word``
+doubleword, for the same bank  12
+releases with three entries    24           ``+test=eco_full_queue``
+queued and ``mc_wr_ready`` low
+released swaps meeting the     8            ``+test=eco_swap_store``
+next slot's write
+release chances with the bit   108, 144, 52 ``+test=eco_off`` (its three
+clear                                       stimuli)
+beats with no fetch: cycles    33, 8        ``+test=beat_bank``
+waited, beats written beside a
+busy bank
+============================== ============ ===================================
 
 With the first nine runs alone the mutants gave 24 of 30 and 18 of 20, which
 fails. The new parts of ``errors`` (single errors in every bank), ``fetches``
 (a line clear beside a tag write) and the ``sets`` run caught four of those
-survivors. Four survived the sign-off draw. Mutants 15 and 20 are now caught
-by both bench builds. Mutant 4 fails in the simulator but changes nothing in
-the Verilator build, and mutant 19 changes no output at all. The sign-off
-mutant run has not been repeated since.
+survivors. An earlier sign-off draw then left four survivors (4, 15, 19 and
+20), and the tests were improved so that both bench builds catch mutants 15
+and 20. The sign-off run on r13h caught 28 of the 30 mutants. Its survivors
+are mutant 4, which fails in the simulator but changes nothing in the
+Verilator build, and mutant 19, which changes no output at all. The three runs
+added since (``write_read``, ``beat_bank``, ``test_mode``) and the ECO runs
+are not in that draw.
 
 ====== ===================================================== ====================
 Number Mutant                                                Result
@@ -293,40 +386,69 @@ same bank. A scratch copy of the design with a shadow array that reads in
 write cycles showed different array outputs after writes in every run, but
 never at a capture.
 
-The points that coverage did not reach are a miss meeting the failure of the
-fetch it waits on in one cycle, the reset synchronizers' ``test_mode`` bypass,
-and a second line clear queued while one is pending. They are explained below.
+The points that coverage did not reach in that run are a miss meeting the
+failure of the fetch it waits on in one cycle, the reset synchronizers'
+``test_mode`` bypass, and a second line clear queued while one is pending.
+They are explained below. The bypass is now reached by the ``test_mode`` run,
+which sign-off does not run.
+
+Each directed run added here was seen to fail once on a bad input, a copy of
+the RTL or of the patched RTL broken by hand in one line and run by hand with
+that run alone (simulator, seed 1). The copies are not kept in the repository.
+
+================== ============================================== ==================
+Run                Broken copy                                    Result
+================== ============================================== ==================
+``write_read``     frozen RTL, ``INJECT`` read from the fields'   BENCH FAIL, 2
+                   registers instead of their next state          mismatches on
+                                                                  ``ahb_hrdata``
+``write_read``     ECO revision, ``CTRL`` read from its register  BENCH FAIL, 4
+                   instead of its next state                      mismatches on
+                                                                  ``ahb_hrdata``
+``beat_bank``      frozen RTL, a beat with no fetch waits for     BENCH FAIL, 33
+                   bank 0                                         mismatches on
+                                                                  ``mc_rdata_ready``
+``test_mode``      frozen RTL, the reset synchronizer ignores     BENCH FAIL, 290
+                   ``test_mode``                                  mismatches
+``eco_same_word``  ECO revision, the release ignores the next     BENCH FAIL, 160
+                   owner's bank                                   mismatches
+``eco_full_queue`` ECO revision, queue space counts only the      BENCH FAIL, 588
+                   entries, not the granted stores and swaps      mismatches
+``eco_swap_store`` ECO revision, a store entering while the only  BENCH FAIL, 4
+                   entry leaves is not taken straight to the      mismatches on
+                   write outputs                                  ``mc_wr_*``
+``eco_off``        ECO revision, the release ignores              BENCH FAIL, 450
+                   ``CTRL.ESR_EN``                                mismatches
+``eco_off``        ECO revision, ``CTRL.ESR_EN`` resets to 1      BENCH FAIL, 135
+                                                                  mismatches
+================== ============================================== ==================
 
 Not covered yet
 ---------------
 
-- Early slot release is exercised by the one eco run. A monitor on the
-  sequencer, used for one run and not kept in the repository, counted 73
-  releases in it (49 stores and 24 swaps), 64 of which opened the next slot in
-  t3, and 39 hits kept because the next owner was on the same bank. Each of
-  R6 (a store to the same doubleword in the next slot) and L4 (a released
-  swap's t5 meeting the next slot's store) was reached once, and R7 (a release
-  with three entries queued and ``mc_wr_ready`` low) twice. Directed cases for
-  each would make these stronger.
 - The eco run was seen to fail on four broken copies of the patch made by hand
   (release on the same bank, release despite a sharer, release of misses, and
   no release at all), with 2,681 to 3,068 mismatches each.
+- The ECO runs and the three runs added after the sign-off list was full are
+  not part of sign-off's bench, coverage or mutants, because sign-off takes
+  twelve runs at most and the ECO configuration names only the eco run beside
+  them. They run in CI through the make targets.
 - A miss whose t2 falls in the write cycle of the last beat of the fetch it
   would wait on cannot be made, since both use the line's bank in that cycle.
   A miss whose t2 comes after the fetch has seen an error waits on it and runs
   again after the last beat, and the design does the same.
-- The interface does not name the bank whose free cycle a beat with no fetch
-  waits for. The model takes the bank of the id's last line. The runs send such
-  beats with the block idle and beside one fetch, and the design agreed, but
-  the rule is not pinned down.
+- The two cases that the interface leaves open for a beat with no fetch (a
+  busy bank before its core's first miss after power-up, and its miss buffer
+  starting or ending a fetch while it waits) are reported by the model and
+  never run. In the RTL the first gives an unknown bank in the four-state
+  simulator, and in the second the beat is written or counted by the state
+  of the cycle before and by that of its own cycle, which then disagree.
 - Without early release a queued line clear is always done (in the next t1 or
   free cycle) before another can be queued, so two clears are never pending
   at once.
-- A read of a register in the cycle right after a write to it is not compared,
-  since the specification does not give the order.
-- ``scan_out`` is not compared (it is not a functional output), and the bench
-  holds ``scan_en`` and ``test_mode`` at 0, so the reset synchronizers' bypass
-  is not exercised.
+- ``scan_out`` is not compared (it is not a functional output). ``scan_en``
+  stays 0 in every run, and ``test_mode`` is high only in the ``test_mode``
+  run, with the core idle, because it holds every clock gate open.
 - ``mc_wr_data`` is not compared outside its strobes while ``mc_wr_valid`` is
   high.
 - The bench checks cycle behaviour against the model, and data against the

@@ -3,6 +3,7 @@ include tools/sim_bench.mk
 
 BENCH_DIR = build/bench
 BENCH_RUNS = tests/cases/bench_runs.txt
+ECO_RUNS = tests/cases/eco_runs.txt
 BENCH_SOURCES = tb/l2c_tb_pkg.sv model/l2c_model.sv tb/l2c_core_agent.sv tb/l2c_memory_agent.sv \
 	tb/l2c_ahb_master.sv tb/pyroxene_l2c_tb.sv
 
@@ -73,13 +74,12 @@ eco-rtl:
 	@cd $(dir $(ECO_RTL)) && patch -s -p1 < $(CURDIR)/eco/rtl.patch
 
 # Early slot release with CTRL.ESR_EN set and cleared
-sim-eco: BENCH_RUNS_LIST = $(BENCH_DIR)/eco.txt
+sim-eco: BENCH_RUNS_LIST = $(ECO_RUNS)
 sim-eco: eco-rtl
 	@$(call bench_list,$(BENCH_DIR)/eco.f,$(ECO_RTL))
-	@echo "+test=eco +eco=1" > $(BENCH_DIR)/eco.txt
 	$(call bench_runs,$(BENCH_DIR)/eco.f,$(BENCH_DIR)/eco,)
 
-# The sign-off runs on the ECO revision, of which only the registers run writes CTRL.ESR_EN
+# Every run on the ECO revision, with CTRL.ESR_EN clear unless the run writes it
 sim-eco-all: BENCH_RUNS_LIST = $(BENCH_RUNS)
 sim-eco-all: eco-rtl
 	@$(call bench_list,$(BENCH_DIR)/eco.f,$(ECO_RTL))
@@ -122,8 +122,7 @@ sim-verilator:
 	@$(call bench_list,$(BENCH_DIR)/verilator.f,rtl)
 	$(call verilator_runs,$(BENCH_DIR)/verilator.f,$(BENCH_DIR)/verilator)
 
-sim-eco-verilator: BENCH_RUNS_LIST = $(BENCH_DIR)/eco.txt
+sim-eco-verilator: BENCH_RUNS_LIST = $(ECO_RUNS)
 sim-eco-verilator: eco-rtl
 	@$(call bench_list,$(BENCH_DIR)/verilator_eco.f,$(ECO_RTL))
-	@echo "+test=eco +eco=1" > $(BENCH_DIR)/eco.txt
 	$(call verilator_runs,$(BENCH_DIR)/verilator_eco.f,$(BENCH_DIR)/verilator_eco)
