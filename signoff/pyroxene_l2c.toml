@@ -57,6 +57,13 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 
+# Directed runs beyond the bench's twelve: the AHB read after a write, the stray beat's bank and the
+# reset synchronizers' test-mode bypass
+[[extra_bench]]
+top = "pyroxene_l2c_tb"
+files = ["model/l2c_model.sv", "tb/l2c_tb_pkg.sv", "tb/l2c_core_agent.sv", "tb/l2c_memory_agent.sv", "tb/l2c_ahb_master.sv", "tb/pyroxene_l2c_tb.sv"]
+plusargs = ["+test=write_read", "+test=beat_bank", "+test=test_mode"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
