@@ -23,8 +23,141 @@ foreach inst [$block getInsts] {
     lappend srams $inst
 }
 
+# Clock nets split by region
+# No layer up to Metal5 crosses an SRAM row, so a tree net with pins on both sides of a row detours
+# round it, by up to four times its length, which the tree builder does not see (run r13h). Each
+# clock port's net and every clock gate's net are split by the region of their loads: a band
+# between two SRAMs (a channel, a band or the corridor) or a strip free of them (the spine, a row
+# gap or the east strip). Each region's loads get a buffer of their own, which stands in the strip
+# at the band's mouth, so that the tree builder keeps each region's tree inside it and the upper
+# levels in the strips. The loads in the driver's own band get their buffer at their middle
+# instead: sent to the mouth, a gate's loads in band N took a 1.3 mm detour out and back (run r14b).
+proc box_centre {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc region {x y} {
+    global srams
+    set below ""
+    set above ""
+    set below_y -1
+    set above_y 1e12
+    set left_x 0
+    foreach inst $srams {
+        set box [$inst getBBox]
+        if {$x >= [$box xMin] && $x <= [$box xMax]} {
+            if {[$box yMax] <= $y && [$box yMax] > $below_y} { set below_y [$box yMax]; set below $inst }
+            if {[$box yMin] >= $y && [$box yMin] < $above_y} { set above_y [$box yMin]; set above $inst }
+        } elseif {[$box xMax] < $x && [$box xMax] > $left_x} {
+            set left_x [$box xMax]
+        }
+    }
+    if {$below ne "" || $above ne ""} { return [list band $below $above] }
+    return [list strip $left_x]
+}
+
+# Mouths of a band: its ends that face a strip, not the core's edge
+proc band_mouths {below above} {
+    global block clock_region_mouth_offset dbu
+    set low -1e12
+    set high 1e12
+    foreach inst [list $below $above] {
+        if {$inst eq ""} continue
+        set low [expr {max($low, [[$inst getBBox] xMin])}]
+        set high [expr {min($high, [[$inst getBBox] xMax])}]
+    }
+    set core [$block getCoreArea]
+    set offset [expr {round($clock_region_mouth_offset * $dbu)}]
+    set mouths {}
+    if {$low - [$core xMin] > 2 * $offset} { lappend mouths [expr {$low - $offset}] }
+    if {[$core xMax] - $high > 2 * $offset} { lappend mouths [expr {$high + $offset}] }
+    return $mouths
+}
+
+set region_buffers 0
+proc split_by_region {net} {
+    global region_buffers dbu clock_region_buffer
+    set driver_x ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { lassign [box_centre [[$iterm getInst] getBBox]] driver_x driver_y }
+    }
+    if {$driver_x eq ""} { lassign [box_centre [[lindex [$net getBTerms] 0] getBBox]] driver_x driver_y }
+    set loads [dict create]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        dict lappend loads [region {*}[box_centre [[$iterm getInst] getBBox]]] $iterm
+    }
+    if {[dict size $loads] < 2} return
+
+    dict for {key iterms} $loads {
+        set x 0
+        set y 0
+        foreach iterm $iterms {
+            lassign [box_centre [[$iterm getInst] getBBox]] load_x load_y
+            incr x $load_x
+            incr y $load_y
+        }
+        set x [expr {$x / [llength $iterms]}]
+        set y [expr {$y / [llength $iterms]}]
+        if {[lindex $key 0] eq "band" && $key ne [region $driver_x $driver_y]} {
+            foreach mouth [band_mouths {*}[lrange $key 1 2]] {
+                if {![info exists nearest] || abs($mouth - $driver_x) < abs($nearest - $driver_x)} { set nearest $mouth }
+            }
+            if {[info exists nearest]} { set x $nearest }
+            unset -nocomplain nearest
+        }
+        set name clock_region_$region_buffers
+        incr region_buffers
+        set pins [lmap iterm $iterms { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+        set buffer [insert_buffer -buffer_cell $clock_region_buffer -load_pins $pins \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name $name]
+        set_dont_touch $buffer
+    }
+}
+
+# Clock gates go to the middle of their loads in the region that holds most of them, and stay there
+# while the tree is built. The tree builder moved 89 of 114 gates by up to 680 um towards the middle
+# of their region buffers, which can lie in another band (run r14b).
+proc place_gate {inst} {
+    set loads [dict create]
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        dict lappend loads [region {*}[box_centre [[$iterm getInst] getBBox]]] $iterm
+    }
+    set most {}
+    dict for {key iterms} $loads {
+        if {[llength $iterms] > [llength $most]} { set most $iterms }
+    }
+    set x 0
+    set y 0
+    foreach iterm $most {
+        lassign [box_centre [[$iterm getInst] getBBox]] load_x load_y
+        incr x $load_x
+        incr y $load_y
+    }
+    $inst setLocation [expr {$x / [llength $most]}] [expr {$y / [llength $most]}]
+}
+
+set gates {}
+foreach clock {core_clk fab_clk} {
+    foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[string match $clock_gate_cells [[$inst getMaster] getName]]} { lappend gates $inst }
+    }
+}
+foreach inst $gates { place_gate $inst }
+detailed_placement
+foreach clock {core_clk fab_clk} { split_by_region [[$block findBTerm $clock] getNet] }
+foreach inst $gates {
+    split_by_region [[$inst findITerm GCLK] getNet]
+    $inst setPlacementStatus FIRM
+}
+detailed_placement
+puts "cts: $region_buffers region buffers on both clocks and their [llength $gates] gates"
+
 # Trees
 clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $max_skew -buf_list $clock_cells -apply_ndr $clock_rule_levels
+foreach inst $gates { $inst setPlacementStatus PLACED }
 
 # SRAM branch
 # Each group of SRAMs gets one buffer at the middle of its clock pins, fed from the net of the
@@ -32,9 +165,6 @@ clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $max_skew -bu
 # beside the tap's driver takes the long wire to the group, so that the tap carries one input pin.
 # Wired straight to their taps, the groups' wires of up to 1.2 mm slowed the flops behind those
 # taps by up to 0.14 ns and took the skew of run r12's tree from 0.15 to 0.28 ns.
-proc box_centre {box} {
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
 
 proc driver_pin_iterm {net} {
     foreach iterm [$net getITerms] {

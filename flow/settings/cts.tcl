@@ -17,6 +17,13 @@ set clock_cells {sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_8 sg13g2_inv_16}
 # it is crowded.
 set clock_rule_levels full
 
+# Regions
+# Each band's buffer stands this far into the strip beside the band's end, clear of the SRAMs' 20 um
+# halo, so that its wire from the upper levels runs in the strip.
+set clock_region_buffer sg13g2_buf_16
+set clock_region_mouth_offset 30
+set clock_gate_cells sg13g2_slgcp_*
+
 # SRAM branch
 # Each pair of SRAMs that face one channel gets a buffer of its own, fed through a second one from
 # the ungated tree where its arrival leaves the SRAMs clocked this far ahead of the flops' mean. The
