@@ -6,3 +6,6 @@ EQUIV_LIBS = $(foreach lib,sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 EQUIV_REF = TMPDIR=/tmp $(SYNTH) ref --top $(DESIGN) $(EQUIV_LIBS) --remove-port scan_out
 EQUIV_JOB = tools/equiv_job.yaml
 EQUIV_RUN = $(EQUIV) --config
+
+# Exit code of a proof that found the netlists different; 0 is equal and 2 undecided
+EQUIV_UNEQUAL = 1
