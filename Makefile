@@ -16,6 +16,7 @@ PYTHON_EXE ?= python3
 
 include tools/tools.mk tools/equiv.mk
 -include tb/sim.mk tb/gate.mk model/murphi/model.mk
+include eco/eco.mk
 
 .PHONY: synth floorplan place cts route gds report report-cts report-route early check-floorplan check-layout \
 	check-route signoff signoff-timing ci layout-picture views check-views-selfcheck check-antenna check-antenna-selfcheck clean
@@ -129,6 +130,12 @@ layout-picture: route
 early: place
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/placed.def
 
+# The ECO revision's, on the layout that make eco placed before routing
+.PHONY: early-eco
+
+early-eco: eco-place
+	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml -j 4 $(SIGNOFF_ECO) --early $(ECO_BUILD)/placed.def
+
 # Own checks
 # Floorplan and scan targets on the placed layout, and on the routed one with clock skew, insertion
 # delay and TopMetal2 spacing.
@@ -162,7 +169,9 @@ check-antenna-selfcheck:
 # LEF abstract and the netlists. The GDS is copied beside them.
 VIEWS_INPUTS = $(BUILD)/route.sha256 flow/views.tcl flow/lefs.tcl flow/parasitics.tcl $(SDC_FILES) tools/tools.mk $(PNR_SETTINGS)
 
-views: gds
+define write_views
+	@test -f $(BUILD)/route.odb -a -f $(BUILD)/final/$(DESIGN).gds || \
+		{ echo "$@: $(BUILD)/route.odb or $(BUILD)/final/$(DESIGN).gds is missing"; exit 1; }
 	$(call stage,views,$(VIEWS_INPUTS),,$(BUILD)/views/$(DESIGN).lef,\
 		rm -rf $(BUILD)/views && \
 		for corner in slow fast; do VIEW=timing CORNER=$$corner SDC=$(FUNC_SDC) OUT_DIR=$(BUILD) $(PNR_RUN) flow/views.tcl || exit 1; done && \
@@ -170,6 +179,25 @@ views: gds
 		VIEW=layout OUT_DIR=$(BUILD) $(PNR_RUN) flow/views.tcl && \
 		cp $(BUILD)/final/$(DESIGN).gds $(BUILD)/views/)
 	@$(PYTHON_EXE) checks/views.py $(BUILD)/views $(BUILD)/final/$(DESIGN).def
+endef
+
+views: gds
+	$(write_views)
+
+# The ECO revision's views come from its own routed database, and make eco must have run. Its LEF
+# must equal the frozen revision's but for the antenna data of rerouted pins.
+views-eco: override BUILD = $(ECO_BUILD)
+views-eco:
+	$(write_views)
+	@test -f $(FROZEN_BUILD)/views/$(DESIGN).lef || { echo "$@: $(FROZEN_BUILD)/views/$(DESIGN).lef is missing"; exit 1; }
+	@grep -v ANTENNA $(FROZEN_BUILD)/views/$(DESIGN).lef > $(BUILD)/logs/lef_shapes_frozen.txt; \
+	grep -v ANTENNA $(BUILD)/views/$(DESIGN).lef > $(BUILD)/logs/lef_shapes_eco.txt; \
+	if cmp -s $(BUILD)/logs/lef_shapes_frozen.txt $(BUILD)/logs/lef_shapes_eco.txt; then \
+		echo "PASS LEF outline, pins and obstructions equal the frozen revision's"; \
+	else \
+		echo "FAIL LEF differs from the frozen revision's beyond antenna data:"; \
+		diff $(BUILD)/logs/lef_shapes_frozen.txt $(BUILD)/logs/lef_shapes_eco.txt | head -5; exit 1; \
+	fi
 
 # The slow model given as the fast one must fail the views check.
 check-views-selfcheck: views
@@ -182,17 +210,117 @@ check-views-selfcheck: views
 		echo "FAIL the views check failed on something else, log $(BUILD)/logs/check_views_selfcheck.log"; exit 1; \
 	fi
 
+# ECO revision checks
+# make eco writes the early-slot-release revision into its own build folder from the frozen routed
+# database. These targets only read that folder, so none of them starts a frozen layout stage there.
+ifndef FROZEN_BUILD
+FROZEN_BUILD := $(BUILD)
+endif
+ECO_BUILD ?= $(FROZEN_BUILD)_eco
+ECO_DEF = $(ECO_BUILD)/final/$(DESIGN).def
+ECO_GDS = $(ECO_BUILD)/final/$(DESIGN).gds
+ECO_CELL_LIMIT = 300
+
+.PHONY: views-eco release check-eco-cells check-eco-cells-selfcheck check-layout-eco check-antenna-eco \
+	sim-scan-eco sim-reset-x-eco
+
+# Cells added, resized or moved against the frozen layout
+check-eco-cells:
+	@$(PYTHON_EXE) checks/eco_cells.py $(FROZEN_BUILD)/final/$(DESIGN).def $(ECO_DEF) $(ECO_BUILD)/eco_cells.txt \
+		--limit=$(ECO_CELL_LIMIT)
+
+# A copy of the frozen layout with one cell more than the limit moved by a site must fail. Half of
+# the moved cells carry a SOURCE attribute before their place, as repair cells do.
+check-eco-cells-selfcheck:
+	@mkdir -p $(ECO_BUILD)/eco_cells_selfcheck
+	@awk '/^COMPONENTS / { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+		inside && $$1 == "-" && $$3 !~ /^sg13g2_fill_/ { \
+			kind = /SOURCE/ ? "source" : "plain"; \
+			if (total <= $(ECO_CELL_LIMIT) && moved[kind] <= $(ECO_CELL_LIMIT) / 2) \
+				for (field = 4; field < NF; field++) if ($$field == "PLACED") { $$(field + 2) += 480; moved[kind]++; total++; break } \
+		} \
+		{ print }' $(FROZEN_BUILD)/final/$(DESIGN).def > $(ECO_BUILD)/eco_cells_selfcheck/moved.def
+	@log=$(ECO_BUILD)/eco_cells_selfcheck/moved.log; \
+	if $(PYTHON_EXE) checks/eco_cells.py $(FROZEN_BUILD)/final/$(DESIGN).def $(ECO_BUILD)/eco_cells_selfcheck/moved.def \
+		--limit=$(ECO_CELL_LIMIT) > $$log 2>&1; then \
+		echo "FAIL $$(($(ECO_CELL_LIMIT) + 1)) moved cells went unnoticed, log $$log"; exit 1; \
+	elif grep -q "^FAIL $$(($(ECO_CELL_LIMIT) + 1)) cells added, resized or moved" $$log; then \
+		echo "PASS $$(($(ECO_CELL_LIMIT) + 1)) moved cells are caught"; \
+	else \
+		echo "FAIL the cell count failed on something else, log $$log"; exit 1; \
+	fi
+
+# Floorplan, clock tree at both corners and TopMetal2 spacing of the ECO layout
+check-layout-eco:
+	@test -f $(ECO_DEF) -a -f $(ECO_GDS) || { echo "$@: $(ECO_DEF) or $(ECO_GDS) is missing"; exit 1; }
+	@mkdir -p $(ECO_BUILD)/logs
+	@status=0; \
+	DEF=$(ECO_DEF) SDC=$(FLOW_SDC) $(OPENROAD) -exit checks/floorplan.tcl \
+		> $(ECO_BUILD)/logs/check_floorplan_final.log 2>&1 || status=1; \
+	grep -h '^FAIL\|check:' $(ECO_BUILD)/logs/check_floorplan_final.log; \
+	for corner in slow fast; do \
+		DEF=$(ECO_DEF) SDC=$(FUNC_SDC) CORNER=$$corner $(OPENROAD) -exit checks/clock_tree.tcl \
+			> $(ECO_BUILD)/logs/check_clock_tree_$$corner.log 2>&1 || status=1; \
+		grep -h '^FAIL\|^PASS\|check:' $(ECO_BUILD)/logs/check_clock_tree_$$corner.log; \
+	done; \
+	$(PYTHON_EXE) checks/topmetal2.py $(ECO_GDS) || status=1; \
+	exit $$status
+
+check-antenna-eco:
+	@test -f $(ECO_GDS) || { echo "$@: $(ECO_GDS) is missing"; exit 1; }
+	@$(PYTHON_EXE) checks/antenna.py $(ECO_GDS) $(DESIGN) $(ECO_BUILD)/antenna
+
+# Scan shift through the chains that the ECO extended, and outputs after reset, on its netlist
+sim-scan-eco:
+	@$(MAKE) --no-print-directory sim-scan GATE_NETLIST=$(ECO_BUILD)/final/$(DESIGN).v \
+		GATE_CHAINS=$(ECO_BUILD)/scan_chains.txt GATE_DIR=$(ECO_BUILD)/gate
+
+sim-reset-x-eco:
+	@$(MAKE) --no-print-directory sim-reset-x GATE_NETLIST=$(ECO_BUILD)/final/$(DESIGN).v GATE_DIR=$(ECO_BUILD)/gate
+
 # Sign-off
-# The whole run takes long: its log goes to a file, and only the verdict is printed.
+# Both revisions are built and then signed off one after the other, because a whole run at this
+# size takes close to 30 GB of the machine's 47. The own checks of both revisions follow. Every part runs, and the target
+# fails if any part failed. Each run's log goes to a file, and only its verdict is printed.
 SIGNOFF_OUT = build/signoff
+SIGNOFF_JOBS ?= 8
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run's figures.
 SIGNOFF_FLAGS ?=
+SIGNOFF_ECO = -D frozen=$(FROZEN_BUILD) -D eco=$(ECO_BUILD)
+SIGNOFF_CHECKS = check-layout check-antenna sim-scan sim-reset-x \
+	check-eco-cells check-layout-eco check-antenna-eco sim-scan-eco sim-reset-x-eco
+
+# $(1) configuration, $(2) options; adds the configuration to failed when its run fails
+define signoff_run
+	$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(2) --out $(SIGNOFF_OUT)/$(1) > $(SIGNOFF_OUT)/$(1).log 2>&1 \
+		|| failed="$$failed $(1)"; \
+	echo "$(1): $$(tail -1 $(SIGNOFF_OUT)/$(1).log)"
+endef
 
 signoff: gds
 	@mkdir -p $(SIGNOFF_OUT)
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN) > $(SIGNOFF_OUT)/$(DESIGN).log 2>&1; \
-		status=$$?; tail -3 $(SIGNOFF_OUT)/$(DESIGN).log; exit $$status
+	@failed=""; \
+	$(MAKE) --no-print-directory eco || failed="$$failed eco"; \
+	$(call signoff_run,$(DESIGN),$(SIGNOFF_FLAGS)); \
+	$(call signoff_run,$(DESIGN)_eco,$(SIGNOFF_FLAGS) $(SIGNOFF_ECO)); \
+	for check in $(SIGNOFF_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: both revisions and the own checks passed"
+
+# Release bars of both revisions, on layouts that make signoff has built
+release:
+	@mkdir -p $(SIGNOFF_OUT)
+	@failed=""; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_OUT)/$(DESIGN).release \
+		> $(SIGNOFF_OUT)/$(DESIGN).release.log 2>&1 || failed="$$failed $(DESIGN)"; \
+	echo "$(DESIGN): $$(tail -1 $(SIGNOFF_OUT)/$(DESIGN).release.log)"; \
+	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) --release $(SIGNOFF_ECO) --out $(SIGNOFF_OUT)/$(DESIGN)_eco.release \
+		> $(SIGNOFF_OUT)/$(DESIGN)_eco.release.log 2>&1 || failed="$$failed $(DESIGN)_eco"; \
+	echo "$(DESIGN)_eco: $$(tail -1 $(SIGNOFF_OUT)/$(DESIGN)_eco.release.log)"; \
+	if [ -n "$$failed" ]; then echo "release: failed:$$failed"; exit 1; fi
 
 signoff-timing: gds
 	@mkdir -p $(SIGNOFF_OUT)
@@ -200,23 +328,109 @@ signoff-timing: gds
 		--out $(SIGNOFF_OUT)/$(DESIGN).timing > $(SIGNOFF_OUT)/$(DESIGN).timing.log 2>&1; \
 		status=$$?; tail -3 $(SIGNOFF_OUT)/$(DESIGN).timing.log; exit $$status
 
-# Placement, macros, supplies, routing and slack of the routed layout, judged by sign-off
+# Placement, macros, supplies, routing, slack and constraints of the routed layout, judged by sign-off
 check-route: route
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j 8 --only placement,macros,grid,routing,slack --out $(SIGNOFF_OUT)/$(DESIGN).route
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j 4 --only placement,macros,grid,routing,slack,sdc,constrained,exceptions \
+		--out $(SIGNOFF_OUT)/$(DESIGN).route
+
+# The same checks of the ECO revision's routed layout
+.PHONY: check-route-eco
+
+check-route-eco: eco-route
+	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml -j 4 $(SIGNOFF_ECO) --only placement,macros,grid,routing,slack,sdc,constrained,exceptions \
+		--out $(SIGNOFF_OUT)/$(DESIGN)_eco.route
+
+# Equivalence of the routed netlist with the RTL
+# The scan outputs are taken off a copy of the netlist, as the reference leaves them out. The proof
+# runs in the real folder with its inputs one folder below, and only a proof of equality passes.
+# EQUIV_NETLIST gives another netlist to prove.
+.PHONY: equiv
+
+EQUIV_DIR = $(BUILD)/equiv
+EQUIV_NETLIST ?= $(BUILD)/final/$(DESIGN).v
+
+equiv: route
+	@test -n "$(EQUIV_REF)" -a -n "$(EQUIV_JOB)" -a -n "$(EQUIV_RUN)" || \
+		{ echo "equiv: EQUIV_REF, EQUIV_JOB and EQUIV_RUN are not set"; exit 1; }
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/inputs
+	@awk '/^module / { in_ports = 1 } in_ports && /scan_out\);/ { sub(/,[ \t]*$$/, ");", previous); print previous; previous = ""; in_ports = 0; next } \
+		{ if (NR > 1) print previous; previous = $$0 } END { print previous }' $(EQUIV_NETLIST) | \
+		sed -E 's/^ output (\[[0-9]+:[0-9]+\] )?scan_out;/ wire \1scan_out;/' > $(EQUIV_DIR)/inputs/netlist.v
+	@grep -q '^ wire \(\[[0-9]*:[0-9]*\] \)\?scan_out;' $(EQUIV_DIR)/inputs/netlist.v || \
+		{ echo "equiv: no scan_out output in $(EQUIV_NETLIST)"; exit 1; }
+	$(EQUIV_REF) -o $(EQUIV_DIR)/inputs/reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1
+	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/inputs/stages
+	sed -e 's|@INPUTS@|inputs|g' -e 's|@TOP@|$(DESIGN)|g' -e 's|@PDK_ROOT@|$(PDK_ROOT)|g' $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_RUN) job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; \
+		echo "equiv: exit $$status, log $(EQUIV_DIR)/equiv.log"; exit $$status
+
+# The input buffer of ptw_req_in[5], before the first pass-through stage, turned into an inverter must
+# be proved unequal (exit 1). Equal, undecided or refused fails.
+.PHONY: equiv-selfcheck
+
+EQUIV_SELFCHECK_DIR = $(BUILD)/equiv_selfcheck
+
+equiv-selfcheck: route
+	@mkdir -p $(EQUIV_SELFCHECK_DIR)
+	@awk '/^ sg13g2_buf_[0-9]+ [^ ]+ \(\.A\(ptw_req_in\[5\]\),$$/ { sub(/sg13g2_buf_[0-9]+/, "sg13g2_inv_1"); found = 1; print; next } \
+		found == 1 && /\.X\(/ { sub(/\.X\(/, ".Y("); found = 2 } { print } END { exit found != 2 }' \
+		$(BUILD)/final/$(DESIGN).v > $(EQUIV_SELFCHECK_DIR)/inverted.v || \
+		{ echo "FAIL no input buffer on ptw_req_in[5] in $(BUILD)/final/$(DESIGN).v"; exit 1; }
+	@log=$(EQUIV_SELFCHECK_DIR)/equiv.log; \
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(EQUIV_SELFCHECK_DIR)/inverted.v EQUIV_DIR=$(EQUIV_SELFCHECK_DIR)/run \
+		> $$log 2>&1; \
+	if grep -q '^equiv: exit 1,' $$log; then \
+		echo "PASS the inverted input ptw_req_in[5] is refuted"; \
+	else \
+		echo "FAIL the inverted input ptw_req_in[5] is not refuted: $$(grep '^equiv: exit' $$log), log $$log"; exit 1; \
+	fi
 
 # Continuous integration
-# The bench on both revisions and on the ECO revision, synthesis with its cell count, the flow
-# through detailed routing, the early sign-off, the floorplan check, sign-off's placement, routing
-# and slack on the routed layout, and the scan and reset runs of the routed netlist with their
-# self-checks.
+# Sign-off's function checks of both revisions and the testbench runs go in the background beside
+# the flow. The early sign-off and the floorplan check of the placed layout run beside the clock tree
+# and routing. On the routed layout, sign-off's layout, slack and constraint checks and the
+# equivalence proof run beside the scan and reset runs and the ECO revision's flow. The ECO's
+# routed layout then gets the same checks, with its early sign-off on its placed layout, its
+# equivalence proof, scan and reset runs and cell count. Each part writes its log to build/ci_logs,
+# and any part that fails, or is not reached, fails the target.
+CI_LOGS = build/ci_logs
+CI_FUNCTION = lock,design,bench,coverage,mutants
+
 ci:
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench
-	$(MAKE) --no-print-directory sim sim-original sim-eco sim-eco-all
-	$(MAKE) --no-print-directory synth
-	$(MAKE) --no-print-directory early
-	$(MAKE) --no-print-directory check-floorplan
-	$(MAKE) --no-print-directory check-route
-	$(MAKE) --no-print-directory sim-scan sim-reset-x sim-scan-selfcheck sim-reset-x-selfcheck
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@make="$(MAKE) --no-print-directory"; \
+	part() { \
+		name=$$1; shift; start=$$(date +%s); \
+		"$$@" > $(CI_LOGS)/$$name.log 2>&1; status=$$?; \
+		seconds=$$(($$(date +%s) - start)); echo "$$name $$status $$seconds" >> $(CI_LOGS)/parts.txt; \
+		if [ $$status -eq 0 ]; then echo "ci: $$name passed in $$seconds s: $$(tail -1 $(CI_LOGS)/$$name.log)"; \
+		else echo "ci: $$name FAILED in $$seconds s, log $(CI_LOGS)/$$name.log"; tail -5 $(CI_LOGS)/$$name.log; fi; \
+		return $$status; \
+	}; \
+	{ part eco-synth $$make eco-synth; \
+	  part function $(SIGNOFF) run signoff/$(DESIGN).toml -j 4 --only $(CI_FUNCTION); \
+	  part function-eco $(SIGNOFF) run signoff/$(DESIGN)_eco.toml -j 4 --only $(CI_FUNCTION) $(SIGNOFF_ECO); } & \
+	part bench $$make sim sim-original sim-eco sim-eco-all & \
+	part synth $$make synth && part place $$make place && \
+	{ part early $$make early & \
+	  part check-floorplan $$make check-floorplan & \
+	  part route $$make route && \
+	  { part check-route $$make check-route & \
+	    part equiv $$make equiv & \
+	    part gate $$make sim-scan sim-reset-x sim-scan-selfcheck sim-reset-x-selfcheck; \
+	    part eco $$make eco && \
+	    { part check-route-eco $$make check-route-eco & \
+	      part early-eco $$make early-eco & \
+	      part eco-equiv $$make eco-equiv; \
+	      part eco-checks $$make sim-scan-eco sim-reset-x-eco check-eco-cells; }; }; }; \
+	wait; \
+	expected="eco-synth function function-eco bench synth place early check-floorplan route check-route equiv gate eco check-route-eco early-eco eco-equiv eco-checks"; \
+	failed=""; \
+	for name in $$expected; do \
+		grep -q "^$$name 0 " $(CI_LOGS)/parts.txt || failed="$$failed $$name"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ci: failed or not reached:$$failed"; exit 1; fi; \
+	echo "ci: every part passed"
 
 clean:
 	rm -rf $(BUILD)
