@@ -8,14 +8,21 @@ set_propagated_clock [all_clocks]
 source flow/parasitics.tcl
 source flow/dont_use.tcl
 source $::env(PNR_SETTINGS)
-file mkdir $::env(OUT_DIR)/reports $::env(OUT_DIR)/final
+file mkdir $::env(OUT_DIR)/reports
 
 set db [ord::get_db]
 set block [ord::get_db_block]
 set touched [dict create]
 
+# Clock nets keep their wires, and a new flop's clock pin is only added to its leaf net, which the
+# router extends to it. The global router takes the wire off a net whose pins change, so each such
+# leaf's wire is copied onto a net without pins first and put back at the end. Supply nets are
+# special and have no signal wires.
+set extended [dict create]
+
 proc touch {net} {
-    if {$net ne "NULL"} { dict set ::touched [$net getName] $net }
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND}} return
+    dict set ::touched [$net getName] $net
 }
 
 # A frozen net by its driver, or else by one of its loads
@@ -125,13 +132,34 @@ foreach edit $edits {
     puts "eco: $name/$pin moved to [[$iterm getNet] getName]"
 }
 
+# Port buffers
+# Sign-off wants a buffer between an input port and logic, and the edits read an input port's net
+# ahead of its frozen input buffer (four ports in run e02, b8), so the new logic reads the
+# buffer's output instead.
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![llength [lmap bterm [$net getBTerms] { expr {[$bterm getIoType] eq "INPUT" ? $bterm : [continue]} }]]} continue
+        foreach other [$net getITerms] {
+            set cell [$other getInst]
+            if {$cell in $new_cells || ![regexp {^sg13g2_buf_} [[$cell getMaster] getName]]} continue
+            puts "eco: [$inst getName]/[[$iterm getMTerm] getName] reads [$net getName] behind [$cell getName]"
+            reconnect $iterm [[$cell findITerm X] getNet]
+            break
+        }
+    }
+}
+
 # Dead logic
 # Cells whose outputs no longer reach a load go, back through their inputs.
 set removed {}
+# The nets are kept by name, since one can be destroyed while it still waits in the list.
+set swept [lmap net $swept { $net getName }]
 while {[llength $swept]} {
-    set net [lindex $swept 0]
+    set net [$block findNet [lindex $swept 0]]
     set swept [lrange $swept 1 end]
-    if {[$net isSpecial] || [llength [$net getBTerms]]} continue
+    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]]} continue
     set driver ""
     set loads 0
     foreach iterm [$net getITerms] {
@@ -155,7 +183,7 @@ while {[llength $swept]} {
     odb::dbInst_destroy $driver
     dict unset touched [$net getName]
     odb::dbNet_destroy $net
-    foreach input $inputs { touch $input; lappend swept $input }
+    foreach input $inputs { touch $input; lappend swept [$input getName] }
 }
 puts "eco: [llength $removed] dead cells removed: [join [lmap entry $removed { lindex $entry 0 }] { }]"
 
@@ -176,16 +204,57 @@ proc neighbours {inst} {
     return $points
 }
 
-for {set pass 0} {$pass < 6} {incr pass} {
-    foreach inst $new_cells {
-        set points [neighbours $inst]
-        if {![llength $points]} continue
-        set x [expr {round([tcl::mathop::+ {*}[lmap p $points { lindex $p 0 }]] / double([llength $points]))}]
-        set y [expr {round([tcl::mathop::+ {*}[lmap p $points { lindex $p 1 }]] / double([llength $points]))}]
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
+# A new register then moves beside the nearest frozen register of its clock and reset, whose leaf
+# it will join, so that the leaf's wire grows by a short stub only. Only leaves below sign-off's
+# fanout limit of 8 take a new register: in run e02 (b8) three joined a leaf of 7 sinks.
+set leaf_fanout_limit 8
+
+proc leaf_sinks {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr count }
+    }
+    return $count
+}
+
+set register_sites [dict create]
+foreach entry $new_registers {
+    lassign $entry name clock templates
+    set sites {}
+    foreach template $templates {
+        set other [$block findInst $template]
+        if {$other eq "NULL"} continue
+        set leaf [[$other findITerm CLK] getNet]
+        if {$leaf eq "NULL" || [leaf_sinks $leaf] >= $leaf_fanout_limit - 1} continue
+        lappend sites [$other getLocation]
+    }
+    dict set register_sites $name $sites
+}
+
+proc place_at_neighbours {} {
+    for {set pass 0} {$pass < 6} {incr pass} {
+        foreach inst $::new_cells {
+            set points [neighbours $inst]
+            if {![llength $points]} continue
+            set x [expr {round([tcl::mathop::+ {*}[lmap p $points { lindex $p 0 }]] / double([llength $points]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap p $points { lindex $p 1 }]] / double([llength $points]))}]
+            if {[dict exists $::register_sites [$inst getName]]} {
+                set nearest ""
+                foreach site [dict get $::register_sites [$inst getName]] {
+                    set d [expr {abs([lindex $site 0] - $x) + abs([lindex $site 1] - $y)}]
+                    if {$nearest eq "" || $d < $nearest} {
+                        set nearest $d
+                        lassign $site x y
+                    }
+                }
+            }
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+        }
     }
 }
+
+place_at_neighbours
 
 proc legalize_new_cells {} {
     set locked {}
@@ -197,7 +266,86 @@ proc legalize_new_cells {} {
     }
     detailed_placement
     foreach inst $locked { $inst setPlacementStatus PLACED }
+    clear_clock_wires
 }
+
+# New cells clear of the clock wires
+# The router holds every clock wire where it lies, so a signal pin under a clock shape on Metal2 or
+# a via has no way in. Such a cell moves along its row, with every other cell locked, until no
+# clock shape covers its pins.
+set dbu [$block getDbUnitsPerMicron]
+set bin [expr {10 * $dbu}]
+set clock_shapes [dict create]
+set file [open $::env(CLOCK_SHAPES)]
+while {[gets $file line] >= 0} {
+    set fields [split $line]
+    if {[llength $fields] == 5} {
+        lassign $fields layer x0 y0 x1 y1
+        if {$layer ne "Metal2"} continue
+    } else {
+        # A via's lower or upper enclosure on Metal2 lies within 0.2 um of its middle.
+        lassign $fields via x y
+        if {![regexp {^Via[12]} $via]} continue
+        set x0 [expr {$x - 200}]; set y0 [expr {$y - 200}]; set x1 [expr {$x + 200}]; set y1 [expr {$y + 200}]
+    }
+    for {set row [expr {$y0 / $bin}]} {$row <= $y1 / $bin} {incr row} {
+        dict lappend clock_shapes $row [list $x0 $y0 $x1 $y1]
+    }
+}
+close $file
+
+proc covered_pins {inst} {
+    set clearance 100
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {CLOCK POWER GROUND}} continue
+        set box [$iterm getBBox]
+        set x0 [expr {[$box xMin] - $clearance}]
+        set x1 [expr {[$box xMax] + $clearance}]
+        set y0 [$box yMin]
+        set y1 [$box yMax]
+        set hit 0
+        for {set row [expr {$y0 / $::bin}]} {$row <= $y1 / $::bin && !$hit} {incr row} {
+            if {![dict exists $::clock_shapes $row]} continue
+            foreach rect [dict get $::clock_shapes $row] {
+                lassign $rect a b c d
+                if {$a < $x1 && $c > $x0 && $b < $y1 && $d > $y0} { set hit 1; break }
+            }
+        }
+        if {$hit} { lappend pins [[$iterm getMTerm] getName] }
+    }
+    return $pins
+}
+
+proc clear_clock_wires {} {
+    set step [[[lindex [$::block getRows] 0] getSite] getWidth]
+    foreach inst $::new_cells {
+        set pins [covered_pins $inst]
+        if {![llength $pins]} continue
+        lassign [$inst getLocation] x y
+        set clear 0
+        foreach offset {2 -2 4 -4 6 -6 8 -8 12 -12 16 -16 24 -24 32 -32} {
+            set locked {}
+            foreach other [$::block getInsts] {
+                if {$other ne $inst && [$other getPlacementStatus] eq "PLACED"} {
+                    $other setPlacementStatus LOCKED
+                    lappend locked $other
+                }
+            }
+            $inst setLocation [expr {$x + $offset * $step}] $y
+            detailed_placement
+            foreach other $locked { $other setPlacementStatus PLACED }
+            if {![llength [covered_pins $inst]]} {
+                set clear 1
+                break
+            }
+        }
+        lassign [$inst getLocation] new_x new_y
+        puts [format "eco: %s pins %s under clock wires, moved by %.2f um%s" [$inst getName] $pins \
+            [expr {(abs($new_x - $x) + abs($new_y - $y)) / double($::dbu)}] [expr {$clear ? "" : ", still covered"}]]
+    }
+}
+
 legalize_new_cells
 
 # Clock, reset and scan of the new registers
@@ -234,7 +382,6 @@ proc distance {inst other} {
 }
 
 set chain_growth [dict create]
-set dbu [$block getDbUnitsPerMicron]
 set report [open $::env(OUT_DIR)/reports/eco_registers.txt w]
 foreach entry $new_registers {
     lassign $entry name clock templates
@@ -245,7 +392,8 @@ foreach entry $new_registers {
         set other [$block findInst $template]
         if {$other eq "NULL" || [[$other findITerm Q] getNet] eq "NULL"} continue
         set d [distance $inst $other]
-        if {$nearest eq "" || $d < [distance $inst $nearest]} { set nearest $other }
+        set leaf [[$other findITerm CLK] getNet]
+        if {($nearest eq "" || $d < [distance $inst $nearest]) && [leaf_sinks $leaf] < $leaf_fanout_limit} { set nearest $other }
         set next_pins {}
         foreach iterm [[[$other findITerm Q] getNet] getITerms] {
             if {[[$iterm getMTerm] getName] eq "SCD"} { lappend next_pins $iterm }
@@ -258,6 +406,14 @@ foreach entry $new_registers {
     }
     if {$neighbour eq ""} { error "eco: no register to join for $name" }
 
+    set leaf [[$nearest findITerm CLK] getNet]
+    if {![dict exists $extended [$leaf getName]]} {
+        set copy [odb::dbNet_create $block "eco_clock_copy_[dict size $extended]"]
+        $copy setSigType CLOCK
+        odb::dbWire_create $copy
+        [$copy getWire] append [$leaf getWire]
+        dict set extended [$leaf getName] $copy
+    }
     foreach pin {CLK RESET_B SCE} {
         set net [[$nearest findITerm $pin] getNet]
         [$inst findITerm $pin] connect $net
@@ -300,12 +456,76 @@ proc worst_new_path {} {
     format "%s to %s, slack %.3f ns" [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] [get_property $path slack]
 }
 
-estimate_parasitics -placement
-puts "eco: worst path through the new logic on estimated wires, [worst_new_path]"
+# Global routes of the changed nets
+# Repair reads the changed nets on their global routes, since on placement estimates it saw the new
+# paths 1.1 ns better than the routed layout then read them (run e01), where new nets took detours.
+proc clear_touched_wires {} {
+    dict for {name net} $::touched {
+        set net [$::block findNet $name]
+        if {$net eq "NULL"} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+}
+
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+clear_touched_wires
+global_route -end_incremental
+estimate_parasitics -global_routing
+puts "eco: worst path through the new logic on global routes, [worst_new_path]"
+
+# Critical chains
+# Placed at the middle of all their neighbours, the new cells of the worst path were drawn apart by
+# their side inputs, and the path ran back and forth over 600 um (run e02, b1). The new cells on the
+# worst paths through the new logic are now placed evenly between the cells before and after them
+# on the path, worst path first, and the side inputs take the long wires.
+proc place_critical_paths {count} {
+    set pins {}
+    foreach inst $::new_cells { lappend pins {*}[get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] }
+    set new [dict create]
+    foreach inst $::new_cells { dict set new [$inst getName] 1 }
+    set placed [dict create]
+    set paths [find_timing_paths -through $pins -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
+    foreach path $paths {
+        set chain {}
+        foreach point [get_property $path points] {
+            set pin [sta::sta_to_db_pin [get_property $point pin]]
+            if {$pin eq "NULL"} continue
+            set inst [$pin getInst]
+            if {[lindex $chain end] ne $inst} { lappend chain $inst }
+        }
+        set movable {}
+        for {set i 1} {$i < [llength $chain] - 1} {incr i} {
+            set inst [lindex $chain $i]
+            if {[dict exists $new [$inst getName]] && ![dict exists $placed [$inst getName]]} { lappend movable $i }
+        }
+        for {set pass 0} {$pass < 30} {incr pass} {
+            foreach i $movable {
+                lassign [[lindex $chain [expr {$i - 1}]] getLocation] x0 y0
+                lassign [[lindex $chain [expr {$i + 1}]] getLocation] x1 y1
+                [lindex $chain $i] setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+            }
+        }
+        foreach i $movable { dict set placed [[lindex $chain $i] getName] 1 }
+    }
+    puts "eco: [dict size $placed] new cells placed along the worst [llength $paths] paths through the new logic"
+}
+
+global_route -start_incremental
+place_critical_paths 20
+legalize_new_cells
+clear_touched_wires
+global_route -end_incremental
+estimate_parasitics -global_routing
+puts "eco: worst path through the new logic after placing the critical chains, [worst_new_path]"
+
 # Repair may remove cells that it put in, so the new cells are found again by name after it.
 set names_before [dict create]
 foreach inst [$block getInsts] { dict set names_before [$inst getName] 1 }
 set new_names [lmap inst $new_cells { $inst getName }]
+
 # Frozen cells and nets are kept from repair, so that it sizes the new cells and the frozen cells
 # that share a logic net with them, and buffers only those nets. The clock, reset and scan nets of
 # the new registers stay as they are.
@@ -326,58 +546,71 @@ foreach inst $new_cells {
         }
     }
 }
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $routed_setup_margin
-unset_dont_touch [get_cells *]
-unset_dont_touch [get_nets *]
-set new_cells {}
-foreach inst [$block getInsts] {
-    if {![dict exists $names_before [$inst getName]] || [$inst getName] in $new_names} { lappend new_cells $inst }
-}
-puts "eco: [llength $new_cells] new cells after repair"
 
+# New and resized cells after a repair
 # Frozen cells that repair resized legalize with the new ones, and the nets of every cell that it
 # could change are routed again, since it also swaps pins.
-set resized {}
-dict for {name master} $released {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} continue
-    foreach iterm [$inst getITerms] { touch [$iterm getNet] }
-    if {[[$inst getMaster] getName] ne $master} {
-        lappend resized $name
-        lappend new_cells $inst
+proc collect_changes {} {
+    set ::new_cells {}
+    foreach inst [$::block getInsts] {
+        if {![dict exists $::names_before [$inst getName]] || [$inst getName] in $::new_names} { lappend ::new_cells $inst }
+    }
+    set ::resized {}
+    dict for {name master} $::released {
+        set inst [$::block findInst $name]
+        if {$inst eq "NULL"} continue
+        foreach iterm [$inst getITerms] { touch [$iterm getNet] }
+        if {[[$inst getMaster] getName] ne $master} {
+            lappend ::resized $name
+            lappend ::new_cells $inst
+        }
+    }
+    foreach inst $::new_cells {
+        foreach iterm [$inst getITerms] { touch [$iterm getNet] }
     }
 }
-puts "eco: [llength $resized] frozen cells resized: [join $resized { }]"
-legalize_new_cells
-foreach inst $new_cells {
-    foreach iterm [$inst getITerms] { touch [$iterm getNet] }
-}
-estimate_parasitics -placement
-puts "eco: after repair of the new logic, [worst_new_path]"
 
-# Routing of the changed nets
-# The wires of every net whose pins changed or moved are removed, and only those are routed again.
-dict for {name net} $touched {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+# Repair on the global routes
+# The margin covers what extraction of the detailed wires adds to the global routes' estimate on
+# the new paths: with 0.15 ns, paths that the estimate put 0.5 ns above the margin missed by 0.7 ns
+# once routed (run e02, b2 and b3), since their long new nets carried 1.5 times the estimated load.
+set eco_setup_margin 0.8
+# Slew and load keep 40% of their limits in hand for the same reason: with the flow's 10%, two new
+# loads left frozen flops at 304 and 357 fF against sign-off's 300 (run e02, b8).
+set eco_electrical_margin 40
+for {set round 0} {$round < $repair_rounds} {incr round} {
+    global_route -start_incremental
+    repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
+    repair_timing -setup -setup_margin $eco_setup_margin
+    collect_changes
+    legalize_new_cells
+    clear_touched_wires
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    puts "eco: repair round $round, [llength $new_cells] new or resized cells, worst path through them [worst_new_path]"
 }
-puts "eco: [dict size $touched] nets to route again"
+unset_dont_touch [get_cells *]
+unset_dont_touch [get_nets *]
+puts "eco: [llength $resized] frozen cells resized: [join $resized { }]"
+
+# Placed layout
+# The changed nets are left without wires for the router, and the leaves that gain a pin get their
+# frozen wires back. The lists of changed nets and of those leaves go with the layout.
+clear_touched_wires
+dict for {name copy} $extended {
+    set leaf [$block findNet $name]
+    if {[$leaf getWire] ne "NULL"} { odb::dbWire_destroy [$leaf getWire] }
+    odb::dbWire_create $leaf
+    [$leaf getWire] append [$copy getWire]
+    odb::dbWire_destroy [$copy getWire]
+    odb::dbNet_destroy $copy
+}
+puts "eco: [dict size $touched] nets to route again, [dict size $extended] clock nets to extend"
 set out [open $::env(OUT_DIR)/reports/eco_nets.txt w]
 puts $out [join [lsort [dict keys $touched]] \n]
 close $out
-global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/reports/eco_congestion.rpt
-
-detailed_route -output_drc $::env(OUT_DIR)/reports/route_drc.rpt -droute_time_limit $route_time_limit -verbose 1
-check_antennas -report_file $::env(OUT_DIR)/reports/antenna.rpt
-
-# Fill and supplies
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-write_db $::env(OUT_DIR)/route.odb
-write_def $::env(OUT_DIR)/final/pyroxene_l2c.def
-write_verilog $::env(OUT_DIR)/final/pyroxene_l2c.v
+set out [open $::env(OUT_DIR)/reports/eco_clock_nets.txt w]
+puts $out [join [lsort [dict keys $extended]] \n]
+close $out
+write_def $::env(OUT_DIR)/placed.def
+write_db $::env(OUT_DIR)/placed.odb

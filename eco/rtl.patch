@@ -1,3 +1,22 @@
+--- a/rtl/l2c_op_ctl.v
++++ b/rtl/l2c_op_ctl.v
+@@ -67,6 +67,7 @@
+     output [1:0]   line_clear_way,
+     output [1:0]   line_clear_core,
+     output [3:0]   op_running,
++    output [1:0]   op3_bank,
+     output [3:0]   retire_expected,
+     output [3:0]   retire,
+ 
+@@ -197,6 +198,8 @@
+     wire first_error = bank_first_error[bank4] & op4_fill_hit;
+     wire second_error = bank_second_error[bank5];
+ 
++    assign op3_bank = op3_set[1:0];
++
+     // t4: swap commit or cancel
+     // The queue takes the held swap's resolution early and the old doubleword's check late.
+     wire swap_done = op4_valid & op4_swap_hit & ~old_error;
 --- a/rtl/l2c_regs.v
 +++ b/rtl/l2c_regs.v
 @@ -36,6 +36,7 @@
@@ -67,17 +86,18 @@
 +    // Early slot release
 +    input          esr_enable,
 +    input          write_hit,
-+    input  [1:0]   op2_bank,
++    input  [1:0]   op3_bank,
 +
      // Invalidation acknowledges
      input  [3:0]   inv_ack,
      input  [3:0]   inv_sent,
-@@ -189,16 +195,18 @@
+@@ -189,16 +195,27 @@
      // Slot state
      // phase_q is the t number of the current cycle. The end of a slot is only known in the
      // cycle after it, from the acknowledge flops, so end_check_q and end_forced_q say that
 -    // the previous cycle was t5 or later, and t20.
-+    // the previous cycle was t5 or later, and t20, and release_q that it was a releasing t2.
++    // the previous cycle was t5 or later, and t20, and release_q that it was a t2 with a store or
++    // swap hit and ESR_EN set.
      reg        active_q;
      reg [4:0]  phase_q;
      reg        end_check_q;
@@ -85,37 +105,32 @@
      reg [3:0]  remaining_q;
      reg [3:0]  ack_q;
 +    reg        release_q;
++
++    // Early slot release
++    // The bank rule is checked in t3 on registered state, so that no term waits for the t2 choice
++    // or the tag compare. chosen_valid_q and next_addr_q hold the owner and head chosen in t2, and
++    // op3_bank the bank of the op that hit. The next op's t2 read meets this op's t5 write, so the
++    // two must be on different banks. The sharer flags registered at the end of t2 cancel the
++    // release in the same cycle.
++    wire next_bank_differs = ~chosen_valid_q | (next_addr_q[6:5] != op3_bank);
++    wire released = release_q & next_bank_differs & ~|inv_sent;
  
      wire acknowledged = ~|(remaining_q & ~ack_q);
 -    wire ended = (end_check_q & acknowledged) | end_forced_q;
-+    wire released = release_q & ~|inv_sent;
 +    wire ended = (end_check_q & acknowledged) | end_forced_q | released;
      wire in_progress = active_q & ~ended;
  
      assign slot_free = ~in_progress;
-@@ -242,6 +250,27 @@
+@@ -242,6 +259,14 @@
          end
      end
  
-+    // Early slot release
-+    // A store or swap hit decides at t2 against the owner chosen in the same cycle, because the
-+    // next op's t2 read meets this op's t5 write and must be on another bank. Each head's bank is
-+    // compared before the owner select, which keeps the compare off the choice path. A sharer
-+    // flag registered at the end of t2 cancels the release in t3.
-+    reg [3:0] bank_differs;
-+
-+    always @* begin
-+        for (port = 0; port < 4; port = port + 1)
-+            bank_differs[port] = port_addr[port][6:5] != op2_bank;
-+    end
-+
-+    wire next_bank_differs = ~choice_valid | bank_differs[choice];
-+
++    // Release flag
 +    always @(posedge clk or negedge rst_n) begin
 +        if (!rst_n)
 +            release_q <= 1'b0;
 +        else
-+            release_q <= esr_enable & write_hit & next_bank_differs;
++            release_q <= esr_enable & write_hit;
 +    end
 +
      // Write bus
@@ -127,8 +142,8 @@
      wire [3:0]   queue_valid;
      wire [107:0] queue_line;
      wire         op2_write;
-+    wire [31:0]  op2_addr;
 +    wire         bank_rmw;
++    wire [1:0]   op3_bank;
      wire         tag_write_pending;
      wire [3:0]   ack_timeout;
      wire         slot_start;
@@ -138,19 +153,11 @@
          .tag_write_pending  (tag_write_pending),
 +        .esr_enable         (ctrl_esr_en),
 +        .write_hit          (bank_rmw),
-+        .op2_bank           (op2_addr[6:5]),
++        .op3_bank           (op3_bank),
          .inv_ack            ({cpu3_inv_ack, cpu2_inv_ack, cpu1_inv_ack, cpu0_inv_ack}),
          .inv_sent           (inv_sent),
          .ack_timeout        (ack_timeout),
-@@ -497,7 +502,6 @@
-     wire         op2_valid;
-     wire [1:0]   op2_owner;
-     wire [1:0]   op2_cmd;
--    wire [31:0]  op2_addr;
-     wire         op2_way;
-     wire         tag_hit;
-     wire [1:0]   hit_way;
-@@ -515,7 +519,6 @@
+@@ -515,7 +520,6 @@
      wire         sharer_enable;
      wire         fill_hit;
      wire         bank_fill;
@@ -158,3 +165,11 @@
      wire         bank_full;
      wire [2:0]   check_single;
      wire [2:0]   check_double;
+@@ -580,6 +584,7 @@
+         .line_clear_way     (line_clear_way),
+         .line_clear_core    (line_clear_core),
+         .op_running         (op_running),
++        .op3_bank           (op3_bank),
+         .retire_expected    (retire_expected),
+         .retire             (retire),
+         .rsp_load           (rsp_load),
