@@ -128,7 +128,7 @@ layout-picture: route
 
 # Constraints and taps on the placed layout
 early: place
-	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/placed.def
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j 4 --early $(BUILD)/placed.def
 
 # The ECO revision's, on the layout that make eco placed before routing
 .PHONY: early-eco
