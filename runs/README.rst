@@ -30,11 +30,21 @@ Run                     Stage  WNS (ns) TNS (ns) Hold (ns) Overflow DRC   Area (
   (r13f)
 ``r13_clock_tree``      route  0.056    0        0.052     no       0     1,724,281
   (r13h)
+``r14_clock_tree``      route  -0.011   -0.011   0.077     no       0     1,753,937
+  (r14a)
+``r14_clock_tree``      route  0.087    0        0.066     no       0     1,726,627
+  (r14b)
+``r14_clock_tree``      route  0.092    0        0.073     no       0     1,703,743
+  (r14c)
+``e02_eco_timing``      route  0.054    0        0.051     no       0     1,725,244
+  (b10, on r13h)
 ======================= ====== ======== ======== ========= ======== ===== ==========
 
 Sign-off read the routed layouts at -0.633 ns (r05), -0.541 ns (r06),
 -1.222 ns (r07a), -0.441 ns (r08), +0.250 ns (r11a), +0.194 ns (r12) and
-+0.359 ns (r13f, r13h) of setup, see their records. From r11a on the route
++0.359 ns (r13f, r13h), +0.226 ns (r14a), +0.373 ns (r14b) and +0.165 ns
+(r14c) of setup, see their records. The ECO run e02 (b10) was read at
++0.361 ns. From r11a on the route
 stage's figures come from the extraction scaled to each corner as sign-off
 reads it (1.12 and 0.88 times the typical capacitance). Those of r08 come from the unscaled extraction with
 the LEF's via resistance, and the earlier ones from the router's extraction
