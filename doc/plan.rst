@@ -597,14 +597,21 @@ sinks, the fanout limit of the library, with a skew target of 0.15 ns. It uses
 ``sg13g2_buf_8``, ``buf_16``, ``inv_8`` and ``inv_16`` only, and the wider
 routing rule on every level but the nets at the registers, because smaller
 tree cells came out far slower than estimated behind nets that detour round
-the SRAM rows (r13). In r13h the tree has 15,287 sinks, 2,128 leaf buffers and
-12 to 15 levels. Our clock-tree check (``checks/clock_tree.tcl``) bounds the
-skew at 0.30 ns and the insertion delay at 3.20 ns. On the scaled extraction
-of r13h the core tree has 0.358 ns of skew at the slow corner (2.288 to
-2.646 ns) and 0.205 ns at the fast corner, with a mean insertion delay of
-2.429 ns. The slow-corner skew is over the bound. No layer up to Metal5
-crosses an SRAM row from north to south, so tree nets that cross the rows
-detour by up to four times their length, which the tree builder does not see.
+the SRAM rows (r13). No layer up to Metal5 crosses an SRAM row from north to
+south, so a tree net with loads on both sides of a row detours round it by up
+to four times its length, which the tree builder does not see. Before the tree
+is built, the port's net and every clock gate's net are therefore split by the
+region of their loads: a band between two SRAMs (a channel, a band or the
+corridor) or a strip free of them (the spine, a row gap or the east strip).
+Each region's loads get a ``sg13g2_buf_16`` of their own at the band's mouth
+in the strip, or at their middle when they lie in the driver's own band, and
+each clock gate is held at the middle of its loads. The tree builder then keeps
+each region's tree inside it, and the upper levels run in the strips (r14).
+Our clock-tree check (``checks/clock_tree.tcl``) bounds the skew at 0.30 ns
+and the insertion delay at 3.20 ns. On the scaled extraction of r14c the core
+tree has 0.254 ns of skew at the slow corner (2.342 to 2.596 ns) and 0.120 ns
+at the fast corner, with a mean insertion delay of 2.474 ns. r13h, without the
+split, had 0.358 ns at the slow corner.
 
 The SRAM clock pins are taken off ``core_clk`` before the tree is built and
 hang on an early branch of their own. Each pair of SRAMs that face one channel
@@ -628,6 +635,7 @@ r05, extracted wires               0.407 to 0.815 ns
 r06, extracted wires               0.592 to 1.086 ns
 r12, scaled extraction, slow       0.547 to 0.882 ns
 r13h, scaled extraction, slow      0.472 to 0.763 ns
+r14c, scaled extraction, slow      0.429 to 0.505 ns
 ================================== ==========================
 
 Up to r12 the lead was aimed against the mean of the early and late arrivals,
@@ -642,8 +650,9 @@ slave, which is reached through the spine at the west end of band N. The east
 cluster holds stage 2. Only the pass-through stages are timed against each
 other across the clusters. Clock tree synthesis joins the clusters along the
 corridor in one tree of 471 sinks and six levels, and no trunk is built by
-hand (r03). On the scaled extraction of r13h it has 0.125 ns of skew and
-1.072 ns of mean insertion delay at the slow corner.
+hand (r03). Its clusters are split by region as the core tree's are. On the
+scaled extraction of r14c it has 0.049 ns of skew and 1.012 ns of mean
+insertion delay at the slow corner (r13h: 0.125 ns and 1.072 ns).
 
 Clock gates are ``sg13g2_slgcp_1`` behind the ``l2c_clock_gate`` wrapper, with
 the test enable driven by ``scan_en`` or ``test_mode``. They gate the buffer
