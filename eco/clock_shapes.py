@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 # Clock wires of a routed DEF as rectangles and vias, one a line
 #
-# clock_shapes.py ROUTED.def TECH.lef OUT.txt
+# clock_shapes.py ROUTED.def TECH.lef OUT.txt [HELD_NETS.txt]
 # The ECO places its new cells clear of these shapes, since the router holds every clock wire and a
-# pin under one has no way in.
+# pin under one has no way in. The signal nets named in HELD_NETS are held as well, and their
+# shapes are written too, and again with their net's name in OUT.txt.held.
 import re
 import sys
 
@@ -99,13 +100,16 @@ def shapes(name, lines, widths, rules):
     return out
 
 
-def main(def_path, lef, out_path):
+def main(def_path, lef, out_path, held_path=None):
+    held = set()
+    if held_path:
+        held = {name.replace("\\", "") for name in open(held_path).read().split()}
     lines = open(def_path).read().split("\n")
     widths = lef_widths(lef)
     rules = nondefault_widths(lines)
     start = next(i for i, line in enumerate(lines) if line.startswith("NETS "))
     count = 0
-    with open(out_path, "w") as out:
+    with open(out_path, "w") as out, open(out_path + ".held", "w") as held_out:
         entry = None
         for line in lines[start + 1:]:
             if line.startswith("END NETS"):
@@ -113,14 +117,17 @@ def main(def_path, lef, out_path):
             entry = [line] if entry is None else entry + [line]
             if not line.rstrip().endswith(";"):
                 continue
-            if "+ USE CLOCK" in " ".join(entry):
-                name = entry[0].split()[1]
+            name = entry[0].split()[1]
+            clock = "+ USE CLOCK" in " ".join(entry)
+            if clock or name.replace("\\", "") in held:
                 for shape in shapes(name, entry, widths, rules):
                     out.write(shape + "\n")
+                    if not clock:
+                        held_out.write(f"{name} {shape}\n")
                     count += 1
             entry = None
-    print(f"clock_shapes: {count} shapes of clock wires")
+    print(f"clock_shapes: {count} shapes of clock wires and {len(held)} held nets")
 
 
 if __name__ == "__main__":
-    main(*sys.argv[1:4])
+    main(*sys.argv[1:5])

@@ -13,9 +13,9 @@ $(ECO_TARGETS): override BUILD = $(ECO_BUILD)
 
 eco: eco-gds eco-report eco-clocks
 
-# Frozen routed database, as make builds it
+# Frozen routed database and DEF, as make builds them
 eco-frozen:
-	@$(MAKE) --no-print-directory route BUILD=$(FROZEN_BUILD)
+	@$(MAKE) --no-print-directory gds BUILD=$(FROZEN_BUILD)
 
 # Synthesis of the patched RTL
 # Only its new logic goes into the layout. Its content stamp covers the RTL and the patch, since
@@ -41,21 +41,28 @@ eco-cones: eco-frozen eco-synth
 
 # Edits, placement and repair of the new logic
 # placed.def is the layout before routing, which the early sign-off also reads. The new cells are
-# placed clear of the frozen clock wires, which the router will hold.
+# placed clear of the frozen clock wires, which the router will hold. Frozen nets that carry at least
+# 220 fF of wire at the slow corner, within about a quarter of the 300 fF load limit, are held too,
+# and are listed from the frozen layout's extraction.
+ECO_HELD_WIRE_PF = 0.22
 TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 ECO_PLACE_INPUTS = $(BUILD)/cones.sha256 eco/eco.tcl eco/clock_shapes.py $(FROZEN_BUILD)/route.sha256 \
 	flow/settings/route.tcl flow/corners.tcl flow/lefs.tcl flow/parasitics.tcl flow/dont_use.tcl $(SDC_FILES) \
 	tools/tools.mk $(PNR_SETTINGS)
 
 eco-place: eco-cones
-	$(call stage,place,$(ECO_PLACE_INPUTS),,$(BUILD)/placed.odb,\
+	$(call stage,place,$(ECO_PLACE_INPUTS),$(ECO_HELD_WIRE_PF),$(BUILD)/placed.odb,\
 		mkdir -p $(BUILD)/reports && \
-		$(PYTHON_EXE) eco/clock_shapes.py $(FROZEN_BUILD)/final/$(DESIGN).def $(TECH_LEF) $(BUILD)/reports/clock_shapes.txt && \
+		awk -v limit=$(ECO_HELD_WIRE_PF) '/^\*NAME_MAP/ { in_map = 1; next } in_map && /^\*[A-Z]/ { in_map = 0 } \
+			in_map { name[$$1] = $$2 } /^\*D_NET/ && $$3 >= limit { print name[$$2] }' \
+			$(FROZEN_BUILD)/route.slow.spef > $(BUILD)/reports/loaded_nets.txt && \
+		$(PYTHON_EXE) eco/clock_shapes.py $(FROZEN_BUILD)/final/$(DESIGN).def $(TECH_LEF) $(BUILD)/reports/clock_shapes.txt \
+			$(BUILD)/reports/loaded_nets.txt && \
 		FROZEN_DB=$(FROZEN_BUILD)/route.odb FROZEN_CHAINS=$(FROZEN_BUILD)/scan_chains.txt EDITS=$(BUILD)/edits.tcl \
 		CLOCK_SHAPES=$(BUILD)/reports/clock_shapes.txt SDC=$(FLOW_SDC) OUT_DIR=$(BUILD) $(PNR_RUN) eco/eco.tcl)
 	@grep -h '^eco:' $(BUILD)/logs/place.log | tail -12
 
-# Route of the changed nets, with every clock wire held, and fill
+# Route of the changed nets, with every clock wire and the loaded frozen nets held, and fill
 ECO_ROUTE_INPUTS = $(BUILD)/place.sha256 eco/eco_route.tcl flow/settings/route.tcl flow/corners.tcl flow/lefs.tcl \
 	flow/parasitics.tcl flow/dont_use.tcl $(SDC_FILES) tools/tools.mk $(PNR_SETTINGS)
 
@@ -67,7 +74,8 @@ eco-route: eco-place
 
 # GDS merged by KLayout, as for the frozen revision
 eco-gds: eco-route
-	$(call stage,gds,$(BUILD)/route.sha256 flow/gds.py,,$(BUILD)/final/$(DESIGN).gds,\
+	$(call stage,gds,$(BUILD)/route.sha256 flow/def_paths.py flow/gds.py,,$(BUILD)/final/$(DESIGN).gds,\
+		$(PYTHON_EXE) flow/def_paths.py $(BUILD)/final/$(DESIGN).def && \
 		$(PYTHON_EXE) flow/gds.py $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).gds)
 	@tail -1 $(BUILD)/logs/gds.log
 
@@ -76,7 +84,7 @@ eco-report: eco-route
 	$(call report_stage,route,route,$(BUILD)/final/$(DESIGN).def)
 
 # Clock wires of the ECO layout against the frozen one
-eco-clocks: eco-route
+eco-clocks: eco-gds
 	@$(PYTHON_EXE) eco/clock_wires.py $(FROZEN_BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).def \
 		> $(BUILD)/reports/clock_wires.txt; status=$$?; grep -v '^  ' $(BUILD)/reports/clock_wires.txt; exit $$status
 

@@ -349,9 +349,9 @@ proc clear_clock_wires {} {
 legalize_new_cells
 
 # Clock, reset and scan of the new registers
-# Each joins the clock leaf, reset net and scan enable of the nearest frozen register of its own
-# clock and reset, and goes into a chain right behind the nearest such register whose output
-# reaches the next scan input directly.
+# Each joins the clock leaf and reset net of the nearest frozen register of its own clock and reset,
+# and the nearest scan enable, each on a net below the fanout limit. In run e03 (c1) two new flops
+# took the scan enable of their clock neighbour, whose buffer then drove 10 pins.
 proc chain_of {inst} {
     set steps 0
     set net [[$inst findITerm SCD] getNet]
@@ -381,30 +381,88 @@ proc distance {inst other} {
     expr {abs($ox - $x) + abs($oy - $y)}
 }
 
+proc nearest_with_room {inst candidates pin} {
+    set best ""
+    foreach other $candidates {
+        set net [[$other findITerm $pin] getNet]
+        if {$net eq "NULL" || [leaf_sinks $net] >= $::leaf_fanout_limit} continue
+        if {$best eq "" || [distance $inst $other] < [distance $inst $best]} { set best $other }
+    }
+    if {$best eq ""} { error "eco: no $pin net below the fanout limit for [$inst getName]" }
+    return $best
+}
+
+# Frozen chains
+# Each new register goes into the shortest chain of its clock, so that the chains stay balanced. In
+# run e03 (c1) the three new core_clk flops went into one chain, which then held 1,022 flops
+# against 1,019 or 1,020 in the others. The chains are followed back from their scan_out ports.
+set chain_length [dict create]
+set chain_clock [dict create]
+set file [open $::env(FROZEN_CHAINS)]
+while {[gets $file line] >= 0} {
+    if {[regexp {^chain (\d+) (\S+) } $line - chain clock]} {
+        dict set chain_clock $chain $clock
+        dict set chain_length $chain 0
+    }
+}
+close $file
+
+set chain_of_register [dict create]
+dict for {chain clock} $chain_clock {
+    set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} break
+        set scan_input [$driver findITerm SCD]
+        if {$scan_input eq "NULL"} {
+            set input [$driver findITerm A]
+            if {$input eq "NULL"} { error "eco: chain $chain broken at [$driver getName]" }
+            set net [$input getNet]
+            continue
+        }
+        dict set chain_of_register [$driver getName] $chain
+        dict incr chain_length $chain
+        set net [$scan_input getNet]
+    }
+}
+puts "eco: frozen chain lengths [dict values $chain_length]"
+
 set chain_growth [dict create]
 set report [open $::env(OUT_DIR)/reports/eco_registers.txt w]
 foreach entry $new_registers {
     lassign $entry name clock templates
     set inst [$block findInst $name]
-    set nearest ""
-    set neighbour ""
+    set candidates {}
     foreach template $templates {
         set other [$block findInst $template]
-        if {$other eq "NULL" || [[$other findITerm Q] getNet] eq "NULL"} continue
-        set d [distance $inst $other]
-        set leaf [[$other findITerm CLK] getNet]
-        if {($nearest eq "" || $d < [distance $inst $nearest]) && [leaf_sinks $leaf] < $leaf_fanout_limit} { set nearest $other }
+        if {$other ne "NULL" && [[$other findITerm Q] getNet] ne "NULL"} { lappend candidates $other }
+    }
+    set nearest [nearest_with_room $inst $candidates CLK]
+    set reset_source [nearest_with_room $inst $candidates RESET_B]
+    set enable_source [nearest_with_room $inst $candidates SCE]
+
+    set shortest ""
+    dict for {chain length} $chain_length {
+        if {[dict get $chain_clock $chain] eq $clock && ($shortest eq "" || $length < $shortest)} { set shortest $length }
+    }
+    set neighbour ""
+    dict for {register chain} $chain_of_register {
+        if {[dict get $chain_clock $chain] ne $clock || [dict get $chain_length $chain] != $shortest} continue
+        set other [$block findInst $register]
+        if {$neighbour ne "" && [distance $inst $other] >= [distance $inst $neighbour]} continue
         set next_pins {}
         foreach iterm [[[$other findITerm Q] getNet] getITerms] {
             if {[[$iterm getMTerm] getName] eq "SCD"} { lappend next_pins $iterm }
         }
         if {[llength $next_pins] != 1} continue
-        if {$neighbour eq "" || $d < [distance $inst $neighbour]} {
-            set neighbour $other
-            set next_pin [lindex $next_pins 0]
-        }
+        set neighbour $other
+        set next_pin [lindex $next_pins 0]
     }
     if {$neighbour eq ""} { error "eco: no register to join for $name" }
+    dict incr chain_length [dict get $chain_of_register [$neighbour getName]]
 
     set leaf [[$nearest findITerm CLK] getNet]
     if {![dict exists $extended [$leaf getName]]} {
@@ -414,8 +472,8 @@ foreach entry $new_registers {
         [$copy getWire] append [$leaf getWire]
         dict set extended [$leaf getName] $copy
     }
-    foreach pin {CLK RESET_B SCE} {
-        set net [[$nearest findITerm $pin] getNet]
+    foreach {pin source} [list CLK $nearest RESET_B $reset_source SCE $enable_source] {
+        set net [[$source findITerm $pin] getNet]
         [$inst findITerm $pin] connect $net
         touch $net
     }
@@ -426,10 +484,10 @@ foreach entry $new_registers {
 
     lassign [chain_of $inst] chain position
     dict incr chain_growth $chain
-    set line [format "%s clock net %s and reset net %s as %s (%.1f um), chain %d after %s (position %d, %.1f um)" \
-        $name [[[$inst findITerm CLK] getNet] getName] [[[$inst findITerm RESET_B] getNet] getName] [$nearest getName] \
-        [expr {[distance $inst $nearest] / double($dbu)}] $chain [$neighbour getName] $position \
-        [expr {[distance $inst $neighbour] / double($dbu)}]]
+    set line [format "%s clock net %s as %s (%.1f um), reset net %s, scan enable %s, chain %d after %s (position %d, %.1f um)" \
+        $name [[[$inst findITerm CLK] getNet] getName] [$nearest getName] [expr {[distance $inst $nearest] / double($dbu)}] \
+        [[[$inst findITerm RESET_B] getNet] getName] [[[$inst findITerm SCE] getNet] getName] $chain [$neighbour getName] \
+        $position [expr {[distance $inst $neighbour] / double($dbu)}]]
     puts "eco: $line"
     puts $report $line
 }
@@ -466,6 +524,16 @@ proc clear_touched_wires {} {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
+}
+
+# Wire capacitance of the estimates
+# The platform's estimate gives Metal5 about half the capacitance that extraction finds on it. A
+# fit of 8,878 routed nets longer than 200 um of run e03 (c2) gave 0.166, 0.201, 0.194 and
+# 0.152 fF/um on Metal2 to Metal5 at the typical corner. The new nets are timed with those values
+# at the slow corner's 1.12. Repair had read a path into u_seq.release_q at +0.94 ns, and routed
+# it missed by 0.42 ns, where a new nor2_1 drove 0.127 pF over 460 um (c2).
+foreach {layer capacitance} {Metal2 1.662E-04 Metal3 2.014E-04 Metal4 1.937E-04 Metal5 1.520E-04} {
+    set_layer_rc -layer $layer -capacitance [expr {$capacitance * [dict get $corner_capacitance slow]}]
 }
 
 foreach {layer adjustment} $layer_adjustments {
@@ -547,9 +615,20 @@ foreach inst $new_cells {
     }
 }
 
+# Pins of the released cells before repair
+set released_pins [dict create]
+dict for {name master} $released {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        dict set released_pins $name [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+}
+
 # New and resized cells after a repair
-# Frozen cells that repair resized legalize with the new ones, and the nets of every cell that it
-# could change are routed again, since it also swaps pins.
+# Frozen cells that repair resized legalize with the new ones. A released cell's net is routed again
+# only where repair resized the cell or moved the net to another of its pins. Routed again whole,
+# the output net of u_regs.rdata_q[16], which kept its pins, carried 0.36 pF against the limit
+# of 0.30 (run e03, c1).
 proc collect_changes {} {
     set ::new_cells {}
     foreach inst [$::block getInsts] {
@@ -559,8 +638,14 @@ proc collect_changes {} {
     dict for {name master} $::released {
         set inst [$::block findInst $name]
         if {$inst eq "NULL"} continue
-        foreach iterm [$inst getITerms] { touch [$iterm getNet] }
-        if {[[$inst getMaster] getName] ne $master} {
+        set changed [expr {[[$inst getMaster] getName] ne $master}]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            set pin [[$iterm getMTerm] getName]
+            set before [expr {[dict exists $::released_pins $name $pin] ? [dict get $::released_pins $name $pin] : ""}]
+            if {$changed || $net eq "NULL" || [$net getName] ne $before} { touch $net }
+        }
+        if {$changed} {
             lappend ::resized $name
             lappend ::new_cells $inst
         }

@@ -28,6 +28,69 @@ foreach net [$block getNets] {
 }
 puts "eco_route: [llength $held] clock nets held, [llength $extended] leaves extended"
 
+# Held loaded nets
+# Frozen nets close to the load limit keep their wires too. Routed again around new wires, the
+# output of u_regs.rdata_q[16] went from 257 to 304 fF of wire at the slow corner, and a buffer's
+# from 240 to 307 fF (run e03, c2). Names are compared without their escapes.
+set file [open $::env(OUT_DIR)/reports/eco_nets.txt]
+set changed [dict create]
+foreach name [split [string trim [read $file]] \n] { dict set changed [string map {\\ {}} $name] $name }
+close $file
+set file [open $::env(OUT_DIR)/reports/loaded_nets.txt]
+set loaded [dict create]
+foreach name [split [string trim [read $file]] \n] { dict set loaded [string map {\\ {}} $name] 1 }
+close $file
+
+# A loaded net whose Metal2 or via shapes lie over a pin of a changed net stays free, since the
+# router could not reach that pin through a held shape (a frozen inverter's input in run e03, c4).
+set bin 10000
+set shapes [dict create]
+set file [open $::env(OUT_DIR)/reports/clock_shapes.txt.held]
+while {[gets $file line] >= 0} {
+    set fields [split $line]
+    set name [string map {\\ {}} [lindex $fields 0]]
+    if {[llength $fields] == 6} {
+        lassign $fields net layer x0 y0 x1 y1
+        if {$layer ne "Metal2"} continue
+    } else {
+        lassign $fields net via x y
+        if {![regexp {^Via[12]} $via]} continue
+        set x0 [expr {$x - 200}]; set y0 [expr {$y - 200}]; set x1 [expr {$x + 200}]; set y1 [expr {$y + 200}]
+    }
+    for {set row [expr {$y0 / $bin}]} {$row <= $y1 / $bin} {incr row} {
+        dict lappend shapes $row [list $name $x0 $y0 $x1 $y1]
+    }
+}
+close $file
+set freed [dict create]
+foreach name [dict values $changed] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        set x0 [$box xMin]; set x1 [$box xMax]
+        set y0 [$box yMin]; set y1 [$box yMax]
+        for {set row [expr {$y0 / $bin}]} {$row <= $y1 / $bin} {incr row} {
+            if {![dict exists $shapes $row]} continue
+            foreach shape [dict get $shapes $row] {
+                lassign $shape other a b c d
+                if {$a < $x1 && $c > $x0 && $b < $y1 && $d > $y0} { dict set freed $other 1 }
+            }
+        }
+    }
+}
+
+set held_loaded 0
+foreach net [$block getNets] {
+    set name [string map {\\ {}} [$net getName]]
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+    if {![dict exists $loaded $name] || [dict exists $changed $name] || [dict exists $freed $name]} continue
+    $net setSpecial
+    lappend held $net
+    incr held_loaded
+}
+puts "eco_route: $held_loaded frozen nets near the load limit held, [dict size $freed] left free beside changed pins"
+
 detailed_route -output_drc $::env(OUT_DIR)/reports/route_drc.rpt -droute_time_limit $route_time_limit -verbose 1
 foreach net $held { $net clearSpecial }
 check_antennas -report_file $::env(OUT_DIR)/reports/antenna.rpt

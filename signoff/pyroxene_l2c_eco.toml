@@ -125,15 +125,22 @@ reason = "injection fields held by the fabric side while the arm request is rais
 
 # Frozen revision
 # The ECO starts from the frozen revision's routed layout. Its clock tree, SRAMs and pins stay as
-# they are, and placement holds every start cell in its place, the SRAMs among them. The removed
-# gates are those of the ECO layout run e01, and the list must follow the layout that make eco writes.
+# they are, and placement holds every start cell in its place, the SRAMs among them. The list is
+# that of the layout which make eco wrote in run e03 (c6), and must follow it when it changes.
 [frozen]
 start = "$frozen/final/pyroxene_l2c.def"
 keep = ["clock_tree", "placement", "ports", "pins", "pin_order", "outline"]
-except = ["u_regs.esr_en_q*", "u_regs.u_esr_en_sync.stage1_q*", "u_regs.u_esr_en_sync.stage2_q*", "u_seq.release_q*",
-	"_041539_", "_056944_", "_056957_", "_056958_", "_056961_", "_056963_", "_056964_", "_056965_", "_056966_", "_056969_"]
-reason = """The four new flops of the ECO join existing leaves of the clock tree. The ten gates removed drove the slot end \
-(u_seq.active_q with end_forced_q) and bit 0 of the register read data, which the ECO's new logic replaces."""
+except = ["u_regs.esr_en_q*", "u_regs.u_esr_en_sync.stage1_q*", "u_regs.u_esr_en_sync.stage2_q*",
+	"u_seq.release_q*", "_041539_", "_041548_", "_056957_", "_056958_", "_056963_", "_056964_",
+	"_056965_", "_056966_", "_056969_", "_058105_", "_058107_", "_058108_", "_058109_", "_058111_",
+	"_058113_", "_058114_", "_058116_", "_058117_", "_041541_", "_041546_", "_047777_", "_056940_",
+	"_056945_", "_056946_", "_056954_", "_056971_", "_056987_", "input1", "input13", "input2",
+	"rebuffer36469", "rebuffer3976", "rebuffer39860"]
+reason = """The four new flops join existing leaves of the clock tree. The 18 gates removed no longer reach a \
+load once the new logic drives the twelve changed sinks (u_seq.active_q, end_check_q, phase_q, remaining_q and \
+u_regs.rdata_q[0]). The 15 frozen cells moved were legalized with the new cells: seven that repair resized on \
+nets shared with the new logic, the input buffers of ahb_haddr[2], ahb_haddr[3] and ahb_hwdata[0] among them, \
+and eight that a repair round moved although they end at their frozen size."""
 
 # ECO size
 [[goal]]

@@ -1,0 +1,129 @@
+e03: ECO on the r14c base
+=========================
+
+The frozen level is now r14c, whose clock tree puts a region buffer at the
+mouth of each band. The early-slot-release ECO was built again on it, from a
+copy of the complete r14c build, at the Makefile's eight threads::
+
+    cp -a build/ct3 build/eco_base14
+    make -k -o eco-frozen eco eco-equiv eco-equiv-selfcheck eco-scan \
+        BUILD=build/eco_base14 ECO_BUILD=build/eco_cN
+
+The ECO scripts name no instance or net of r13h. The cone extraction matches
+registers by name and finds the frozen nets through their drivers and loads in
+the routed netlist, and the new flops join whatever leaves of r14c's region
+trees lie beside them (``clknet_leaf_0_clock_region_2137090`` for
+``u_regs.esr_en_q``, ``clknet_leaf_20`` and ``clknet_leaf_21`` of
+``clock_region_737076`` for the three core_clk flops). The first run, c1,
+met hold, kept every held clock wire, passed equivalence, its self-check and
+scan shift, and changed 175 cells.
+
+Sign-off on c1
+--------------
+
+``signoff run <copy> -j 4 --only slack,electrical,clocks`` on c1, with a copy
+of the ECO configuration that points at ``build/eco_base14`` and
+``build/eco_c1``::
+
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_regs.rdata_q[16]$_DFF_PP0_/Q 358.1 fF (at most 300)
+    fail fanout/func/slow_1p08V_125C: 2 pins over; worst rebuffer18919/X 10 (at most 8), rebuffer19313/Y 9 (at most 8)
+    fail setup/func/slow_1p08V_125C: -0.20985 ns (at least 0), u_op.op2_word[57]$_DFF_P_/Q to u_seq.release_q$_DFF_PP0_/D
+
+The clocks check passed, with a port skew of 0.129 ns on core_clk at the slow
+corner. Scan chain 6 also took all three new core_clk flops and held 1,022
+flops against 1,019 and 1,020 in the others.
+
+Causes and fixes
+----------------
+
+The two buffers over the fanout limit drive scan enable. Each new flop took the
+clock leaf, reset and scan enable of one neighbouring flop, and only the leaf
+was held below the limit, so two new flops went onto a scan enable buffer that
+already drove eight pins. Each of the three nets is now taken from the nearest
+flop of the same clock and reset whose net drives fewer than eight pins. Each
+new flop also goes into the shortest chain of its clock, so the three core_clk
+flops now sit in chains 6, 7 and 8.
+
+``u_regs.rdata_q[16]`` shares no net with the new logic. Its scan input was on a
+net that repair buffered, and every net of a cell released to repair was routed
+again. Its output net's wire went from 257 to 358 fF at the slow corner. Now
+only the nets that repair moved to another pin, or those of a resized cell, are
+routed again. On c2 that output still carried 304 fF of wire, and a fanout
+buffer's output went from 240 to 307 fF. Neither net was on the changed list,
+yet the router had laid the first anew around the new wires, as it does with
+clock trunks (1,442 um of it on Metal5 instead of 1,551, and 126 um on Metal3
+instead of 17). Frozen nets with at least 220 fF of wire at the slow corner in
+r14c's extraction (1,558 nets, within about a quarter of the 300 fF limit) are
+now held like the clock nets, and the new cells are placed clear of their
+Metal2 shapes and vias. Holding all of them shut in 18 pins of new and frozen
+cells (c3), and after the placement change one input of a frozen inverter (c4).
+A loaded net with a shape on a pin of a changed net now stays free (13 nets in
+c6).
+
+The setup miss into ``u_seq.release_q`` was an estimate. A new ``nor2_1`` drove
+0.127 pF over 460 um to a ``nand2_1`` that had been drawn towards its far side
+input, with a slew of 1.64 ns, while repair had read the path at +0.94 ns on the
+global routes. A fit of 8,878 routed nets longer than 200 um of c2 gave 0.166,
+0.201, 0.194 and 0.152 fF/um on Metal2 to Metal5 at the typical corner, where
+the platform's estimate gives Metal5 0.086 fF/um. Repair now times the global
+routes with those values, scaled by 1.12 to the slow corner. It ends at
+-0.26 ns on its own estimate for ``u_bcast.inv_sent[2]`` to
+``u_seq.bus_word[50]``, against its 0.8 ns margin, and no path through the new
+logic is among the routed misses.
+
+Results
+-------
+
+The figures below are sign-off's (``--only slack,electrical,clocks``) and the
+ECO's own reports on c1 and on c6. c8, the clean run of the final scripts into
+a fresh folder, wrote the same DEF and netlist as c6 byte for byte, since the
+scripts differ from c6's in comments only.
+
+=================================== ========================== ==========================
+Item                                c1                         c6
+=================================== ========================== ==========================
+setup, func, slow (sign-off)        -0.210 ns, into            -0.075 ns, frozen path
+                                    ``u_seq.release_q``        ``u_bcast.g_core[0].raw_q[3]``
+                                                               to ``write_ways_q[0]``
+setup, func, slow (flow)            -0.484 ns                  -0.388 ns
+setup, shift, slow (flow)           +1.646 ns                  +1.639 ns
+hold, slow and fast (flow)          +0.262, +0.072 ns          +0.261, +0.047 ns
+fanout over 8                       2 pins (10 and 9)          none
+capacitance over 300 fF             358.1 fF                   316.5 fF, ``raw_q[3]/Q``
+port skew, core_clk, slow           0.129 ns                   0.130 ns
+cells added, removed                148, 18                    156, 18
+cells resized, moved                16, 11                     17, 15
+added, resized or moved (limit 300) 175                        188
+nets routed again, same connections 551                        180
+held clock nets changed             0 of 3,647                 0 of 3,647
+equivalence, planted fault          equal, refuted             equal (31 s), refuted (29 s)
+scan shift, 16 chains               pass                       pass
+=================================== ========================== ==========================
+
+On c6 and c8 the floorplan check passes with chains of 1,019 and 1,020 flops,
+the clock-tree check gives a core_clk skew of 0.256 ns slow and 0.121 ns fast
+(at most 0.30 ns), and the four-state reset run passes. Hold in sign-off is
++0.306 ns slow and +0.076 ns fast in both modes, and setup in shift +1.711 ns.
+
+On c8, ``signoff run <copy> -j 4 --only
+frozen,placement,goals,structure,crossings,equiv`` passed frozen (the new
+[frozen] list of four flops, 18 removed gates and 15 moved cells, none of its
+names unused), placement, structure, crossings and equivalence. Goals gave 188
+changed cells (at most 300), 18 removed, 430 nets routed again and a die area
+within its limit, and failed with an error on the two bench figures, which only
+the bench check measures and which was not run.
+
+Open
+----
+
+c6 is not signed off. ``u_bcast.g_core[0].raw_q[3]`` keeps every frozen wire,
+but two new nets of repair's buffers run beside it on the next track for 670
+and 540 um, and its wire went from 227 to 304 fF at the slow corner by
+coupling. Its flop now drives 316.5 fF, and its paths to
+``u_bcast.write_ways_q[0]`` and ``write_q[0]`` miss by 0.075 and 0.070 ns. A
+run with the clock tree's double-spacing rule on the 52 changed nets longer than
+200 um (c7) brought that load to about 310 fF in the flow's report, but moved
+the worst setup path to ``u_miss.line_q[3][21]`` at -0.350 ns, and was
+dropped. Keeping the long new nets off the tracks next to held loaded nets, or
+resizing a frozen driver that a routed ECO leaves over its load limit, is the
+next step. Neither was tried.
