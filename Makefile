@@ -93,7 +93,8 @@ route: cts
 
 # GDS merged by KLayout from the final DEF and the cells' layouts
 gds: route
-	$(call stage,gds,$(BUILD)/route.sha256 flow/gds.py,,$(BUILD)/final/$(DESIGN).gds,\
+	$(call stage,gds,$(BUILD)/route.sha256 flow/def_paths.py flow/gds.py,,$(BUILD)/final/$(DESIGN).gds,\
+		$(PYTHON_EXE) flow/def_paths.py $(BUILD)/final/$(DESIGN).def && \
 		$(PYTHON_EXE) flow/gds.py $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).gds)
 	@tail -1 $(BUILD)/logs/gds.log
 
