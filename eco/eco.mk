@@ -63,12 +63,14 @@ eco-place: eco-cones
 	@grep -h '^eco:' $(BUILD)/logs/place.log | tail -12
 
 # Route of the changed nets, with every clock wire and the loaded frozen nets held, and fill
-ECO_ROUTE_INPUTS = $(BUILD)/place.sha256 eco/eco_route.tcl flow/settings/route.tcl flow/corners.tcl flow/lefs.tcl \
-	flow/parasitics.tcl flow/dont_use.tcl $(SDC_FILES) tools/tools.mk $(PNR_SETTINGS)
+# Changed nets beside a frozen net that the route put over its load limit are routed again off its
+# neighbouring tracks.
+ECO_ROUTE_INPUTS = $(BUILD)/place.sha256 eco/eco_route.tcl eco/coupled_nets.py eco/clock_shapes.py flow/settings/route.tcl \
+	flow/corners.tcl flow/lefs.tcl flow/parasitics.tcl flow/dont_use.tcl $(SDC_FILES) tools/tools.mk $(PNR_SETTINGS)
 
 eco-route: eco-place
 	$(call stage,route,$(ECO_ROUTE_INPUTS),,$(BUILD)/final/$(DESIGN).def,\
-		SDC=$(FLOW_SDC) OUT_DIR=$(BUILD) $(PNR_RUN) eco/eco_route.tcl && \
+		SDC=$(FLOW_SDC) OUT_DIR=$(BUILD) PYTHON=$(PYTHON_EXE) TECH_LEF=$(TECH_LEF) $(PNR_RUN) eco/eco_route.tcl && \
 		{ test ! -s $(BUILD)/reports/route_drc.rpt || { echo "router DRC violations in $(BUILD)/reports/route_drc.rpt"; exit 1; }; })
 	@grep -h '^eco_route:\|violations' $(BUILD)/logs/route.log | tail -6
 

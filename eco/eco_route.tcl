@@ -93,6 +93,62 @@ puts "eco_route: $held_loaded frozen nets near the load limit held, [dict size $
 
 detailed_route -output_drc $::env(OUT_DIR)/reports/route_drc.rpt -droute_time_limit $route_time_limit -verbose 1
 foreach net $held { $net clearSpecial }
+
+# Frozen nets over their load limit
+# Held nets keep their wires, but the router may lay changed nets on the free tracks beside them.
+# Three new nets ran within two tracks of u_bcast.g_core[0].raw_q[3] for 536, about 600 and 110 um,
+# its wire went from 227 to 304 fF at the slow corner, and its flop drove 316 fF against 300 (run
+# e03, c8). For each frozen net that the extraction puts over its load limit, the free tracks within
+# two pitches of its wires are blocked, and the changed nets that ran there are routed again.
+read_routed_parasitics $::env(OUT_DIR)/reports/eco_route_parasitics
+foreach suffix {spef slow.spef fast.spef} { file delete $::env(OUT_DIR)/reports/eco_route_parasitics.$suffix }
+report_check_types -max_capacitance -violators > $::env(OUT_DIR)/reports/eco_route_loads.rpt
+set victims {}
+set file [open $::env(OUT_DIR)/reports/eco_route_loads.rpt]
+while {[gets $file line] >= 0} {
+    if {![regexp {^(\S+/\S+)\s.*\(VIOLATED\)} $line - pin]} continue
+    set driver [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
+    if {![llength $driver]} { error "eco_route: pin $pin of the load report not found" }
+    set net [string map {\\ {}} [get_full_name [get_nets -of_objects $driver]]]
+    puts "eco_route: $line"
+    if {![dict exists $changed $net]} { lappend victims $net }
+}
+close $file
+puts "eco_route: [llength $victims] frozen nets over their load limit after the route"
+
+if {[llength $victims]} {
+    set file [open $::env(OUT_DIR)/reports/eco_victims.txt w]
+    puts $file [join $victims \n]
+    close $file
+    write_def $::env(OUT_DIR)/reports/eco_route_first.def
+    puts [exec $::env(PYTHON) eco/coupled_nets.py $::env(OUT_DIR)/reports/eco_route_first.def $::env(TECH_LEF) \
+        $::env(OUT_DIR)/reports/eco_victims.txt $::env(OUT_DIR)/reports/eco_nets.txt $::env(OUT_DIR)/reports/eco_blocks.txt]
+    file delete $::env(OUT_DIR)/reports/eco_route_first.def
+
+    set tech [ord::get_db_tech]
+    set blocks {}
+    set rerouted {}
+    set file [open $::env(OUT_DIR)/reports/eco_blocks.txt]
+    while {[gets $file line] >= 0} {
+        set fields [split $line]
+        if {[lindex $fields 0] eq "block"} {
+            lassign $fields - layer x0 y0 x1 y1
+            lappend blocks [odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1]
+        } elseif {[lindex $fields 0] eq "reroute"} {
+            lappend rerouted [$block findNet [lindex $fields 1]]
+        }
+    }
+    close $file
+
+    global_route -start_incremental
+    foreach net $rerouted { odb::dbWire_destroy [$net getWire] }
+    global_route -end_incremental
+    foreach net $held { $net setSpecial }
+    detailed_route -output_drc $::env(OUT_DIR)/reports/route_drc.rpt -droute_time_limit $route_time_limit -verbose 1
+    foreach net $held { $net clearSpecial }
+    foreach obstruction $blocks { odb::dbObstruction_destroy $obstruction }
+    puts "eco_route: [llength $rerouted] changed nets routed again clear of [llength $blocks] blocked stretches"
+}
 check_antennas -report_file $::env(OUT_DIR)/reports/antenna.rpt
 
 # Fill and supplies

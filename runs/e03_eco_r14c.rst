@@ -127,3 +127,79 @@ the worst setup path to ``u_miss.line_q[3][21]`` at -0.350 ns, and was
 dropped. Keeping the long new nets off the tracks next to held loaded nets, or
 resizing a frozen driver that a routed ECO leaves over its load limit, is the
 next step. Neither was tried.
+
+Coupling beside a held net (c9)
+-------------------------------
+
+In c8 the output net of ``u_bcast.g_core[0].raw_q[3]`` kept every frozen wire,
+but the router laid three changed nets within two tracks of it on Metal5:
+``net50044`` on the next track for 536 um, ``net50033`` two tracks away for
+about 600 um and ``_016619_`` on the next track for 110 um. Its wire went from
+227 to 304 fF at the slow corner in the flow's extraction. Holding the net
+does not keep the tracks beside it free, and spacing rules on the changed nets
+alone (c7) did not help.
+
+The ECO route now checks its own result. After the detailed route, the layout is
+extracted, and every frozen net whose driver is over its Liberty load limit is
+handed to ``eco/coupled_nets.py``. The script blocks the free stretches of
+the tracks within two pitches of that net's wires on Metal3 to Metal5, 0.5 um
+along the track and the default spacing across it clear of every other wire,
+and lists the changed nets that ran there. Those nets lose their wires and are
+routed again around the blocks, with the held nets held as before, and the
+blocks are removed before fill and the DEF are written. No frozen wire is
+blocked, though the router may still move unheld frozen neighbours, as in the
+first pass. On c9 it found the one net, blocked 87 stretches (4,621 um), and
+routed the three nets again in a few seconds without violations. With the
+blocks in place, the router also named 8 violations among cells, supplies and
+blockages on Metal4 (the first a short) that it does not count. They were not
+listed further, and the blocks are not in the final DEF. Placement and the
+netlist are those of c8, and the cell count did not change.
+
+c9 was built with the command above into ``build/eco_c9``, from c8's synthesis,
+cone and placement stages with their stamps, since their inputs did not
+change. Sign-off (``--only slack,electrical,clocks``) on c9 gives::
+
+    PASS  electrical   19 of 19 items passed, 244 s
+    PASS  slack        39 of 39 items passed, 245 s
+    PASS  clocks       16 of 16 items passed, 1147 s
+    figures: period_ns=8 setup_slack_ns=0.16028 hold_slack_ns=0.077312
+
+=================================== ========================== ==========================
+Item                                c8                         c9
+=================================== ========================== ==========================
+``raw_q[3]`` wire, slow (flow)      304.0 fF (frozen 226.6)    226.0 fF
+``raw_q[3]/Q`` load (sign-off)      316.5 fF, over 300         not over (215 fF of wire)
+setup, func, slow (sign-off)        -0.075 ns, ``raw_q[3]``    +0.160 ns, frozen path
+                                    to ``write_ways_q[0]``     ``u_bank2.u_check`` to
+                                                               ``capture_check_q[14]``
+setup, func, slow (flow)            -0.388 ns                  +0.088 ns
+setup, shift, slow (sign-off)       +1.711 ns                  +1.713 ns (recovery from
+                                                               ``core_rst_n``)
+hold, slow and fast (sign-off)      +0.306, +0.076 ns          +0.309, +0.077 ns
+electrical                          1 pin over                 pass, 0 pins over
+port skew, core_clk, slow           0.130 ns                   0.130 ns (at most 0.5)
+added, resized or moved (limit 300) 188                        188
+nets routed again, same connections 180                        194
+held clock nets changed             0 of 3,647                 0 of 3,647
+equivalence                         equal (31 s)               equal (29 s)
+scan shift, 16 chains               pass                       pass
+=================================== ========================== ==========================
+
+``make check-layout-eco check-eco-cells`` passes on c9 with a core_clk skew of
+0.255 ns slow and 0.121 ns fast. The flow's electrical report on c9 is empty.
+Relative to r14c, 170 frozen nets that are not on the changed list carry other
+wires in c9, against 162 in c8, since the router moves neighbours as it goes.
+The planted-fault run of the equivalence check was not repeated on c9, since its
+netlist equals c8's byte for byte.
+
+``signoff run <copy> -j 4 --only frozen,placement,goals`` on c9 passed frozen
+and placement with the [frozen] list of c8, which needed no change. Goals gave
+188 changed cells, 18 removed and 444 nets routed again, and failed with an
+error on the two bench figures, as on c8. The rest of sign-off (DRC, LVS,
+antennas, power, the bench and the early check) was not run on c9, so c9 is
+not signed off yet.
+
+c10, built the same way with the final scripts, which differ from c9's in
+comments and in one equivalent line of ``eco/coupled_nets.py``, wrote the same
+DEF and netlist as c9 byte for byte. It passed equivalence (28 s), scan shift,
+the clock-wire comparison and ``make check-layout-eco check-eco-cells``.
