@@ -10,9 +10,11 @@ so the chip floorplan takes either without change. These notes give what the
 chip needs to place the block, feed it, clock it and time it. Ports and their
 behaviour are specified in Pyroxene-L2C interface, and the floorplan, clocking
 and power grid are derived in the Pyroxene-L2C plan. Figures name the layout
-run that measured them. The frozen revision's figures come from r13h. The
-ECO's come from the first ECO layout run (e01), which is not signed off, so
-they are preliminary.
+run that measured them. The frozen revision's figures come from r14c, whose
+clock tree is split by the region of its loads, and the ECO's from e03, the ECO
+on r14c. Both were built by make from a clean checkout. r14c passed the full
+sign-off. The ECO revision is not signed off yet, and its sign-off status is
+given under "Clocks and timing".
 
 Revisions
 ---------
@@ -30,7 +32,8 @@ with no sharer                                          ``ESR_EN`` is set and th
                                                         next owner's head is on
                                                         another bank
 new flops                    none                       4 (below)
-scan chain 6, chain 15       1,019 and 471 flops        1,022 and 472 flops (e01)
+scan chains 6, 7 and 8       1,019 flops each           1,020 flops each (e03)
+scan chain 15                471 flops                  472 flops (e03)
 views                        ``make views``             ``make views-eco``
 ============================ ========================== ==========================
 
@@ -44,29 +47,36 @@ the cases that never release, are in Pyroxene-L2C interface, section "Early
 slot release (ECO)". The bit must stay clear until the flight software's
 timing analysis allows for the shorter slot.
 
-===================================== ========= ======== ==========================
-Register                              Clock     Chain    Role
-===================================== ========= ======== ==========================
-``u_regs.esr_en_q``                   fab_clk   15       ``CTRL.ESR_EN``
-``u_regs.u_esr_en_sync.stage1_q``     core_clk  6        synchronizer, first stage
-``u_regs.u_esr_en_sync.stage2_q``     core_clk  6        synchronizer, second stage
-``u_seq.release_q``                   core_clk  6        early release flag
-===================================== ========= ======== ==========================
+===================================== ========= ===== =======================================
+Register                              Clock     Chain Clock leaf (e03)
+===================================== ========= ===== =======================================
+``u_regs.esr_en_q``                   fab_clk   15    ``clknet_leaf_0_clock_region_2137090``
+``u_regs.u_esr_en_sync.stage1_q``     core_clk  6     ``clknet_leaf_20_clock_region_737076``
+``u_regs.u_esr_en_sync.stage2_q``     core_clk  7     ``clknet_leaf_20_clock_region_737076``
+``u_seq.release_q``                   core_clk  8     ``clknet_leaf_21_clock_region_737076``
+===================================== ========= ===== =======================================
 
-The new flops hang on existing leaves of the frozen clock tree, and the chain
-positions above are those of e01. Each chain's order is in the revision's own
-``scan_chains.txt``, so test patterns must be generated for each revision.
+Each new flop takes its clock, reset and scan enable from the nearest flop of
+the same clock and reset whose nets drive fewer than eight pins, so no frozen
+net goes over the fanout limit of 8. It hangs on an existing leaf of r14c's
+tree and joins the shortest chain of its clock. Each chain's order is in the
+revision's own ``scan_chains.txt``, so test patterns must be generated for
+each revision.
 
 What stays frozen is held by the ECO revision's sign-off configuration against
-the frozen routed layout: the ports, pin shapes, pin order, outline, the
-clock tree's cells and places, and the place of every frozen cell, the 18
-SRAMs among them. On e01 that comparison passed with the four new flops and
-ten removed gates listed as exceptions, and the ECO changed 84 cells (82
-added, 2 resized, none moved) against the specification's limit of 300. The
-sign-off comparison does not cover wires. The ECO flow's own comparison of
-clock wires found 41 clock nets of e01 changed, most of them without a new
-pin, because the router moved their wires, so e01 does not yet keep the
-clock tree's wiring.
+the frozen routed layout: the ports, pin shapes, pin order, outline, the clock
+tree's cells and places, and the place of every frozen cell, the 18 SRAMs among
+them. It lists the four new flops, 18 removed gates and 15 moved cells as
+exceptions. The comparison passed on the development run c9, whose routed
+layout and netlist are the same as those of e03 byte for byte, and has not yet
+been run on e03 itself. The ECO added 156 cells, resized 17 and moved 15, which
+makes 188 against the specification's limit of 300, removed 18, and routed 194
+nets again with their connections unchanged (e03). The sign-off comparison does
+not cover wires. The ECO flow's own comparison of clock wires found 3,647 of
+the 3,650 clock nets of e03 unchanged, and the three leaves that took new flops
+only extended, by 9.0, 16.1 and 41.5 um of new wire, with no frozen clock wire
+removed. The router also held 1,543 frozen signal nets that carry 220 fF or
+more of wire at the slow corner, so that new wires could not move them.
 
 Views
 -----
@@ -95,12 +105,20 @@ File                        Contents
 ``pyroxene_l2c_shift.sdc``  scan-shift constraints
 =========================== ==========================================================
 
-The integrator takes every file from the folder of the revision being
-built, the LEF included. The two LEF files have the same outline, pins and
-obstructions, but the antenna data of five pins differ (``ahb_haddr[2]``,
-``ahb_haddr[3]``, ``ahb_haddr[6]``, ``ahb_hready`` and ``ahb_hwdata[0]``),
-because the ECO routed the nets behind them again (e01). A chip floorplan and
-its power grid made with either LEF serve both revisions.
+The integrator takes every file from the folder of the revision being built,
+the LEF included. The two LEF files have the same outline, pins and
+obstructions, but the antenna data of six pins differ (``ahb_haddr[2]``,
+``ahb_haddr[3]``, ``ahb_haddr[7]``, ``ahb_hrdata[13]``, ``ahb_hready`` and
+``ahb_hwdata[0]``), because the ECO routed the nets behind them again and
+resized the input buffers of ``ahb_haddr[2]``, ``ahb_haddr[3]`` and
+``ahb_hwdata[0]`` (e03). ``make views-eco`` compares the two LEF files
+without their antenna lines and fails if they differ. A chip floorplan and its
+power grid made with either LEF serve both revisions. Against r13h's LEF,
+r14c's has the same outline, pins and obstructions, but new antenna data on
+1,521 pins, because r14c was routed anew, so a chip database made with an
+earlier LEF must take r14c's. The pin capacitances of the two revisions' timing
+models differ on 80 ports, by up to 13 fF (``ptw_req_in[86]``), so each
+revision must be timed with its own models.
 
 The SPEF files are the typical extraction with the wire capacitance raised by
 12% for the slow corner and lowered by 12% for the fast one, as sign-off reads
@@ -118,8 +136,9 @@ model must be below 0.8 of the slow one), the nets and wire capacitance of both
 SPEF files, and the clocks, case analysis and reference registers of both SDC
 files. ``make check-views-selfcheck`` gives it the slow model in place of the
 fast one and expects that comparison to fail. Both sets passed the check
-(r13h, and e01 for the ECO). The models have not been compared with flat
-timing of a top that instantiates the block.
+(r14c and e03), with the fast clock-to-output at most 0.46 of the slow one.
+The models have not been compared with flat timing of a top that instantiates
+the block.
 
 Outline and pins
 ----------------
@@ -128,7 +147,7 @@ The block is 2,894.88 x 1,939.14 um (5.61 mm2) in both revisions. Signals
 are routed on Metal1 to Metal5 and the power grid uses TopMetal1 and
 TopMetal2, so the abstract blocks every layer over the whole outline and
 nothing of the top may cross the block. The 1,887 signal pins sit on the
-edges as follows (r13h, unchanged in e01).
+edges as follows (r14c and e03, read from their LEF files).
 
 ===== ==================================================== ============== ======
 Edge  Ports                                                Layers         Pins
@@ -148,37 +167,39 @@ Power
 
 The block has one supply pair, ``VDD`` and ``VSS`` at 1.2 V. Its pins are the
 ends of the TopMetal2 straps on the east and west edges, each 4 um wide, with
-26 straps per rail at a pitch of 75.6 um. The chip grid must feed
-every strap at both ends. Sign-off measured a static drop of 2.57 mV (0.214%,
-on VSS) inside the block with every strap end as a source (r13h). The 3% limit holds for
-the block and the chip grid together, so the chip grid may add up to 2.8% at
-the strap ends. TopMetal2 lines wider than 5 um keep 5 um from a neighbour
-that runs beside them for more than 50 um (the PDK's rule TM2.bR). The block's
-straps are 4 um wide, so a wide chip strap that abuts them must respect that
-rule at the edge. The ECO does not touch the grid, and the project's spacing
-check found no TopMetal2 line wider than 5 um in either GDS (r13h, e01).
+26 straps per rail at a pitch of 75.6 um. The chip grid must feed every strap
+at both ends. Sign-off measured a static drop of 2.60 mV (0.217%, on VDD)
+inside the block with every strap end as a source (r14c). The 3% limit holds
+for the block and the chip grid together, so the chip grid may add up to 2.78%
+at the strap ends. The drop of the ECO layout has not been measured. TopMetal2
+lines wider than 5 um keep 5 um from a neighbour that runs beside them for more
+than 50 um (the PDK's rule TM2.bR). The block's straps are 4 um wide, so a wide
+chip strap that abuts them must respect that rule at the edge. The ECO does not
+touch the grid, and the project's spacing check found 52 TopMetal2 shapes and
+none wider than 5 um in either GDS (r14c, e03).
 
 Clocks and timing
 -----------------
 
 ``core_clk`` (8.0 ns) and ``fab_clk`` (10.0 ns) are asynchronous to each other
 and enter on the west edge. Each has its own tree inside the block, the same
-in both revisions. The insertion delays from the pin to the registers on the
-routed layout are below, from the project's clock-tree check on the extracted
-wires. The ECO's four new sinks and its rerouted clock wires move the
-figures by a few picoseconds.
+in both revisions. The tree splits each clock net by region, with a buffer for
+every band between SRAMs, and places each clock gate among its loads. The
+insertion delays from the pin to the registers on the routed layout are below,
+from the project's clock-tree check on the extracted wires. The ECO's four new
+sinks and the extended leaves move the means by 8 ps or less.
 
 ============ ======= ====== ================== ================== ======================
 Clock        Corner  Run    Mean to registers  Range              SRAM clock pins
 ============ ======= ====== ================== ================== ======================
-``core_clk`` slow    r13h   2.429 ns           2.288 to 2.646 ns  0.47 to 0.76 ns ahead
-``core_clk`` slow    e01    2.429 ns           2.286 to 2.654 ns  0.47 to 0.77 ns ahead
-``core_clk`` fast    r13h   1.079 ns           1.020 to 1.225 ns
-``core_clk`` fast    e01    1.079 ns           1.018 to 1.224 ns
-``fab_clk``  slow    r13h   1.072 ns           1.052 to 1.177 ns
-``fab_clk``  slow    e01    1.068 ns           1.046 to 1.176 ns
-``fab_clk``  fast    r13h   0.472 ns           0.458 to 0.543 ns
-``fab_clk``  fast    e01    0.470 ns           0.454 to 0.543 ns
+``core_clk`` slow    r14c   2.474 ns           2.342 to 2.596 ns  0.429 to 0.505 ns ahead
+``core_clk`` slow    e03    2.479 ns           2.345 to 2.600 ns  0.421 to 0.506 ns ahead
+``core_clk`` fast    r14c   1.123 ns           1.070 to 1.190 ns
+``core_clk`` fast    e03    1.125 ns           1.071 to 1.191 ns
+``fab_clk``  slow    r14c   1.012 ns           0.985 to 1.034 ns
+``fab_clk``  slow    e03    1.020 ns           0.993 to 1.041 ns
+``fab_clk``  fast    r14c   0.463 ns           0.452 to 0.479 ns
+``fab_clk``  fast    e03    0.466 ns           0.454 to 0.479 ns
 ============ ======= ====== ================== ================== ======================
 
 Every port is registered at the boundary. The port budgets below are the
@@ -201,45 +222,52 @@ Ports                                 Clock    Input and output
 ===================================== ======== ===================
 
 The register whose clock pin stands for the mean arrival differs between the
-revisions, because the ECO's new sinks move the mean.
+revisions, because the ECO's new sinks move the mean. Both SDC files of a
+revision name the same registers.
 
 ============ ====================================== ======================================
-Clock        Frozen revision (r13h)                 ECO revision (e01)
+Clock        Frozen revision (r14c)                 ECO revision (e03)
 ============ ====================================== ======================================
-``core_clk`` ``u_seq.next_addr_q[26]``              ``u_port1.g_entry[8].entry_q[81]``
-``fab_clk``  ``u_pt.req_stage2_q[15]``              ``u_regs.rdata_q[28]``
+``core_clk`` ``u_port1.g_entry[0].entry_q[12]``     ``u_port2.g_entry[4].entry_q[76]``
+``fab_clk``  ``u_regs.rdata_q[0]``                  ``u_regs.rdata_q[20]``
 ============ ====================================== ======================================
 
 The timing models give, for each group of ports, the largest setup time at
 an input and the largest clock-to-output at an output, both from the clock
 pin of the block. The figures below are read from the slow models at the
-tables' point nearest 0.1 ns of slew and 20 fF of load.
+point of each table nearest 0.1 ns of slew and 20 fF of load, as the larger
+of rise and fall. The models keep early clock-to-output times in the arcs that
+carry an ``sdf_cond``, and those arcs are left out.
 
 ===================== ============ ============ ============ ============
-Ports                 Setup r13h   Setup e01    Output r13h  Output e01
+Ports                 Setup r14c   Setup e03    Output r14c  Output e03
 ===================== ============ ============ ============ ============
-``cpu0_*``            1.98 ns      2.01 ns      3.34 ns      3.34 ns
-``cpu1_*``            1.87 ns      1.87 ns      3.37 ns      3.37 ns
-``cpu2_*``            1.82 ns      1.82 ns      3.26 ns      3.25 ns
-``cpu3_*``            1.95 ns      1.95 ns      3.28 ns      3.28 ns
-``mc_*``              1.65 ns      1.70 ns      5.21 ns      5.21 ns
-``ahb_*``             2.50 ns      4.02 ns      3.18 ns      3.23 ns
-``ptw_*``             0.53 ns      0.53 ns      2.80 ns      2.80 ns
-``pte_*``             1.09 ns      1.09 ns      3.77 ns      3.77 ns
+``cpu0_*``            1.88 ns      1.87 ns      3.41 ns      3.41 ns
+``cpu1_*``            1.94 ns      1.94 ns      3.36 ns      3.36 ns
+``cpu2_*``            2.00 ns      2.00 ns      3.24 ns      3.25 ns
+``cpu3_*``            1.73 ns      1.73 ns      3.27 ns      3.28 ns
+``mc_*``              1.46 ns      1.45 ns      5.41 ns      5.43 ns
+``ahb_*``             2.65 ns      2.46 ns      3.09 ns      3.09 ns
+``ptw_*``             1.16 ns      1.16 ns      2.94 ns      2.97 ns
+``pte_*``             1.39 ns      1.38 ns      3.86 ns      3.86 ns
 ===================== ============ ============ ============ ============
 
-For the frozen revision, sign-off met setup by 0.359 ns and hold by 0.070 ns
-in both modes with 5% OCV (r13h), and the slow model's minimum period for
-``core_clk`` is 7.94 ns against the 8.0 ns clock. The ECO layout of e01 misses
-setup by 0.563 ns on ``core_clk`` (into ``u_seq.release_q``) and by 0.341 ns on
-``fab_clk`` (from ``ahb_haddr[2]`` to ``u_regs.rdata_q[0]``) in the flow's own
-timing. Sign-off of e01 with 5% OCV gave -0.293 ns at the slow corner on 10
-endpoints (``u_op.op2_cmd[0]`` to ``u_seq.release_q``), hold +0.074 ns, four
-clock leaves with a fanout of 9 against the limit of 8, and four ``ahb_*``
-inputs that reach logic without their input buffer. The 4.02 ns of ``ahb_*``
-setup in its model is the fabric-side miss, on the register read address
-(``ahb_haddr[2]`` to ``ahb_haddr[7]``). The ECO revision's timing views
-must therefore not be used for the chip until the ECO is signed off.
+For the frozen revision, sign-off met setup by 0.165 ns and hold by 0.093 ns
+in both modes with 5% OCV, with a port skew of 0.127 ns on ``core_clk``
+(r14c). The worst setup path is an SRAM read
+(``u_bank2.u_check.u_macro/A_DOUT[14]`` to ``u_bank2.capture_check_q[14]``).
+The slow model's minimum period for ``core_clk`` is 7.91 ns against the
+8.0 ns clock in both revisions.
+
+The ECO revision's sign-off had not been run on e03 when these notes were
+written. The routed layout and netlist of e03 are the same byte for byte as
+those of the development run c9, on which sign-off's slack, electrical and
+clock checks passed, with setup met by 0.160 ns on the same SRAM read, hold by
+0.077 ns in both modes and a ``core_clk`` port skew of 0.130 ns. The flow's own
+timing of e03 gives +0.088 ns of setup and +0.048 ns of hold. DRC, LVS,
+antennas, power, IR drop, the testbench and the rest of sign-off have not been
+run on the ECO layout. The ECO revision's views must therefore not be used for
+the chip until the ECO is signed off.
 
 The resets assert asynchronously and are released through synchronizers
 inside the block. Each reset pin is bounded to 8.0 ns from the pin to its flops
@@ -255,12 +283,12 @@ The block has two modes. In the functional mode ``test_mode`` is 0 and
 ``scan_en`` and ``test_mode`` at 1, and the reset pins then reach the flops
 directly. There are 16 scan chains, 15 on ``core_clk`` (``scan_in[0..14]``
 to ``scan_out[0..14]``) and one on ``fab_clk`` (``scan_in[15]`` to
-``scan_out[15]``). In the frozen revision the core chains hold 1,019 or 1,020
-flops and the fabric chain 471. The ECO of e01 puts its three new
-``core_clk`` flops into chain 6, which then holds 1,022, and ``esr_en_q``
-into chain 15, which then holds 472. Every chain's last flop reaches its
-``scan_out`` pin through an AND gate with ``test_mode``, so the scan outputs
-stay low in the functional mode. Each chain's order is in the
-``scan_chains.txt`` of the revision's build folder. A shift through all 16
-chains and a four-state run in which no checked output is unknown after reset
-passed on the routed netlists of r13h and of e01.
+``scan_out[15]``). In the frozen revision chains 0 and 1 hold 1,020 flops,
+the other core chains 1,019 and the fabric chain 471 (r14c). The ECO puts
+one new ``core_clk`` flop into each of chains 6, 7 and 8, which then hold
+1,020, and ``esr_en_q`` into chain 15, which then holds 472 (e03). Every
+chain's last flop reaches its ``scan_out`` pin through an AND gate with
+``test_mode``, so the scan outputs stay low in the functional mode. Each
+chain's order is in the ``scan_chains.txt`` of the revision's build folder. A
+shift through all 16 chains and a four-state run in which no checked output is
+unknown after reset passed on the routed netlists of r14c and of e03.

@@ -100,8 +100,9 @@ r14c's scripts stay in ``flow/cts.tcl`` and ``flow/settings/cts.tcl``.
 What was not checked
 --------------------
 
-The full sign-off, with power, IR drop, DRC, LVS, antennas and equivalence,
-was not run on r14c, nor ``make views``. The clock power above uses default
+The full sign-off was not run on the development build of r14c. It was run
+later on the same layout rebuilt from a clean checkout, with the views and
+the own checks (r14 sign-off record). The clock power above uses default
 activities, not the testbench's, so it compares the runs with each other only
 (r13h's full sign-off gave 20.84 mW of clock power). The gates now stand by
 their loads, up to 1.37 mm from where placement put them, which lengthens
