@@ -333,10 +333,11 @@ release decision:
 - Line clears are queued (two entries, enough since at most one is queued per
   slot and each slot's t1 takes one) and done in t1 or a free cycle, which keeps reads and writes of the tag arrays apart when
   slots open three cycles apart.
-- The spine around the sequencer and the broadcaster's channels are to be
-  placed at low density, which leaves room for the new cells without moving
-  others. The flow does not do this yet. Placement runs at one target density
-  of 0.70 everywhere.
+- The spine around the sequencer and the broadcaster's channels were to be
+  placed at low density, to leave room for the new cells without moving
+  others. The flow does not do this. Placement runs at one target density of
+  0.70 everywhere, and the ECO places its cells in the free sites along their
+  paths.
 
 The ECO adds the CTRL flop and its synchronizer, a release flop beside the
 sequencer and the gating of the slot end, which we estimated at about 80 cells.
@@ -345,17 +346,18 @@ RTL change as a patch in ``eco/``.
 
 The patch (``eco/rtl.patch``) adds four flops: ``esr_en_q`` on ``fab_clk``,
 the two stages of its ``l2c_sync2`` on ``core_clk``, and ``release_q`` in the
-sequencer. ``release_q`` is loaded in t2 when CTRL.ESR_EN is set, the op is a
-store or swap hit that writes its bank, and the owner chosen in the same cycle
-has its head on another bank (or no owner is chosen). Each head's bank is
-compared with the op's before the owner select, which keeps the compare off
-the choice path. In t3 a registered sharer flag cancels the release, and
-otherwise the slot ends and the next one opens. The new logic, synthesized on
-its own against the existing nets, is 22 cells with the four flops. A whole
-synthesis of the patched RTL gives 338 more cells and also changes registers
-that the patch does not touch (it infers three clock gates over
-``u_regs.inject_fields_q`` and renames those 21 registers), so the layout ECO
-inserts only the new logic into the routed database.
+sequencer. ``release_q`` is loaded in t2 when CTRL.ESR_EN is set and the op
+is a store or swap hit that writes its bank. The bank rule is decided in t3
+from registers: the owner and head chosen in t2 (``chosen_valid_q`` and
+``next_addr_q``) against the releasing op's bank, which the op pipeline gives
+from its t3 set. A registered sharer flag also cancels the release in t3, and
+otherwise the slot ends and the next one opens in t3. A first version decided
+the bank rule in t2 against the owner being chosen in the same cycle, and its
+layout missed setup by 0.56 ns (run e01, fixed in e02). A whole synthesis of the
+patched RTL also changes registers that the patch does not touch (it infers
+three clock gates over ``u_regs.inject_fields_q`` and renames those 21
+registers), so the layout ECO inserts only the new logic into the routed
+database. On r14c it adds 156 cells, resizes 17 and moves 15 (run e03).
 
 Floorplan
 ---------
