@@ -38,6 +38,8 @@ Run                     Stage  WNS (ns) TNS (ns) Hold (ns) Overflow DRC   Area (
   (r14c)
 ``e02_eco_timing``      route  0.054    0        0.051     no       0     1,725,244
   (b10, on r13h)
+``e03_eco_r14c``        route  0.088    0        0.048     no       0     1,705,351
+  (make eco, on r14c)
 ======================= ====== ======== ======== ========= ======== ===== ==========
 
 Sign-off read the routed layouts at -0.633 ns (r05), -0.541 ns (r06),
