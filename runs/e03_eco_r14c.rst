@@ -203,3 +203,47 @@ c10, built the same way with the final scripts, which differ from c9's in
 comments and in one equivalent line of ``eco/coupled_nets.py``, wrote the same
 DEF and netlist as c9 byte for byte. It passed equivalence (28 s), scan shift,
 the clock-wire comparison and ``make check-layout-eco check-eco-cells``.
+
+Sign-off from a clean checkout
+------------------------------
+
+The same scripts were run from the clean checkout in which the frozen
+revision had just been signed off (r14 sign-off record), after pulling
+1bfa0ac, which changed only ``eco/``. ``make eco`` rebuilt the ECO from the
+frozen routed database in 4.5 minutes, and its DEF and netlist are byte for
+byte those of c10. The sign-off with ``--record`` then ran at eight cores::
+
+    signoff run signoff/pyroxene_l2c_eco.toml -j 8 --record \
+        -D frozen=build/pyroxene_l2c -D eco=build/pyroxene_l2c_eco
+    PASS  frozen       7 of 7 items passed, 497 s
+            note: clock_tree: frozen.except allows 4 changes
+            note: placement: frozen.except allows 33 changes
+    PASS  drc          3 of 3 items passed, 4103 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS pyroxene_l2c_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+=============================== ============== ==============
+Figure                          r14c (frozen)  e03
+=============================== ============== ==============
+setup, slow corner              +0.165 ns      +0.160 ns
+hold, fast corner               +0.093 ns      +0.077 ns
+port skew                       0.127 ns       0.130 ns
+power, workload                 61.0 mW        61.1 mW
+IR drop                         0.217%         0.218%
+cells placed                    82,767         82,905
+cells added, removed            --             156, 18
+cells resized, moved            --             17, 15 (188 of 300)
+nets routed again               --             444
+line and branch coverage        99.7%, 99.2%   99.7%, 98.9%
+mutants caught                  28 of 30       28 of 30
+DRC markers, LVS                0, clean       0, clean
+=============================== ============== ==============
+
+The own checks ran in the same checkout: the equivalence proof against the
+patched RTL (equal, 33 s) and its planted fault (refuted), the cell count (188
+of 300) and its self-check, the floorplan and clock-tree checks (core_clk skew
+0.255 ns slow, 0.121 ns fast), TopMetal2 spacing, scan shift through all 16
+chains, the four-state reset run, the views with their LEF comparison, and
+the stricter antenna deck (0 markers). All passed. The clock-wire comparison
+found 3,647 of 3,650 clock nets unchanged and the three leaves of the new
+flops only extended.

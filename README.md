@@ -12,47 +12,61 @@ at 125 MHz, with 18 SRAM macros.
 
 ## Status
 
-**SIGNOFF PASS** on layout r13h: `make signoff` from a clean checkout of commit b08ea44 passed all 29 applicable sign-off checks (see [runs/r13_clock_tree.rst](runs/r13_clock_tree.rst)). Figures below are from that run unless a row says otherwise.
+Two revisions of the block are built from this repository by `make signoff`:
+the frozen revision `pyroxene_l2c` and the early-slot-release ECO
+`pyroxene_l2c_eco`, which `make eco` makes from the frozen routed database
+with `eco/rtl.patch` applied to a copy of the RTL.
 
-The block is synthesized, placed, clock-tree built, routed and streamed to GDS
-at full size, and `make signoff` has rebuilt every stage from a clean checkout
-of commit b08ea44 and run the whole sign-off on it (layout run r13h, which
-keeps r12's placement with a new clock tree). The RTL is frozen at commit
-f5f89f7 (see the plan's RTL revisions). `make views` writes the hand-off views,
-see [doc/integration.rst](doc/integration.rst).
+**pyroxene_l2c: SIGNOFF PASS** on layout r14c. The layout was rebuilt from a
+clean checkout of commit f205872 and the whole sign-off passed 29 checks, with
+`--record` (record [runs/r14_signoff.rst](runs/r14_signoff.rst)). The
+project's own checks passed in the same checkout: floorplan, clock tree at
+both corners, TopMetal2 spacing, scan shift through all 16 chains, the
+four-state reset run, the views check and the stricter antenna deck. The RTL
+is frozen at commit f5f89f7 (see the plan's RTL revisions), and
+[signoff/pending](signoff/pending) is empty.
 
-Open items are listed with their figures in [signoff/pending](signoff/pending):
-the project's own clock-tree check finds 0.358 ns of core_clk skew at the slow
-corner against the 0.30 ns bound that it sets itself, while the fast corner,
-the SRAM clock lead and sign-off's clock checks pass. Two of sign-off's 30
-mutants survive (4 and 19); the verification document gives why no legal
-stimulus reaches an output through them.
+**pyroxene_l2c_eco: SIGNOFF PASS** on the ECO layout e03. In the same
+checkout, after pulling commit 1bfa0ac (which changed only `eco/`), `make eco`
+rebuilt the ECO from the frozen routed database, and its whole sign-off passed
+30 checks with `--record`, the frozen comparison among them (record
+[runs/e03_eco_r14c.rst](runs/e03_eco_r14c.rst)). The ECO changes 188 cells
+against the limit of 300, keeps the clock tree's cells, places and wires (its
+three leaves are only extended to the new flops), the SRAMs and the pins, and
+is proved equal to the patched RTL. Its own checks passed in that checkout as
+well. The two sign-offs and the own checks were run as the steps of `make
+signoff`, one at a time, rather than by one call of it.
 
-The early-slot-release ECO exists as an RTL patch (`eco/rtl.patch`), and the
-bench passes on the patched copy (`make sim-eco`, `make sim-eco-all`). A first
-layout step on the frozen routed database (`eco/`, run
-[e01](runs/e01_eco_first.rst)) changes 84 cells, routes clean and is proved
-equal to the patched RTL, but misses setup by 0.563 ns and is not yet read by
-the Makefile. The ECO's sign-off configuration and views have not been built.
+Two of sign-off's 30 mutants survive in both revisions (4 and 19), and the
+verification document gives why no legal stimulus reaches an output through
+them. Release 1.0 is not yet made: the release bars (`make release`) were started on both levels after these runs and had not finished when this was written.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Frozen revision (r14c) | ECO revision (e03) |
 |---|---|---|---|
-| core_clk setup, slow corner | 8.0 ns, 0.25 ns uncertainty, 5% OCV | WNS +0.359 ns | sign-off on r13h |
-| hold, every corner and mode | no negative slack | +0.070 ns | sign-off on r13h |
-| fab_clk, shift mode | 10 ns and 40 ns | met | sign-off on r13h |
-| port skew at port registers | at most 0.5 ns | 0.219 ns (core_clk, slow corner) | sign-off on r13h |
-| per-core interval, all hitting | at most 24 cycles | 24 | sign-off bench on b08ea44 |
-| burst stall, ENTRIES requests | 0 cycles | 0 | sign-off bench on b08ea44 |
-| cells | about 56,000, at most 112,000 | 56,229 after synthesis, 88,049 placed and routed, ENTRIES = 16 | r13h |
-| die area | at most 5.62 mm2 | 5.61 mm2 (2,894.9 x 1,939.1 um) | r13h |
-| utilization | 62% | 63.4% routed | r13h |
-| IR drop | 3% per rail | 0.214% (2.57 mV, VSS) | sign-off on r13h |
-| power, workload | | 62.0 mW at the typical corner | sign-off on r13h |
-| DRC | no marker | 0 markers (density not checked) | sign-off on r13h |
-| LVS | clean | clean | sign-off on r13h |
-| antennas, stricter deck | no marker | 0 markers | make check-antenna on r13h |
-| scan chains | 16, balanced per clock | 15 of 1,019 or 1,020 flops on core_clk, one of 471 on fab_clk, all shift end to end | make sim-scan on r12 |
+| core_clk setup, slow corner | 8.0 ns, 0.25 ns uncertainty, 5% OCV | WNS +0.165 ns | WNS +0.160 ns |
+| hold, every corner and mode | no negative slack | +0.093 ns | +0.077 ns |
+| fab_clk and shift mode | 10 ns, and 40 ns in shift | met | met |
+| port skew at port registers | at most 0.5 ns | 0.127 ns | 0.130 ns |
+| clock skew, own bound | at most 0.30 ns | 0.254 ns slow, 0.120 ns fast (core_clk) | 0.255 ns slow, 0.121 ns fast |
+| SRAM clock lead | 0.2 to 0.8 ns | 0.429 to 0.505 ns | 0.421 to 0.506 ns |
+| per-core interval, all hitting | at most 24 cycles | 24 | 24 |
+| burst stall, ENTRIES requests | 0 cycles | 0 | 0 |
+| cells | about 56,000, at most 112,000 | 56,229 after synthesis, 82,767 placed and routed | 56,435 after synthesis of the patched RTL, 82,905 placed and routed |
+| ECO cells added, resized or moved | at most 300 | | 188 (156 added, 17 resized, 15 moved, 18 removed) |
+| clock tree, SRAMs, pins | unchanged by the ECO | | unchanged; 3 clock leaves extended to the new flops |
+| die area | at most 5.62 mm2 | 5.61 mm2 (2,894.9 x 1,939.1 um) | same outline |
+| utilization | 62% | 63.1% routed | 63.1% routed |
+| IR drop | 3% per rail | 0.217% (2.60 mV, VDD) | 0.218% (2.61 mV) |
+| power, workload | | 61.0 mW at the typical corner | 61.1 mW |
+| DRC | no marker | 0 markers (density not checked) | 0 markers (density not checked) |
+| LVS | clean | clean | clean |
+| antennas, stricter deck | no marker | 0 markers | 0 markers |
+| scan chains | 16, balanced per clock | 15 of 1,019 or 1,020 flops on core_clk, one of 471 on fab_clk; all shift | 1,019 or 1,020 and 472; all shift |
+| coverage, mutants | 90%, 26 of 30 | 99.7% lines, 99.2% branches, 28 of 30 | 99.7% lines, 98.9% branches, 28 of 30 |
 
+The frozen figures come from the sign-off and own checks of the clean
+checkout of f205872 (r14c). The ECO figures come from its sign-off and own checks in the same checkout
+(e03).
 The planned size was corrected from a first estimate of about 95,000 cells
 to the measured 56,000 at the largest accepted buffer depth, see the plan's
 Sizes section. Nothing was padded or cut.
@@ -63,19 +77,39 @@ The test command, which CI runs:
 
     make ci
 
-It runs the sign-off's lock, design and bench checks, the testbench on both
-RTL revisions, synthesis with the cell count, placement with the early
-sign-off check and the project's floorplan check, the route stage with
-sign-off's placement, macro, grid, routing and slack checks on the routed
-layout, and the scan-shift and four-state reset runs of the routed netlist
-with their self-checks. `make signoff` rebuilds every stage whose inputs
-changed and runs the whole sign-off (about 70 minutes, most of it DRC), and
-`make check-layout` runs the project's own floorplan, clock-tree and
-TopMetal2 checks on the routed layout. `make views` writes the hand-off views
-(GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode) and checks
-them, see [doc/integration.rst](doc/integration.rst). `make check-antenna`
-runs a stricter copy of the kit's antenna deck on the GDS (about 25 minutes). `make model` runs the protocol model
-checks (rumur) outside CI.
+It runs, side by side where they are independent: sign-off's lock, design,
+bench, coverage and mutants checks of both revisions; the testbench, compared
+cycle by cycle with the reference model, on the original, the restructured
+and the ECO RTL; synthesis, placement, the early sign-off and the floorplan
+check; the route stage with sign-off's placement, macro, grid, routing, slack,
+sdc, constrained and exceptions checks on the routed layout; the equivalence
+proof of the routed netlist against the RTL; the scan-shift and four-state
+reset runs of the routed netlist with their self-checks; and then the ECO
+(`make eco`) with the same routed checks, its early sign-off, its
+equivalence proof, its scan and reset runs and its cell count. Any part that
+fails or is not reached fails CI. From a fresh clone of commit 6f903a7 with an
+empty HOME, beside a running sign-off, the parts took: synthesis 9 s,
+placement 41 s, clock tree and route 642 s, sign-off's function checks 614 s
+(frozen) and 690 s (ECO), the bench 50 s, the early checks 101 s and 146 s,
+the equivalence proofs 36 s and 72 s, the ECO 435 s, and the routed sign-off
+checks 1,392 s (frozen) and 1,362 s (ECO). All passed. That run was stopped
+after 22 minutes to free memory for the sign-off, and its last four parts were
+run again by hand in the same clone, so the total was not measured in one
+run. Along its longest chain (synthesis, placement, route, ECO, the ECO's
+routed checks) CI takes about 2,500 s, or 42 minutes, inside the 180-minute
+limit and above the 30-minute aim.
+
+`make signoff` rebuilds every stage whose inputs changed, makes the ECO, signs
+off both revisions one after the other (about an hour each, most of it DRC,
+and close to 30 GB of memory each), and runs the own checks of both. `make
+release` runs the release bars of both. `make views` and `make views-eco`
+write and check each revision's hand-off views (GDS, LEF, Liberty and SPEF per
+corner, netlists, SDC per mode), see [doc/integration.rst](doc/integration.rst).
+`make check-layout` and `make check-layout-eco` run the project's floorplan,
+clock-tree and TopMetal2 checks, `make check-antenna` and `make
+check-antenna-eco` a stricter copy of the kit's antenna deck (about 30
+minutes), and `make check-eco-cells` the ECO's cell count against the frozen
+layout. `make model` runs the protocol model checks (rumur) outside CI.
 
 Required tools: the `signoff` command (the project's sign-off; only SIGNOFF
 PASS counts), the team's synthesis, layout, simulation and equivalence tools
