@@ -39,7 +39,14 @@ signoff`, one at a time, rather than by one call of it.
 
 Two of sign-off's 30 mutants survive in both revisions (4 and 19), and the
 verification document gives why no legal stimulus reaches an output through
-them. Release 1.0 is not yet made: the release bars (`make release`) were started on both levels after these runs and had not finished when this was written.
+them. Release 1.0 is not yet made: the release bars (`make release`) were started
+on both levels after these runs and had not finished when this was written.
+
+Other open points: the DRC of both levels leaves out the fill density, the
+timing models have not been compared with flat timing of a top, the views
+self-check (`make check-views-selfcheck`) was not run in the clean checkout,
+and the ECO's design file repeats the frozen design file's twelve bench runs
+by hand, so the two must be kept in step.
 
 | Target | Specification | Frozen revision (r14c) | ECO revision (e03) |
 |---|---|---|---|
