@@ -335,6 +335,26 @@ check-route: route
 		--out $(SIGNOFF_OUT)/$(DESIGN).route
 
 # The same checks of the ECO revision's routed layout
+# The ECO's design file is the frozen one with the ECO's RTL copy and +eco=1 on each bench run.
+# The self-check adds a run to a copy of the frozen file only, which must fail.
+.PHONY: check-design-eco check-design-eco-selfcheck
+
+check-design-eco:
+	@$(PYTHON_EXE) checks/design_eco.py design.json design_eco.json
+
+check-design-eco-selfcheck:
+	@mkdir -p $(BUILD)/logs
+	@$(PYTHON_EXE) -c 'import json, sys; d = json.load(open("design.json")); d["bench"]["plusargs"].append("+test=workload +seed=9"); json.dump(d, sys.stdout, indent=2)' \
+		> $(BUILD)/logs/design_extra_run.json
+	@log=$(BUILD)/logs/check_design_eco_selfcheck.log; \
+	if $(PYTHON_EXE) checks/design_eco.py $(BUILD)/logs/design_extra_run.json design_eco.json > $$log 2>&1; then \
+		echo "FAIL a bench run missing from the ECO's design file went unnoticed, log $$log"; exit 1; \
+	elif grep -q '^FAIL design.bench.plusargs: 12 entries where 13 are expected' $$log; then \
+		echo "PASS a bench run missing from the ECO's design file is caught"; \
+	else \
+		echo "FAIL the design file check failed on something else, log $$log"; exit 1; \
+	fi
+
 .PHONY: check-route-eco
 
 check-route-eco: eco-route
@@ -411,7 +431,7 @@ ci:
 	{ part eco-synth $$make eco-synth; \
 	  part function $(SIGNOFF) run signoff/$(DESIGN).toml -j 4 --only $(CI_FUNCTION); \
 	  part function-eco $(SIGNOFF) run signoff/$(DESIGN)_eco.toml -j 4 --only $(CI_FUNCTION) $(SIGNOFF_ECO); } & \
-	part bench $$make sim sim-original sim-eco sim-eco-all & \
+	part bench $$make check-design-eco check-design-eco-selfcheck sim sim-original sim-eco sim-eco-all & \
 	part synth $$make synth && part place $$make place && \
 	{ part early $$make early & \
 	  part check-floorplan $$make check-floorplan & \
