@@ -46,7 +46,9 @@ Sign-off read the routed layouts at -0.633 ns (r05), -0.541 ns (r06),
 -1.222 ns (r07a), -0.441 ns (r08), +0.250 ns (r11a), +0.194 ns (r12) and
 +0.359 ns (r13f, r13h), +0.226 ns (r14a), +0.373 ns (r14b) and +0.165 ns
 (r14c) of setup, see their records. The whole sign-off of r14c from a clean
-checkout passed (record r14_signoff). The ECO run e02 (b10) was read at
+checkout passed (record r14_signoff). Release 1.0 rebuilt r14c and e03 by one
+call of ``make signoff`` from a clean clone and met the same figures exactly,
+then passed the release bars (record release_1_0). The ECO run e02 (b10) was read at
 +0.361 ns. From r11a on the route
 stage's figures come from the extraction scaled to each corner as sign-off
 reads it (1.12 and 0.88 times the typical capacitance). Those of r08 come from the unscaled extraction with

@@ -12,41 +12,55 @@ at 125 MHz, with 18 SRAM macros.
 
 ## Status
 
+**Release 1.0 is made from commit d37c719.** Both revisions are signed off
+(release note below, record [runs/release_1_0.rst](runs/release_1_0.rst)).
+
 Two revisions of the block are built from this repository by `make signoff`:
 the frozen revision `pyroxene_l2c` and the early-slot-release ECO
 `pyroxene_l2c_eco`, which `make eco` makes from the frozen routed database
 with `eco/rtl.patch` applied to a copy of the RTL.
 
-**pyroxene_l2c: SIGNOFF PASS** on layout r14c. The layout was rebuilt from a
-clean checkout of commit f205872 and the whole sign-off passed 29 checks, with
-`--record` (record [runs/r14_signoff.rst](runs/r14_signoff.rst)). The
-project's own checks passed in the same checkout: floorplan, clock tree at
-both corners, TopMetal2 spacing, scan shift through all 16 chains, the
-four-state reset run, the views check and the stricter antenna deck. The RTL
-is frozen at commit f5f89f7 (see the plan's RTL revisions), and
+**pyroxene_l2c: SIGNOFF PASS** on layout r14c: 29 checks with `--record` and
+30 under the release bars (`--release`, where the record check compares the
+figures with [runs/signoff.csv](runs/signoff.csv)). The RTL is frozen at
+commit f5f89f7 (see the plan's RTL revisions), and
 [signoff/pending](signoff/pending) is empty.
 
-**pyroxene_l2c_eco: SIGNOFF PASS** on the ECO layout e03. In the same
-checkout, after pulling commit 1bfa0ac (which changed only `eco/`), `make eco`
-rebuilt the ECO from the frozen routed database, and its whole sign-off passed
-30 checks with `--record`, the frozen comparison among them (record
-[runs/e03_eco_r14c.rst](runs/e03_eco_r14c.rst)). The ECO changes 188 cells
-against the limit of 300, keeps the clock tree's cells, places and wires (its
-three leaves are only extended to the new flops), the SRAMs and the pins, and
-is proved equal to the patched RTL. Its own checks passed in that checkout as
-well. The two sign-offs and the own checks were run as the steps of `make
-signoff`, one at a time, rather than by one call of it.
+**pyroxene_l2c_eco: SIGNOFF PASS** on the ECO layout e03: 30 checks with
+`--record`, the frozen comparison among them, and 31 under the release bars.
+The ECO changes 188 cells against the limit of 300, keeps the clock tree's
+cells, places and wires (three leaves are only extended to the new flops),
+the SRAMs and the pins, and is proved equal to the patched RTL.
 
-Two of sign-off's 30 mutants survive in both revisions (4 and 19), and the
-verification document gives why no legal stimulus reaches an output through
-them. Release 1.0 is not yet made: the release bars (`make release`) were started
-on both levels after these runs and had not finished when this was written.
+Both verdicts come from one call of `make signoff SIGNOFF_FLAGS=--record` in a
+clean clone of commit 40733a5, which rebuilt both layouts and ran the own
+checks of both (floorplan, clock tree at both corners, TopMetal2 spacing, scan
+shift through all 16 chains, the four-state reset run, the stricter antenna
+deck, the ECO's cell count) in 12,569 s; its records equal the committed ones
+byte for byte. In the same clone at commit d37c719, the views of both
+revisions, the views self-check, the ECO equivalence proof and its self-check,
+the cell-count and design-file self-checks passed, and `make release` passed
+on both revisions in 3,001 s.
 
-Other open points: the DRC of both levels leaves out the fill density, the
-timing models have not been compared with flat timing of a top, the views
-self-check (`make check-views-selfcheck`) was not run in the clean checkout,
-and the ECO's design file repeats the frozen design file's twelve bench runs
-by hand, so the two must be kept in step.
+### Release 1.0
+
+- What it is: `pyroxene_l2c`, the frozen revision (RTL f5f89f7, layout r14c),
+  and `pyroxene_l2c_eco`, the same block with the early slot release: control
+  bit `CTRL.ESR_EN` at address 0x00, bit 0, reset off; with it on, the next
+  slot opens in t3 after a release. Outline, pins, clock tree and SRAMs are
+  the same in both; [doc/integration.rst](doc/integration.rst) says which
+  views the integrator takes for which revision.
+- What was run: `make signoff SIGNOFF_FLAGS=--record` (both sign-offs and
+  every own check), `make views`, `make views-eco`, their self-check, the
+  ECO's equivalence proof with its planted fault, and `make release`, all in
+  one clean clone, as listed in [runs/release_1_0.rst](runs/release_1_0.rst).
+  CI (`make ci`) passed on commit 40733a5 in 1,875 s.
+- What is open: the DRC of both revisions leaves out fill density, and the
+  release runs leave out the kit's extra DRC rules (the record runs ran them
+  and passed); the timing models have not been compared with flat timing of a
+  top; mutants 4 and 19 survive in both revisions (28 of 30 killed, the
+  specification asks 26), and the verification document gives why no legal
+  stimulus reaches an output through them.
 
 | Target | Specification | Frozen revision (r14c) | ECO revision (e03) |
 |---|---|---|---|
@@ -71,9 +85,9 @@ by hand, so the two must be kept in step.
 | scan chains | 16, balanced per clock | 15 of 1,019 or 1,020 flops on core_clk, one of 471 on fab_clk; all shift | 1,019 or 1,020 and 472; all shift |
 | coverage, mutants | 90%, 26 of 30 | 99.7% lines, 99.2% branches, 28 of 30 | 99.7% lines, 98.9% branches, 28 of 30 |
 
-The frozen figures come from the sign-off and own checks of the clean
-checkout of f205872 (r14c). The ECO figures come from its sign-off and own checks in the same checkout
-(e03).
+The figures of both revisions come from the sign-off and own checks of the
+clean clone of commit 40733a5 made for release 1.0 (runs/release_1_0.rst),
+which repeated those of r14c (f205872) and e03 (1bfa0ac) exactly.
 The planned size was corrected from a first estimate of about 95,000 cells
 to the measured 56,000 at the largest accepted buffer depth, see the plan's
 Sizes section. Nothing was padded or cut.
@@ -85,38 +99,38 @@ The test command, which CI runs:
     make ci
 
 It runs, side by side where they are independent: sign-off's lock, design,
-bench, coverage and mutants checks of both revisions; the testbench, compared
-cycle by cycle with the reference model, on the original, the restructured
-and the ECO RTL; synthesis, placement, the early sign-off and the floorplan
-check; the route stage with sign-off's placement, macro, grid, routing, slack,
-sdc, constrained and exceptions checks on the routed layout; the equivalence
-proof of the routed netlist against the RTL; the scan-shift and four-state
-reset runs of the routed netlist with their self-checks; and then the ECO
-(`make eco`) with the same routed checks, its early sign-off, its
-equivalence proof, its scan and reset runs and its cell count. Any part that
-fails or is not reached fails CI. From a fresh clone of commit 6f903a7 with an
-empty HOME, beside a running sign-off, the parts took: synthesis 9 s,
-placement 41 s, clock tree and route 642 s, sign-off's function checks 614 s
-(frozen) and 690 s (ECO), the bench 50 s, the early checks 101 s and 146 s,
-the equivalence proofs 36 s and 72 s, the ECO 435 s, and the routed sign-off
-checks 1,392 s (frozen) and 1,362 s (ECO). All passed. That run was stopped
-after 22 minutes to free memory for the sign-off, and its last four parts were
-run again by hand in the same clone, so the total was not measured in one
-run. Along its longest chain (synthesis, placement, route, ECO, the ECO's
-routed checks) CI takes about 2,500 s, or 42 minutes, inside the 180-minute
-limit and above the 30-minute aim.
+bench, coverage and mutants checks of both revisions; the check that the ECO's
+design file is the frozen one with the ECO's RTL copy and `+eco=1` on each
+bench run, with its self-check; the testbench, compared cycle by cycle with the
+reference model, on the original, the restructured and the ECO RTL;
+synthesis, placement, the early sign-off and the floorplan check; the route
+stage with sign-off's placement, macro, grid, routing, slack, sdc, constrained
+and exceptions checks on the routed layout; the equivalence proof of the
+routed netlist against the RTL; the scan-shift and four-state reset runs of the
+routed netlist with their self-checks; and then the ECO (`make eco`) with the
+same routed checks, its early sign-off, its equivalence proof, its scan and
+reset runs and its cell count. Any part that fails or is not reached fails CI.
+CI passed on commit 40733a5 in 1,875 s (31 minutes), inside the 180-minute
+limit and just above the 30-minute aim. Earlier, from a fresh clone of commit
+6f903a7 with an empty HOME and beside a running sign-off, the parts took:
+synthesis 9 s, placement 41 s, clock tree and route 642 s, sign-off's function
+checks 614 s (frozen) and 690 s (ECO), the bench 50 s, the early checks 101 s
+and 146 s, the equivalence proofs 36 s and 72 s, the ECO 435 s, and the routed
+sign-off checks 1,392 s (frozen) and 1,362 s (ECO).
 
 `make signoff` rebuilds every stage whose inputs changed, makes the ECO, signs
 off both revisions one after the other (about an hour each, most of it DRC,
-and close to 30 GB of memory each), and runs the own checks of both. `make
-release` runs the release bars of both. `make views` and `make views-eco`
-write and check each revision's hand-off views (GDS, LEF, Liberty and SPEF per
+and close to 30 GB of memory each), and runs the own checks of both; for
+release 1.0 it took 12,569 s, builds included. `make release` runs the
+release bars of both (3,001 s). `make views` and `make views-eco` write and
+check each revision's hand-off views (GDS, LEF, Liberty and SPEF per
 corner, netlists, SDC per mode), see [doc/integration.rst](doc/integration.rst).
 `make check-layout` and `make check-layout-eco` run the project's floorplan,
 clock-tree and TopMetal2 checks, `make check-antenna` and `make
 check-antenna-eco` a stricter copy of the kit's antenna deck (about 30
 minutes), and `make check-eco-cells` the ECO's cell count against the frozen
-layout. `make model` runs the protocol model checks (rumur) outside CI.
+layout. `make check-design-eco` compares the ECO's design file with the
+frozen one. `make model` runs the protocol model checks (rumur) outside CI.
 
 Required tools: the `signoff` command (the project's sign-off; only SIGNOFF
 PASS counts), the team's synthesis, layout, simulation and equivalence tools
