@@ -13,7 +13,9 @@ and power grid are derived in the Pyroxene-L2C plan. Figures name the layout
 run that measured them. The frozen revision's figures come from r14c, whose
 clock tree is split by the region of its loads, and the ECO's from e03, the ECO
 on r14c. Both were built by make from a clean checkout, and both passed the
-full sign-off there.
+full sign-off there. Release 1.0 (commit d37c719) holds both revisions: its
+views are the ones ``make views`` and ``make views-eco`` build from that
+commit, and they passed their check in the clean clone of the release.
 
 Revisions
 ---------
