@@ -111,7 +111,10 @@ routed netlist with their self-checks; and then the ECO (`make eco`) with the
 same routed checks, its early sign-off, its equivalence proof, its scan and
 reset runs and its cell count. Any part that fails or is not reached fails CI.
 CI passed on commit 40733a5 in 1,875 s (31 minutes), inside the 180-minute
-limit and just above the 30-minute aim. Earlier, from a fresh clone of commit
+limit and just above the 30-minute aim. `.ci/run` in a fresh clone of commit
+0d39d1a with an empty HOME passed every part in 2,230 s on the build machine,
+with no other run beside it; the longest parts were the routed sign-off checks
+(1,280 s frozen, 1,299 s ECO) after route (620 s) and the ECO (269 s). Earlier, from a fresh clone of commit
 6f903a7 with an empty HOME and beside a running sign-off, the parts took:
 synthesis 9 s, placement 41 s, clock tree and route 642 s, sign-off's function
 checks 614 s (frozen) and 690 s (ECO), the bench 50 s, the early checks 101 s
