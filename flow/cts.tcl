@@ -1,5 +1,6 @@
 # Clock tree: trees of both clocks, the SRAM branch, then setup and hold repair
 source flow/settings/cts.tcl
+if {[info exists ::env(LEVEL_SETTINGS)]} { source $::env(LEVEL_SETTINGS)/cts.tcl }
 source flow/corners.tcl
 read_db $::env(OUT_DIR)/placed.odb
 read_sdc $::env(SDC)

@@ -1,5 +1,6 @@
 # Placement: first placement, scan chains, timing-driven placement and repair
 source flow/settings/place.tcl
+if {[info exists ::env(LEVEL_SETTINGS)]} { source $::env(LEVEL_SETTINGS)/place.tcl }
 source flow/libraries.tcl
 read_db $::env(OUT_DIR)/floorplan.odb
 read_sdc $::env(SDC)
@@ -53,6 +54,9 @@ foreach inst [$block getInsts] {
     }
 }
 puts "place: $moved SRAM capture flops moved to their pins"
+
+# Spare cells, for levels that carry them
+if {[info exists spare_cells] && $spare_cells} { source flow/spares.tcl }
 
 # Electrical repair
 # This also builds the buffer tree of the scan enable, which reaches every flop.

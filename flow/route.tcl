@@ -1,5 +1,6 @@
 # Routing: global route, antenna repair, detailed route and fill
 source flow/settings/route.tcl
+if {[info exists ::env(LEVEL_SETTINGS)]} { source $::env(LEVEL_SETTINGS)/route.tcl }
 source flow/corners.tcl
 read_db $::env(OUT_DIR)/cts.odb
 set ::clock_tree_built 1
