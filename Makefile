@@ -1,7 +1,24 @@
 # pyroxene_l2c build
 DESIGN = pyroxene_l2c
+
+# Levels
+# LEVEL=lp builds the low-power derivative from the RTL copy that make lp-rtl patches, with the
+# settings in flow/settings/lp read after the shared ones. Without it the frozen revision is built.
+LP_BUILD = build/pyroxene_l2c_lp
+ifeq ($(LEVEL),lp)
+BUILD = $(LP_BUILD)
+RTL_FILES = $(sort $(wildcard $(LP_BUILD)/rtl/*.v))
+LEVEL_SETTINGS = flow/settings/lp
+SIGNOFF_NAME = pyroxene_l2c_lp
+GATE_DIR = $(LP_BUILD)/gate
+FROZEN_BUILD = build/$(DESIGN)
+export LEVEL_SETTINGS
+else ifneq ($(LEVEL),)
+$(error LEVEL must be lp or empty, not $(LEVEL))
+endif
 BUILD ?= build/$(DESIGN)
 RTL_FILES ?= $(sort $(wildcard rtl/*.v rtl/*.sv))
+SIGNOFF_NAME ?= $(DESIGN)
 
 FLOW_SDC = constraints/flow.sdc
 FUNC_SDC = constraints/func.sdc
@@ -16,7 +33,8 @@ PYTHON_EXE ?= python3
 
 include tools/tools.mk tools/equiv.mk
 -include tb/sim.mk tb/gate.mk model/murphi/model.mk
-include eco/eco.mk
+include eco/eco.mk lp/lp.mk
+-include lp/sim.mk checks/timing_models.mk checks/density.mk
 
 .PHONY: synth floorplan place cts route gds report report-cts report-route early check-floorplan check-layout \
 	check-route signoff signoff-timing ci layout-picture views check-views-selfcheck check-antenna check-antenna-selfcheck clean
@@ -55,7 +73,7 @@ synth:
 # Floorplan, pins, macros, scan flops and power grid
 FLOORPLAN_INPUTS = $(BUILD)/synth.sha256 flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan.tcl flow/pdn.tcl \
 	flow/libraries.tcl flow/lefs.tcl flow/parasitics.tcl flow/settings/floorplan.tcl flow/settings/pdn.tcl $(SDC_FILES) tools/tools.mk \
-	$(PNR_SETTINGS)
+	$(PNR_SETTINGS) $(if $(LEVEL_SETTINGS),$(LEVEL_SETTINGS)/floorplan.tcl)
 
 floorplan: synth
 	$(call stage,floorplan,$(FLOORPLAN_INPUTS),,$(BUILD)/floorplan.odb,\
@@ -64,7 +82,8 @@ floorplan: synth
 
 # Placement with scan chains and repair
 PLACE_INPUTS = $(BUILD)/floorplan.sha256 flow/place.tcl flow/scan.tcl flow/reset_tree.tcl flow/dont_use.tcl flow/libraries.tcl flow/lefs.tcl \
-	flow/parasitics.tcl flow/settings/place.tcl $(SDC_FILES) tools/tools.mk $(PNR_SETTINGS)
+	flow/parasitics.tcl flow/settings/place.tcl $(SDC_FILES) tools/tools.mk $(PNR_SETTINGS) \
+	$(if $(LEVEL_SETTINGS),$(LEVEL_SETTINGS)/place.tcl flow/spares.tcl flow/settings/spares.tcl)
 
 place: floorplan
 	$(call stage,place,$(PLACE_INPUTS),,$(BUILD)/placed.odb,\
@@ -73,7 +92,7 @@ place: floorplan
 
 # Clock trees, the SRAM branch, and setup and hold repair at both corners
 CTS_INPUTS = $(BUILD)/place.sha256 flow/cts.tcl flow/corners.tcl flow/lefs.tcl flow/parasitics.tcl flow/dont_use.tcl \
-	flow/settings/cts.tcl $(SDC_FILES) tools/tools.mk $(PNR_SETTINGS)
+	flow/settings/cts.tcl $(SDC_FILES) tools/tools.mk $(PNR_SETTINGS) $(if $(LEVEL_SETTINGS),$(LEVEL_SETTINGS)/cts.tcl)
 
 cts: place
 	$(call stage,cts,$(CTS_INPUTS),,$(BUILD)/cts.odb,\
@@ -83,7 +102,7 @@ cts: place
 
 # Global route, antennas, detailed route and fill
 ROUTE_INPUTS = $(BUILD)/cts.sha256 flow/route.tcl flow/corners.tcl flow/lefs.tcl flow/parasitics.tcl flow/dont_use.tcl \
-	flow/settings/route.tcl $(SDC_FILES) tools/tools.mk $(PNR_SETTINGS)
+	flow/settings/route.tcl $(SDC_FILES) tools/tools.mk $(PNR_SETTINGS) $(if $(LEVEL_SETTINGS),$(LEVEL_SETTINGS)/route.tcl)
 
 route: cts
 	$(call stage,route,$(ROUTE_INPUTS),,$(BUILD)/final/$(DESIGN).def,\
@@ -129,7 +148,7 @@ layout-picture: route
 
 # Constraints and taps on the placed layout
 early: place
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j 4 --early $(BUILD)/placed.def
+	$(SIGNOFF) run signoff/$(SIGNOFF_NAME).toml -j 4 --early $(BUILD)/placed.def
 
 # The ECO revision's, on the layout that make eco placed before routing
 .PHONY: early-eco
@@ -168,14 +187,19 @@ check-antenna-selfcheck:
 # Hand-off views
 # Each corner's timing model and SPEF and each mode's SDC come from a session of their own, then the
 # LEF abstract and the netlists. The GDS is copied beside them.
-VIEWS_INPUTS = $(BUILD)/route.sha256 flow/views.tcl flow/lefs.tcl flow/parasitics.tcl $(SDC_FILES) tools/tools.mk $(PNR_SETTINGS)
+VIEWS_INPUTS = $(BUILD)/route.sha256 flow/views.tcl flow/lefs.tcl flow/parasitics.tcl $(SDC_FILES) tools/tools.mk $(PNR_SETTINGS) \
+	$(if $(LEVEL_SETTINGS),$(LEVEL_SETTINGS)/views.tcl flow/model_correct.py)
 
 define write_views
 	@test -f $(BUILD)/route.odb -a -f $(BUILD)/final/$(DESIGN).gds || \
 		{ echo "$@: $(BUILD)/route.odb or $(BUILD)/final/$(DESIGN).gds is missing"; exit 1; }
 	$(call stage,views,$(VIEWS_INPUTS),,$(BUILD)/views/$(DESIGN).lef,\
 		rm -rf $(BUILD)/views && \
-		for corner in slow fast; do VIEW=timing CORNER=$$corner SDC=$(FUNC_SDC) OUT_DIR=$(BUILD) $(PNR_RUN) flow/views.tcl || exit 1; done && \
+		for corner in slow fast; do \
+			VIEW=timing CORNER=$$corner SDC=$(FUNC_SDC) OUT_DIR=$(BUILD) $(PNR_RUN) flow/views.tcl || exit 1; \
+			$(if $(LEVEL_SETTINGS),$(PYTHON_EXE) flow/model_correct.py $(BUILD)/views/$(DESIGN)_$$corner.lib \
+				$(BUILD)/logs/input_needs_$$corner.txt --report $(BUILD)/logs/input_shifts_$$corner.txt || exit 1;) \
+		done && \
 		for sdc in $(FUNC_SDC) $(SHIFT_SDC); do VIEW=constraints SDC=$$sdc OUT_DIR=$(BUILD) $(PNR_RUN) flow/views.tcl || exit 1; done && \
 		VIEW=layout OUT_DIR=$(BUILD) $(PNR_RUN) flow/views.tcl && \
 		cp $(BUILD)/final/$(DESIGN).gds $(BUILD)/views/)
@@ -199,6 +223,12 @@ views-eco:
 		echo "FAIL LEF differs from the frozen revision's beyond antenna data:"; \
 		diff $(BUILD)/logs/lef_shapes_frozen.txt $(BUILD)/logs/lef_shapes_eco.txt | head -5; exit 1; \
 	fi
+
+# The ECO revision's models against flat timing
+.PHONY: check-timing-models-eco
+
+check-timing-models-eco:
+	@$(MAKE) --no-print-directory check-timing-models BUILD=$(ECO_BUILD)
 
 # The slow model given as the fast one must fail the views check.
 check-views-selfcheck: views
@@ -280,48 +310,101 @@ sim-reset-x-eco:
 	@$(MAKE) --no-print-directory sim-reset-x GATE_NETLIST=$(ECO_BUILD)/final/$(DESIGN).v GATE_DIR=$(ECO_BUILD)/gate
 
 # Sign-off
-# Both revisions are built and then signed off one after the other, because a whole run at this
-# size takes close to 30 GB of the machine's 47. The own checks of both revisions follow. Every part runs, and the target
-# fails if any part failed. Each run's log goes to a file, and only its verdict is printed.
+# The levels in LEVELS are built and signed off one after the other, since a whole run at this size
+# takes close to 30 GB of the machine's 47, and each level's own checks follow its run. The released
+# levels are first rebuilt and held to release 1.0's layouts by their hashes. Every part runs, each
+# run's log goes to a file, and each level's verdict is printed as sign-off gives it. OPEN is not
+# signed off: the target names such levels and fails only for a FAIL, an error or a failed check.
 SIGNOFF_OUT = build/signoff
 SIGNOFF_JOBS ?= 8
+LEVELS ?= pyroxene_l2c pyroxene_l2c_eco pyroxene_l2c_lp
 
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run's figures.
+# SIGNOFF_FLAGS=--record renews the level's rows of runs/signoff.csv from the run's figures.
 SIGNOFF_FLAGS ?=
 SIGNOFF_ECO = -D frozen=$(FROZEN_BUILD) -D eco=$(ECO_BUILD)
-SIGNOFF_CHECKS = check-layout check-antenna sim-scan sim-reset-x \
-	check-eco-cells check-layout-eco check-antenna-eco sim-scan-eco sim-reset-x-eco
 
-# $(1) configuration, $(2) options; adds the configuration to failed when its run fails
-define signoff_run
-	$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(2) --out $(SIGNOFF_OUT)/$(1) > $(SIGNOFF_OUT)/$(1).log 2>&1 \
-		|| failed="$$failed $(1)"; \
-	echo "$(1): $$(tail -1 $(SIGNOFF_OUT)/$(1).log)"
+# Per level: the target that builds it, make arguments, sign-off options and own checks
+LEVEL_BUILD_pyroxene_l2c = gds
+LEVEL_BUILD_pyroxene_l2c_eco = eco
+LEVEL_BUILD_pyroxene_l2c_lp = lp
+LEVEL_ARGS_pyroxene_l2c_lp = LEVEL=lp
+LEVEL_SIGNOFF_pyroxene_l2c_eco = $(SIGNOFF_ECO)
+LEVEL_SIGNOFF_pyroxene_l2c_lp = -D frozen=$(FROZEN_BUILD)
+LEVEL_CHECKS_pyroxene_l2c = check-layout check-antenna sim-scan sim-reset-x views check-timing-models
+LEVEL_CHECKS_pyroxene_l2c_eco = check-eco-cells check-layout-eco check-antenna-eco sim-scan-eco sim-reset-x-eco \
+	views-eco check-timing-models-eco
+LEVEL_CHECKS_pyroxene_l2c_lp = check-design-lp check-layout check-spares check-antenna sim-scan sim-reset-x views \
+	check-timing-models
+
+# $(1) level, $(2) sign-off options, $(3) log name; sorts the level by its verdict
+define signoff_level
+	$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(2) $(LEVEL_SIGNOFF_$(1)) --out $(SIGNOFF_OUT)/$(3) \
+		> $(SIGNOFF_OUT)/$(3).log 2>&1; \
+	verdict=$$(tail -1 $(SIGNOFF_OUT)/$(3).log); \
+	case "$$verdict" in \
+		"SIGNOFF PASS"*) passed="$$passed $(1)" ;; \
+		"SIGNOFF OPEN"*) opened="$$opened $(1)" ;; \
+		*) failed="$$failed $(1)" ;; \
+	esac; \
+	echo "$(1): $${verdict:-no verdict, log $(SIGNOFF_OUT)/$(3).log}";
 endef
 
-signoff: gds
-	@mkdir -p $(SIGNOFF_OUT)
-	@failed=""; \
-	$(MAKE) --no-print-directory eco || failed="$$failed eco"; \
-	$(call signoff_run,$(DESIGN),$(SIGNOFF_FLAGS)); \
-	$(call signoff_run,$(DESIGN)_eco,$(SIGNOFF_FLAGS) $(SIGNOFF_ECO)); \
-	for check in $(SIGNOFF_CHECKS); do \
-		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: both revisions and the own checks passed"
+define verdicts
+	echo "$(1): signed off (SIGNOFF PASS):$${passed:- none}"; \
+	if [ -n "$$opened" ]; then echo "$(1): OPEN, not signed off:$$opened"; fi; \
+	if [ -n "$$failed" ]; then echo "$(1): failed:$$failed"; exit 1; fi
+endef
 
-# Release bars of both revisions, on layouts that make signoff has built
+signoff:
+	@mkdir -p $(SIGNOFF_OUT)
+	@passed=""; opened=""; failed=""; \
+	$(MAKE) --no-print-directory check-released || failed="$$failed released"; \
+	$(foreach level,$(LEVELS), \
+		$(MAKE) --no-print-directory $(LEVEL_BUILD_$(level)) $(LEVEL_ARGS_$(level)) || failed="$$failed $(level):build"; \
+		$(call signoff_level,$(level),$(SIGNOFF_FLAGS),$(level)) \
+		for check in $(LEVEL_CHECKS_$(level)); do \
+			$(MAKE) --no-print-directory $$check $(LEVEL_ARGS_$(level)) || failed="$$failed $(level):$$check"; \
+		done;) \
+	$(call verdicts,signoff)
+
+# Release bars, on layouts that make signoff has built
 release:
 	@mkdir -p $(SIGNOFF_OUT)
-	@failed=""; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_OUT)/$(DESIGN).release \
-		> $(SIGNOFF_OUT)/$(DESIGN).release.log 2>&1 || failed="$$failed $(DESIGN)"; \
-	echo "$(DESIGN): $$(tail -1 $(SIGNOFF_OUT)/$(DESIGN).release.log)"; \
-	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) --release $(SIGNOFF_ECO) --out $(SIGNOFF_OUT)/$(DESIGN)_eco.release \
-		> $(SIGNOFF_OUT)/$(DESIGN)_eco.release.log 2>&1 || failed="$$failed $(DESIGN)_eco"; \
-	echo "$(DESIGN)_eco: $$(tail -1 $(SIGNOFF_OUT)/$(DESIGN)_eco.release.log)"; \
-	if [ -n "$$failed" ]; then echo "release: failed:$$failed"; exit 1; fi
+	@passed=""; opened=""; failed=""; \
+	$(foreach level,$(LEVELS),$(call signoff_level,$(level),--release,$(level).release)) \
+	$(call verdicts,release)
+
+# Released levels
+# The routed DEF and the merged GDS of both released revisions must hash as release 1.0's, listed
+# in runs/release_1_0.sha256 from a build of its commit. GDS dates are left out of the hash.
+RELEASED_HASHES = runs/release_1_0.sha256
+
+.PHONY: check-released check-released-selfcheck check-hashes
+
+check-released:
+	@$(MAKE) --no-print-directory gds
+	@$(MAKE) --no-print-directory eco
+	@$(MAKE) --no-print-directory check-hashes
+
+check-hashes:
+	@$(PYTHON_EXE) checks/layout_hash.py --check $(RELEASED_HASHES) \
+		pyroxene_l2c=$(FROZEN_BUILD)/final pyroxene_l2c_eco=$(ECO_BUILD)/final
+
+# A copy of the frozen DEF with one cell moved by a site must fail.
+check-released-selfcheck:
+	@test -f $(FROZEN_BUILD)/final/$(DESIGN).def || { echo "$@: $(FROZEN_BUILD)/final/$(DESIGN).def is missing"; exit 1; }
+	@mkdir -p $(FROZEN_BUILD)/released_selfcheck
+	@awk '!done && $$1 == "-" && / PLACED \( / { for (field = 1; field < NF; field++) if ($$field == "PLACED") { $$(field + 2) += 480; done = 1; break } } \
+		{ print }' $(FROZEN_BUILD)/final/$(DESIGN).def > $(FROZEN_BUILD)/released_selfcheck/$(DESIGN).def
+	@cp $(FROZEN_BUILD)/final/$(DESIGN).gds $(FROZEN_BUILD)/released_selfcheck/
+	@log=$(FROZEN_BUILD)/released_selfcheck/check.log; \
+	if $(PYTHON_EXE) checks/layout_hash.py --check $(RELEASED_HASHES) pyroxene_l2c=$(FROZEN_BUILD)/released_selfcheck > $$log 2>&1; then \
+		echo "FAIL a moved cell in the frozen DEF went unnoticed, log $$log"; exit 1; \
+	elif grep -q '^FAIL pyroxene_l2c pyroxene_l2c.def .* differs from the released' $$log && grep -q '^PASS pyroxene_l2c pyroxene_l2c.gds' $$log; then \
+		echo "PASS a moved cell in the frozen DEF is caught"; \
+	else \
+		echo "FAIL the hash check failed on something else, log $$log"; exit 1; \
+	fi
 
 signoff-timing: gds
 	@mkdir -p $(SIGNOFF_OUT)
@@ -331,8 +414,8 @@ signoff-timing: gds
 
 # Placement, macros, supplies, routing, slack and constraints of the routed layout, judged by sign-off
 check-route: route
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j 4 --only placement,macros,grid,routing,slack,sdc,constrained,exceptions \
-		--out $(SIGNOFF_OUT)/$(DESIGN).route
+	$(SIGNOFF) run signoff/$(SIGNOFF_NAME).toml -j 4 --only placement,macros,grid,routing,slack,sdc,constrained,exceptions \
+		--out $(SIGNOFF_OUT)/$(SIGNOFF_NAME).route
 
 # The same checks of the ECO revision's routed layout
 # The ECO's design file is the frozen one with the ECO's RTL copy and +eco=1 on each bench run.
@@ -407,13 +490,14 @@ equiv-selfcheck: route
 	fi
 
 # Continuous integration
-# Sign-off's function checks of both revisions and the testbench runs go in the background beside
-# the flow. The early sign-off and the floorplan check of the placed layout run beside the clock tree
-# and routing. On the routed layout, sign-off's layout, slack and constraint checks and the
-# equivalence proof run beside the scan and reset runs and the ECO revision's flow. The ECO's
-# routed layout then gets the same checks, with its early sign-off on its placed layout, its
-# equivalence proof, scan and reset runs and cell count. Each part writes its log to build/ci_logs,
-# and any part that fails, or is not reached, fails the target.
+# Sign-off's function checks of the three levels and the testbench runs go in the background beside
+# the flows. The frozen revision and the low-power derivative are laid out side by side. The early
+# sign-off and the floorplan check of each placed layout run beside its clock tree and routing. On
+# a routed layout, sign-off's layout, slack and constraint checks and the equivalence proof run
+# beside the scan and reset runs, and the frozen one is followed by the ECO revision's flow, whose
+# routed layout gets the same checks, with its early sign-off, its equivalence proof, scan and reset
+# runs and cell count. The released layouts are then compared with release 1.0's hashes. Each part
+# writes its log to build/ci_logs, and any part that fails, or is not reached, fails the target.
 CI_LOGS = build/ci_logs
 CI_FUNCTION = lock,design,bench,coverage,mutants
 
@@ -428,10 +512,25 @@ ci:
 		else echo "ci: $$name FAILED in $$seconds s, log $(CI_LOGS)/$$name.log"; tail -5 $(CI_LOGS)/$$name.log; fi; \
 		return $$status; \
 	}; \
+	verdict() { \
+		name=$$1; \
+		echo "ci: $$name verdict: $$(grep -h '^SIGNOFF ' $(CI_LOGS)/$$name.log | tail -1)"; \
+	}; \
+	part lp-rtl $$make lp-rtl; \
 	{ part eco-synth $$make eco-synth; \
-	  part function $(SIGNOFF) run signoff/$(DESIGN).toml -j 4 --only $(CI_FUNCTION); \
-	  part function-eco $(SIGNOFF) run signoff/$(DESIGN)_eco.toml -j 4 --only $(CI_FUNCTION) $(SIGNOFF_ECO); } & \
-	part bench $$make check-design-eco check-design-eco-selfcheck sim sim-original sim-eco sim-eco-all & \
+	  part function $(SIGNOFF) run signoff/$(DESIGN).toml -j 4 --only $(CI_FUNCTION); verdict function; \
+	  part function-eco $(SIGNOFF) run signoff/$(DESIGN)_eco.toml -j 4 --only $(CI_FUNCTION) $(SIGNOFF_ECO); verdict function-eco; \
+	  part function-lp $(SIGNOFF) run signoff/pyroxene_l2c_lp.toml -j 4 --only $(CI_FUNCTION); verdict function-lp; } & \
+	{ part bench $$make check-design-eco check-design-eco-selfcheck sim sim-original sim-eco sim-eco-all; \
+	  part bench-lp $$make check-design-lp check-design-lp-selfcheck sim-lp sim-lp-all; } & \
+	{ part place-lp $$make place LEVEL=lp && \
+	  { part early-lp $$make early LEVEL=lp & \
+	    part check-floorplan-lp $$make check-floorplan LEVEL=lp & \
+	    part route-lp $$make route LEVEL=lp && \
+	    { part check-route-lp $$make check-route LEVEL=lp & \
+	      part equiv-lp $$make equiv LEVEL=lp & \
+	      part gate-lp $$make sim-scan sim-reset-x LEVEL=lp; \
+	      part spares-lp $$make check-spares LEVEL=lp; wait; }; wait; }; } & \
 	part synth $$make synth && part place $$make place && \
 	{ part early $$make early & \
 	  part check-floorplan $$make check-floorplan & \
@@ -443,12 +542,19 @@ ci:
 	    { part check-route-eco $$make check-route-eco & \
 	      part early-eco $$make early-eco & \
 	      part eco-equiv $$make eco-equiv; \
-	      part eco-checks $$make sim-scan-eco sim-reset-x-eco check-eco-cells; }; }; }; \
+	      part eco-checks $$make sim-scan-eco sim-reset-x-eco check-eco-cells; \
+	      part released $$make gds check-hashes check-released-selfcheck; }; }; }; \
 	wait; \
-	expected="eco-synth function function-eco bench synth place early check-floorplan route check-route equiv gate eco check-route-eco early-eco eco-equiv eco-checks"; \
+	expected="lp-rtl eco-synth function function-eco function-lp bench bench-lp place-lp early-lp check-floorplan-lp \
+		route-lp check-route-lp equiv-lp gate-lp spares-lp synth place early check-floorplan route check-route equiv gate \
+		eco check-route-eco early-eco eco-equiv eco-checks released"; \
 	failed=""; \
 	for name in $$expected; do \
 		grep -q "^$$name 0 " $(CI_LOGS)/parts.txt || failed="$$failed $$name"; \
+	done; \
+	for name in function function-eco function-lp early early-eco early-lp check-route check-route-eco check-route-lp; do \
+		verdict=$$(grep -h '^SIGNOFF ' $(CI_LOGS)/$$name.log 2>/dev/null | tail -1); \
+		echo "ci: $$name: $${verdict:-no verdict}"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "ci: failed or not reached:$$failed"; exit 1; fi; \
 	echo "ci: every part passed"

@@ -1,5 +1,6 @@
 # Floorplan: outline, tracks, macros, pins, scan flops and power grid
 source flow/settings/floorplan.tcl
+if {[info exists ::env(LEVEL_SETTINGS)]} { source $::env(LEVEL_SETTINGS)/floorplan.tcl }
 source flow/libraries.tcl
 
 read_verilog $::env(NETLIST)
@@ -53,6 +54,10 @@ puts [format "floorplan: %.0f um wide from utilization, %.0f um at least for the
 if {$core_width < $floor_width} {
     puts "floorplan: [format %.0f $core_width] um from utilization is below the [format %.0f $floor_width] um that the macro rows need; the core is widened"
     set core_width $floor_width
+}
+if {[info exists core_width_kept]} {
+    puts [format "floorplan: the core is kept %.2f um wide" $core_width_kept]
+    set core_width $core_width_kept
 }
 set core_height [expr {$core_width / $aspect_ratio}]
 

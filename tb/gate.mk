@@ -2,7 +2,7 @@
 BUILD ?= build/pyroxene_l2c
 GATE_NETLIST ?= $(BUILD)/final/pyroxene_l2c.v
 GATE_CHAINS ?= $(BUILD)/scan_chains.txt
-GATE_DIR = build/gate
+GATE_DIR ?= build/gate
 GATE_TIMEOUT = 1800
 RESET_X_ARGS ?=
 

@@ -1,0 +1,3 @@
+# Placement settings of the low-power derivative
+
+set spare_cells 1

@@ -1,0 +1,1 @@
+# Routing settings of the low-power derivative
