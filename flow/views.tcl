@@ -2,6 +2,7 @@
 # VIEW=timing writes the Liberty model and the SPEF of one CORNER, VIEW=constraints the SDC of one
 # MODE, and VIEW=layout the LEF abstract and the netlists.
 source flow/lefs.tcl
+if {[info exists ::env(LEVEL_SETTINGS)]} { source $::env(LEVEL_SETTINGS)/views.tcl }
 set view $::env(VIEW)
 set views $::env(OUT_DIR)/views
 file mkdir $views
@@ -72,4 +73,52 @@ close $model_sdc
 read_sdc $views/model_$corner.sdc
 set_propagated_clock [all_clocks]
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+
+# Input needs from the budget's driver
+# Each functional input is timed from the driver into its routed wire, launched at its clock's edge
+# and with no uncertainty, so its needs compare directly with the model's setup and hold arcs.
+# Clock crossings and paths to outputs are left out, as the arcs leave them out. Note that the timer
+# gives a driving cell's delay above that into no load, and the correction counts it the same way.
+if {[info exists input_arc_driver]} {
+    set core_inputs [get_ports -filter "direction == input" {cpu*_req_* cpu*_inv_ack mc_*}]
+    set fab_inputs [get_ports -filter "direction == input" {ahb_* ptw_req_in* pte_rsp_in*}]
+    set_clock_uncertainty 0.0 [all_clocks]
+    set_false_path -from [get_clocks core_clk] -to [get_clocks fab_clk]
+    set_false_path -from [get_clocks fab_clk] -to [get_clocks core_clk]
+    set_false_path -to [all_outputs]
+    set_driving_cell -lib_cell $input_arc_driver -pin X [concat $core_inputs $fab_inputs]
+    set_input_delay 0.0 -clock [get_clocks core_clk] $core_inputs
+    set_input_delay 0.0 -clock [get_clocks fab_clk] $fab_inputs
+
+    set derates [open $views/ports_$corner.sdc]
+    set text [read $derates]
+    close $derates
+    if {![regexp -line {^set_timing_derate -early (\S+) -cell_delay} $text - early] ||
+        ![regexp -line {^set_timing_derate -late (\S+) -cell_delay} $text - late]} {
+        error "the constraints give no cell derates for the input needs"
+    }
+
+    file mkdir $::env(OUT_DIR)/logs
+    set needs [open $::env(OUT_DIR)/logs/input_needs_$corner.txt w]
+    puts $needs "driver $input_arc_driver X $kit/sg13g2_stdcell/lib/sg13g2_stdcell_${corner}_${voltage}.lib"
+    puts $needs "derate $early $late"
+    foreach {clock ports} [list core_clk $core_inputs fab_clk $fab_inputs] {
+        set period [get_property [get_clocks $clock] period]
+        foreach port $ports {
+            set line [list [get_full_name $port] $clock]
+            foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+                set slack [get_property $port $property]
+                if {![string is double -strict $slack] || abs($slack) > 1e20} {
+                    lappend line INF
+                } elseif {[string match slack_max* $property]} {
+                    lappend line [format %.6f [expr {$period - $slack}]]
+                } else {
+                    lappend line [format %.6f [expr {-$slack}]]
+                }
+            }
+            puts $needs [join $line]
+        }
+    }
+    close $needs
+}
 file delete $views/ports_$corner.sdc $views/model_$corner.sdc
