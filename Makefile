@@ -34,7 +34,7 @@ PYTHON_EXE ?= python3
 include tools/tools.mk tools/equiv.mk
 -include tb/sim.mk tb/gate.mk model/murphi/model.mk
 include eco/eco.mk lp/lp.mk
--include lp/sim.mk checks/timing_models.mk checks/density.mk
+include lp/sim.mk checks/timing_models.mk checks/density.mk
 
 .PHONY: synth floorplan place cts route gds report report-cts report-route early check-floorplan check-layout \
 	check-route signoff signoff-timing ci layout-picture views check-views-selfcheck check-antenna check-antenna-selfcheck clean
