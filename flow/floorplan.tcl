@@ -55,10 +55,6 @@ if {$core_width < $floor_width} {
     puts "floorplan: [format %.0f $core_width] um from utilization is below the [format %.0f $floor_width] um that the macro rows need; the core is widened"
     set core_width $floor_width
 }
-if {[info exists core_width_kept]} {
-    puts [format "floorplan: the core is kept %.2f um wide" $core_width_kept]
-    set core_width $core_width_kept
-}
 set core_height [expr {$core_width / $aspect_ratio}]
 
 # Snap to the site grid
@@ -69,6 +65,10 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+if {[info exists core_size_kept]} {
+    lassign $core_size_kept core_width core_height
+    puts [format "floorplan: the core is kept at %.2f x %.2f um" $core_width $core_height]
+}
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
