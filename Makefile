@@ -73,7 +73,7 @@ synth:
 # Floorplan, pins, macros, scan flops and power grid
 FLOORPLAN_INPUTS = $(BUILD)/synth.sha256 flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan.tcl flow/pdn.tcl \
 	flow/libraries.tcl flow/lefs.tcl flow/parasitics.tcl flow/settings/floorplan.tcl flow/settings/pdn.tcl $(SDC_FILES) tools/tools.mk \
-	$(PNR_SETTINGS) $(if $(LEVEL_SETTINGS),$(LEVEL_SETTINGS)/floorplan.tcl)
+	$(PNR_SETTINGS) $(if $(LEVEL_SETTINGS),$(LEVEL_SETTINGS)/floorplan.tcl flow/kept_pins.tcl $(LEVEL_SETTINGS)/pins.txt)
 
 floorplan: synth
 	$(call stage,floorplan,$(FLOORPLAN_INPUTS),,$(BUILD)/floorplan.odb,\
@@ -521,7 +521,7 @@ ci:
 	  part function $(SIGNOFF) run signoff/$(DESIGN).toml -j 4 --only $(CI_FUNCTION); verdict function; \
 	  part function-eco $(SIGNOFF) run signoff/$(DESIGN)_eco.toml -j 4 --only $(CI_FUNCTION) $(SIGNOFF_ECO); verdict function-eco; \
 	  part function-lp $(SIGNOFF) run signoff/pyroxene_l2c_lp.toml -j 4 --only $(CI_FUNCTION); verdict function-lp; } & \
-	{ part bench $$make check-design-eco check-design-eco-selfcheck sim sim-original sim-eco sim-eco-all; \
+	{ part bench $$make check-design-eco check-design-eco-selfcheck check-verdicts-selfcheck sim sim-original sim-eco sim-eco-all; \
 	  part bench-lp $$make check-design-lp check-design-lp-selfcheck sim-lp sim-lp-all; } & \
 	{ part place-lp $$make place LEVEL=lp && \
 	  { part early-lp $$make early LEVEL=lp & \
@@ -561,3 +561,19 @@ ci:
 
 clean:
 	rm -rf $(BUILD)
+
+# A run that ends OPEN must be reported as open and not signed off, and must not fail the target.
+.PHONY: check-verdicts-selfcheck
+
+check-verdicts-selfcheck:
+	@mkdir -p build/verdicts_selfcheck
+	@log=build/verdicts_selfcheck/release.log; \
+	$(MAKE) --no-print-directory release LEVELS=pyroxene_l2c_lp SIGNOFF=tests/verdicts/open.sh \
+		SIGNOFF_OUT=build/verdicts_selfcheck > $$log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] && grep -q '^pyroxene_l2c_lp: SIGNOFF OPEN' $$log && \
+		grep -q '^release: OPEN, not signed off: pyroxene_l2c_lp$$' $$log && \
+		grep -q '^release: signed off (SIGNOFF PASS): none$$' $$log; then \
+		echo "PASS an OPEN verdict is printed as open and not signed off"; \
+	else \
+		echo "FAIL an OPEN verdict was not reported as open (exit $$status), log $$log"; exit 1; \
+	fi

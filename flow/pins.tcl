@@ -27,5 +27,10 @@ set_io_pin_constraint -region left:[join $band_south -] -pin_names \
 set_io_pin_constraint -region right:[join $channel_a -] -pin_names [port_names mc_rdata*]
 set_io_pin_constraint -region right:[join $corridor_edge -] -pin_names [port_names mc_rd_* mc_wr_* pte_*]
 
-place_pins -hor_layers $horizontal_pin_layers -ver_layers $vertical_pin_layers \
-    -corner_avoidance 20 -min_distance 1 -min_distance_in_tracks
+# A level that takes another layout's slot keeps that layout's pin shapes.
+if {[info exists kept_pins]} {
+    source flow/kept_pins.tcl
+} else {
+    place_pins -hor_layers $horizontal_pin_layers -ver_layers $vertical_pin_layers \
+        -corner_avoidance 20 -min_distance 1 -min_distance_in_tracks
+}

@@ -11,6 +11,24 @@ source flow/dont_use.tcl
 source $::env(PNR_SETTINGS)
 file mkdir $::env(OUT_DIR)/reports $::env(OUT_DIR)/final
 
+# Port buffers held, for levels that ask
+# Repair on the derivative's routes took the input buffer off mc_rd_ready (attempt a2), which
+# sign-off's port check fails, so such a level holds every buffer on a port's net.
+if {[info exists keep_port_buffers] && $keep_port_buffers} {
+    set held 0
+    foreach port [get_ports *] {
+        if {[get_property $port direction] ni {input output} || [get_full_name $port] in {core_clk fab_clk}} continue
+        foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]] {
+            set cell [get_cells -of_objects $pin]
+            if {[string match sg13g2_buf_* [get_property $cell ref_name]]} {
+                set_dont_touch $cell
+                incr held
+            }
+        }
+    }
+    puts "route: $held port buffers held"
+}
+
 # Global route
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
