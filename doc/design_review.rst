@@ -219,3 +219,76 @@ floorplan, clock-tree and TopMetal2 checks in ``checks/``.
      - bench runs errors (``mc_rdata_err`` with misses waiting) and fetches
        (a second miss swept across a failing fetch)
      - closed, bench at 6f507a7
+
+Low-power derivative
+--------------------
+
+Rows P1 to P5 are findings on the plan for the low-power derivative
+``pyroxene_l2c_lp``, made before its layout. Each names the run that covers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 30 24 8
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - P1. Signing off three levels did not fit a session: release 1.0's
+       ``make signoff`` took 12,569 s for two levels, and two sign-offs
+       cannot run side by side in the machine's memory.
+     - medium
+     - ``make signoff`` and ``make release`` take ``LEVELS``. The released
+       levels are held by the hashes of their routed DEF and GDS
+       (``runs/release_1_0.sha256``, from a build of d37c719, GDS dates left
+       out), so a release of the derivative signs off that level alone.
+     - ``make check-released`` (CI part ``released``): both released levels
+       rebuilt to the listed hashes after every change to a shared layout
+       script; ``make check-released-selfcheck`` fails a DEF with one cell
+       moved by a site
+     - closed
+   * - P2. The bench compares ``cpuN_rsp_data``, ``inv_addr`` and
+       ``mc_rd_addr`` every cycle and wants ``mc_wr_data`` zero while
+       ``mc_wr_valid`` is low, so holding a port bus to save power fails in
+       its first idle cycle.
+     - high
+     - The power patch changes no port and no register's loaded value. It
+       moves existing enables into clock gates and drops the hold
+       multiplexers, and the breakdown that chose it was measured first
+       (plan, section "Low-power derivative").
+     - the locked bench on the derivative's RTL, cycle-exact against the
+       model: ``make sim-lp sim-lp-all`` (20 runs, CI part ``bench-lp``),
+       Verilator, and sign-off's bench and gate-level checks
+     - closed
+   * - P3. The locked open-items row ``*`` also covered the released levels,
+       so a regression of a released level from a shared script could end
+       OPEN with exit 0.
+     - medium
+     - ``tb/pending`` names ``pyroxene_l2c_lp`` only, and ``signoff/pending``
+       is gone. A released level now fails on any failed item.
+     - ``signoff lock`` with the narrowed row; CI's sign-off parts of the
+       released levels run with no row for them
+     - closed
+   * - P4. ``make signoff`` looked only at exit codes and printed that the
+       revisions passed, while SIGNOFF OPEN exits 0.
+     - medium
+     - ``make signoff``, ``make release`` and CI print each level's verdict
+       as sign-off gives it. An OPEN level is named "OPEN, not signed off"
+       and never counted as passed.
+     - ``make check-verdicts-selfcheck`` (in CI): a run that ends OPEN must be
+       printed as open and not signed off; it failed when OPEN was counted
+       as a pass
+     - closed
+   * - P5. The timing models are written from the functional constraints, so
+       they have no shift-mode arcs, and a comparison in both modes fails on
+       the released views.
+     - medium
+     - The models are compared with flat timing in the functional mode only,
+       and the integration notes say that shift mode is timed from the
+       netlist and SPEF.
+     - ``make check-timing-models`` on all three levels and its self-check
+       (the slow model as the fast one fails); the released models fail it
+       at 229 input checks, the derivative's corrected models pass
+     - closed for the derivative; the released models stay as released

@@ -136,8 +136,49 @@ SPEF files, and the clocks, case analysis and reference registers of both SDC
 files. ``make check-views-selfcheck`` gives it the slow model in place of the
 fast one and expects that comparison to fail. Both sets passed the check
 (r14c and e03), with the fast clock-to-output at most 0.46 of the slow one.
-The models have not been compared with flat timing of a top that instantiates
-the block.
+
+Timing models against flat timing
+---------------------------------
+
+``make check-timing-models`` times a small top around the block twice at each
+corner, once with the block's Liberty model and once with its routed netlist
+and SPEF, and compares the setup and hold slack of every port. Each input is
+driven by a flop of its own and an ``sg13g2_buf_4``, each output feeds a flop
+and a top port of 20 fF, and the top's flops are clocked so that every port
+sees exactly its budget from the reference register of the hand-off SDC, the
+same in both runs. The top uses ``func.sdc``'s clocks, uncertainties and 5%
+OCV. The models are written from the functional constraints, so the comparison
+runs in the functional mode only, and the scan ports, ``scan_en`` and the
+clocks are not compared. Scan shift must be timed from the netlist and SPEF.
+
+A model may read a port's slack at most 0.030 ns better than flat timing and
+at most 0.050 ns worse. An optimistic error is what can hide a miss at the
+chip, so it gets a third of the block's hold margin (0.093 ns at release 1.0),
+and a pessimistic one only costs margin, so it gets under a third of the setup
+margin (0.165 ns). ``make check-timing-models-selfcheck`` gives the slow model
+as the fast one, which must fail.
+
+================= ======= ===================== ===================== ========
+Level             Corner  Inputs, setup         Inputs, hold          Checks
+                          (model minus flat)    (model minus flat)    failing
+================= ======= ===================== ===================== ========
+frozen (r14c)     slow    down to -0.161 ns     up to +0.126 ns       137
+frozen (r14c)     fast    down to -0.063 ns     up to +0.048 ns       92
+ECO (e03)         slow    down to -0.161 ns     up to +0.126 ns       137
+ECO (e03)         fast    down to -0.063 ns     up to +0.048 ns       92
+================= ======= ===================== ===================== ========
+
+In both released revisions every output agrees with flat timing within 6 ps,
+but the released models fail at 229 input checks, nearly all on
+``pte_rsp_in`` and six on ``ahb_haddr``, ``cpu3_inv_ack`` and
+``mc_rd_ready``. The model lumps an input's routed wire into its pin
+capacitance, and a chip that drives a long wire such as ``pte_rsp_in[45]``
+(0.385 pF) into that lump reads it 0.2 ns slower than into the routed wire, so
+setup is pessimistic and hold optimistic, by up to 0.126 ns at the slow
+corner. The chip must time the released revisions' inputs ``pte_rsp_in``,
+``ahb_haddr``, ``cpu3_inv_ack`` and ``mc_rd_ready`` from the netlist and
+SPEF, or keep 0.13 ns of hold margin there. The released models stay as
+released.
 
 Outline and pins
 ----------------
@@ -176,6 +217,55 @@ than 50 um (the PDK's rule TM2.bR). The block's straps are 4 um wide, so a wide
 chip strap that abuts them must respect that rule at the edge. The ECO does not
 touch the grid, and the project's spacing check found 52 TopMetal2 shapes and
 none wider than 5 um in either GDS (r14c, e03).
+
+Metal density and fill
+----------------------
+
+The block's GDS carries no metal fill. The route stage places filler cells
+only, and the LEF obstructs every layer from Metal1 to TopMetal2 over the
+whole outline, so a chip fill tool that follows the LEF leaves the block
+empty. ``make report-density`` runs the kit's density deck on the block's GDS
+as the chip sees it, with the outline as the area (5,613,578 um2) and the
+deck's 800 um windows at a 400 um step (28 windows). Both released revisions
+give the same figures within 0.03 points.
+
+============ ============== ============================= ===========================
+Rule         Layer          Limit                         Block (r14c)
+============ ============== ============================= ===========================
+AFil.g       Activ          at least 35% over the area    30.7%
+GFil.g       GatPoly        at least 15% over the area    18.8%, met
+M1.j         Metal1         at least 35% over the area    29.1%
+M2.j to M5.j Metal2 to 5    at least 35% over the area    18.6%, 24.7%, 22.0%, 17.4%
+M1Fil.h      Metal1         at least 25% in every window  26.4% worst, met
+M2Fil.h      Metal2         at least 25% in every window  14.9% worst, 28 windows under
+M3Fil.h      Metal3         at least 25% in every window  20.0% worst, 11 windows under
+M4Fil.h      Metal4         at least 25% in every window  17.4% worst, 21 windows under
+M5Fil.h      Metal5         at least 25% in every window  11.3% worst, 26 windows under
+TM1.c, TM2.c TopMetal1, 2   at least 25% over the area    10.4%, 10.7%
+============ ============== ============================= ===========================
+
+Every maximum rule is met, and no plate is wide enough to need slits. The
+global rules count over the whole die, so the rest of the chip can make up
+part of them, but an 800 um window that lies inside the block sees only the
+block's metal, so the window rules on Metal2 to Metal5 fail over the block
+whatever the rest of the die holds. Fill over the block must be added from its
+real geometry, up to 10.1 points on Metal2 (64,807 um2 in the worst window) and
+13.7 points on Metal5, and on Metal2 it must come within about 1 um of the
+wires to reach 25% in the worst window. TopMetal1 and TopMetal2 carry only the
+supply grid, so fill there does not touch the timing.
+
+The block's timing does not allow for that fill. With every wire's
+capacitance raised by one factor, the timer of the layout flow reads the
+frozen revision's setup slack falling to zero at +2.5% (about +4% with the
+difference to sign-off's timer), after which long nets driven by small cells
+(``u_bank1.s4_fill_q`` to ``u_err.single_q[18]``) lose about 0.055 ns per
+percent. Hold barely moves. From the geometry and the kit's extraction rules,
+fill at the kit's least spacing would add roughly 3% to 11% to the block's
+wire capacitance, and 13% to 19% to the long nets of that path. This is an
+estimate: no filled layout was extracted. The block must therefore be filled
+in its own flow on Metal2 to Metal5 (TopMetal1 and TopMetal2 with it), then
+extracted, timed and repaired, before the chip's fill is run. This is open for
+every level, and until then the chip's fill must keep out of the block.
 
 Clocks and timing
 -----------------

@@ -359,6 +359,109 @@ three clock gates over ``u_regs.inject_fields_q`` and renames those 21
 registers), so the layout ECO inserts only the new logic into the routed
 database. On r14c it adds 156 cells, resizes 17 and moves 15 (run e03).
 
+Low-power derivative
+--------------------
+
+``pyroxene_l2c_lp`` is a new base for the same chip slot. It is the ECO
+revision's RTL (``CTRL.ESR_EN`` reset off, so that with the bit clear every
+port behaves as in the frozen revision) with a power patch on top
+(``lp/rtl.patch``), laid out anew with its own placement and clock tree in
+release 1.0's outline, with the same pins, pin order, SRAMs, clocks, modes,
+port budgets and targets. Its power on the workload run must stay at or below
+50 mW at the typical corner. ``make lp`` builds it into
+``build/pyroxene_l2c_lp`` through the shared stages, with the settings in
+``flow/settings/lp`` read after the shared ones (``LEVEL=lp``).
+
+**Where the power goes.** We sorted sign-off's per-instance power table of
+the ECO revision (release 1.0's record run, 61.05 mW) into groups with
+``lp/power_groups.py``. A flop counts as gated when its clock pin toggles
+less often than the clock. The switching power of a net is booked to the cell
+that drives it, so the tree's group holds the clock wires and the flops' clock
+pin capacitance, and the flops' group holds their internal power, almost all
+of it from the clock edge.
+
+================================= ======= ============ ============
+Group                             Cells   ECO (mW)     a1 (mW)
+================================= ======= ============ ============
+clock tree cells and wires        3,534   19.70        12.99
+flops clocked every cycle         5,663   29.16        16.08
+flops behind a clock gate         10,099  1.56         2.11
+clock gates                       114     0.26         0.75
+SRAMs 64x64 (4)                           0.76         0.76
+SRAMs 256x64 (2)                          0.76         0.76
+SRAMs 512x64 (8)                          0.71         0.71
+SRAMs 512x16 (4)                          0.08         0.08
+remaining logic and wires         63,333  8.03         8.42
+leakage                                   0.03         0.03
+total                                     61.05        42.68
+================================= ======= ============ ============
+
+The cell counts are the ECO's. In attempt a1, 3,015 flops are clocked every
+cycle (2,994 from synthesis and the spare flops, whose clock is tied, counting
+as gated), behind 374 gates. The workload is mostly idle: each data SRAM is
+enabled in 6% to 9% of the cycles, the tag SRAMs in 23% and the duplicate tags
+in 14%, and apart from the pass-through stages (0.20 toggles per bit and
+cycle) no register of 32 bits or more toggles in more than 2% of the cycles.
+So the power was in the clock, not in the data.
+
+**Fixes.** The flops clocked every cycle were the cause, so the patch gives
+every register group that already held its value when not loaded a clock gate
+of its own (``l2c_clock_gate``, with the port entries' test enable), and
+drops the hold multiplexer, so that the enable lives in the gate alone and a
+register loads exactly the values it loaded before. This takes 2,627 flops off
+the free-running clock.
+
+================================== ======= ====== =============================== ======
+Registers                          Flops   Gates  Enable                          Duty
+================================== ======= ====== =============================== ======
+port head entry (4 ports)          488     4      restore, expected retire or     3.5%
+                                                  accept into an empty buffer
+port previous entry (4 ports)      488     4      expected retire                 3.4%
+write queue entries                688     4      entry written                   1.6%
+LRU bits, one gate per set         768     256    LRU update of the set           0.05%
+miss buffer line and way           124     4      miss loaded into the buffer     0.25%
+miss beat registers                132     1      beat accepted                   1.4%
+status hold (fabric side)          47      1      sample                          20%
+line-clear queue slots             24      2      push or pop                     0%
+injection fields (fabric clock)    21      1      arm                             0%
+================================== ======= ====== =============================== ======
+
+The duty is the share of the workload's cycles in which the enable is high.
+The tree lost the leaf buffers of those flops, which took it from 19.70 to
+12.99 mW, and the tree builder still uses drive strengths 8 and 16 only
+(Clocks and scan), so sizing the tree down was not needed. Three candidates
+were read and left alone: enabling only the written half of a bank's two
+512x64 macros would save at most 0.3 mW (the eight draw 0.71 mW together),
+the shared write-data bus (``u_seq.bus_word`` and ``u_op.op2_word``) toggles
+in under 2% of the cycles, and the response bus ahead of the port registers is
+already zero when idle. The pipeline stages that load every cycle (about
+1.5 mW) keep their clocks, because a valid on their clock would be a second
+copy of a condition that the data path already masks.
+
+**Spare cells.** The base carries 64 clusters of 15 spare cells (960 cells,
+1.2% of the routed cells): a scan flop, ``buf_1``, ``buf_4``, ``buf_8``,
+``inv_1``, ``inv_2``, ``inv_4``, ``nand2_1``, ``nor2_1``, ``o21ai_1``,
+``a22oi_1`` and ``xnor2_1``, the kinds that the release 1.0 ECO used most, and
+two ``tielo`` cells and a ``tiehi``. 52 clusters stand on a 290 um grid over
+the core, clear of the SRAM halos, and four more beside each of the slot
+sequencer, the op control and the registers, at the free points nearest each
+unit's placed cells. ``flow/spares.tcl`` adds them after placement, before
+repair, with every input on a tie cell of its cluster (at most eight loads each,
+the flop held in reset) and every output open, and marks them so that repair
+keeps them. The run record lists the clusters and their places, and
+``make check-spares`` checks the routed layout.
+
+A metal-only change that uses a spare flop keeps the clock tree as built. The
+flop's clock comes from the nearest leaf net of the tree with fewer than eight
+pins, by a short wire: one more load of about 5 fF and 50 to 100 um of wire
+delays that leaf by about 8 to 15 ps, inside the 0.30 ns skew bound. Its reset
+comes from the nearest net of the reset tree below eight loads, or from the
+cluster's ``tiehi`` for a register without reset. It stays out of the scan
+chains, so the chain table and the scan-shift run keep their lengths, unless
+the change joins it to a chain as the release 1.0 ECO did, which then needs
+the chain table rewritten, the scan-shift run and hold in shift mode checked
+again. The pins that the change uses are cut off their tie cells.
+
 Floorplan
 ---------
 
