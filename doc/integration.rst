@@ -17,6 +17,12 @@ full sign-off there. Release 1.0 (commit d37c719) holds both revisions: its
 views are the ones ``make views`` and ``make views-eco`` build from that
 commit, and they passed their check in the clean clone of the release.
 
+A third level, the low-power derivative ``pyroxene_l2c_lp``, takes the same
+slot with the ECO revision's function at less power, laid out anew in the same
+outline with the same pins (section "Low-power derivative" below). Release 1.1
+adds it. The released revisions' layouts are held to release 1.0's by their
+hashes, so their views and figures below stand.
+
 Revisions
 ---------
 
@@ -76,6 +82,44 @@ the 3,650 clock nets of e03 unchanged, and the three leaves that took new flops
 only extended, by 9.0, 16.1 and 41.5 um of new wire, with no frozen clock wire
 removed. The router also held 1,543 frozen signal nets that carry 220 fF or
 more of wire at the slow corner, so that new wires could not move them.
+
+Low-power derivative
+--------------------
+
+``pyroxene_l2c_lp`` is a third level for the same slot, built by ``make lp``
+into ``build/pyroxene_l2c_lp``. Its function is the ECO revision's, ``ESR_EN``
+included, so every port behaves as in the ECO revision, and as in the frozen
+revision while ``ESR_EN`` is clear. It draws 45.1 mW on the workload run
+against the ECO revision's 61.1 mW (plan, section "Low-power derivative"). Its
+die, core, ports, pin shapes, pin order, SRAMs, power grid, clocks, modes and
+port budgets are release 1.0's, and sign-off's comparison with the frozen
+layout checks the outline, ports, pins and pin order (l01, a3), so a chip
+floorplan made for release 1.0 takes it without change.
+
+============================ =====================================================
+Item                         Low-power derivative against the ECO revision
+============================ =====================================================
+RTL                          the ECO revision's with ``lp/rtl.patch``: 277 more
+                             clock gates, 374 in all, and no port changed
+placement and clock tree     its own; ``core_clk`` reaches its flops 2.849 ns
+                             after the pin on average at the slow corner and
+                             1.251 ns at the fast one, ``fab_clk`` 1.436 and
+                             0.620 ns (a3)
+scan chains                  5 of 1,020 and 10 of 1,019 flops on ``core_clk``,
+                             472 on ``fab_clk``, in its own order
+spare cells                  64 clusters of 15 cells (plan, section
+                             "Low-power derivative"), not in the chains
+timing models                input arcs corrected to the routed input wires,
+                             for an ``sg13g2_buf_4`` driver (below)
+views                        ``make views LEVEL=lp``, in
+                             ``build/pyroxene_l2c_lp/views``
+============================ =====================================================
+
+The integrator takes every view of the derivative from its own folder. Its LEF
+has the same outline, pins and obstructions as release 1.0's, but its own
+antenna data, and its models and SDC name its own reference registers. The
+clock insertion delays differ from release 1.0's, so a chip top must take the
+derivative's figures for its clock balance.
 
 Views
 -----

@@ -423,6 +423,45 @@ Run                Broken copy                                    Result
                                                                   mismatches
 ================== ============================================== ==================
 
+Low-power derivative
+--------------------
+
+The derivative's RTL is the ECO revision's with ``lp/rtl.patch``, which moves
+existing enables into clock gates and changes no port. The testbench and the
+model are locked for it, so the bench that passed release 1.0 is the one that
+judges it, unchanged. ``make lp-rtl`` patches the copy, and ``make sim-lp``,
+``make sim-lp-all`` and ``make sim-lp-verilator`` run the ECO runs and the
+fifteen runs on it. All twenty passed in the simulator and in Verilator,
+cycle-exact against the model, as did the resets from a random start state
+(``+test=resets +seed=3 +eco=1``). Its design file repeats the ECO revision's
+twelve sign-off runs and workload exactly, and its sign-off configuration the
+ECO's five early-release runs (``make check-design-lp``).
+
+Sign-off's coverage and mutants on the derivative's RTL (attempt a2, l01) gave
+99.1% of lines, 98.8% of branches, and 27 of 30 mutants, with every one in the
+control logic. The survivors are:
+
+====== ===================================================== ====================
+Number Mutant                                                Result
+====== ===================================================== ====================
+5      bit 9 of the write-bus word's select inverted in      not traced; it moves
+       ``u_seq`` (``head_word[72*chosen_q +: 72]``)          the select by 512
+                                                             bits, like the
+                                                             frozen draw's
+                                                             mutant 4
+19     bank 0's low data array also reads in a write cycle   the frozen draw's
+                                                             mutant 19, see above
+23     ``u_tags.g_lru[38].bits_q[2]`` stuck at 1             not traced: no run
+                                                             makes that bit reach
+                                                             an output
+====== ===================================================== ====================
+
+Mutant 23 lies in the LRU bits that the patch put behind one clock gate per
+set, but a stuck register bit acts the same with or without the gate. The
+bench is locked for this job, so no run can be added for mutants 5 and 23, and
+they stay listed as weaknesses of the bench. The draw passes the
+specification's 26 of 30.
+
 Not covered yet
 ---------------
 

@@ -40,6 +40,12 @@ Run                     Stage  WNS (ns) TNS (ns) Hold (ns) Overflow DRC   Area (
   (b10, on r13h)
 ``e03_eco_r14c``        route  0.088    0        0.048     no       0     1,705,351
   (make eco, on r14c)
+``l01_lowpower``        route  -0.053   -0.723   0.054     no       0     1,705,852
+  (a1)
+``l01_lowpower``        route  0.053    0        0.064     no       0     1,729,127
+  (a2)
+``l01_lowpower``        route  0.067    0        0.061     no       0     1,707,601
+  (a3)
 ======================= ====== ======== ======== ========= ======== ===== ==========
 
 Sign-off read the routed layouts at -0.633 ns (r05), -0.541 ns (r06),
@@ -48,7 +54,9 @@ Sign-off read the routed layouts at -0.633 ns (r05), -0.541 ns (r06),
 (r14c) of setup, see their records. The whole sign-off of r14c from a clean
 checkout passed (record r14_signoff). Release 1.0 rebuilt r14c and e03 by one
 call of ``make signoff`` from a clean clone and met the same figures exactly,
-then passed the release bars (record release_1_0). The ECO run e02 (b10) was read at
+then passed the release bars (record release_1_0). The low-power
+derivative's attempts a1 to a3 are in record l01, and its sign-off from a
+clean checkout in release_1_1. The ECO run e02 (b10) was read at
 +0.361 ns. From r11a on the route
 stage's figures come from the extraction scaled to each corner as sign-off
 reads it (1.12 and 0.88 times the typical capacitance). Those of r08 come from the unscaled extraction with
