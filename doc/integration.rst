@@ -271,7 +271,8 @@ whole outline, so a chip fill tool that follows the LEF leaves the block
 empty. ``make report-density`` runs the kit's density deck on the block's GDS
 as the chip sees it, with the outline as the area (5,613,578 um2) and the
 deck's 800 um windows at a 400 um step (28 windows). Both released revisions
-give the same figures within 0.03 points.
+give the same figures within 0.03 points, and the table gives the frozen
+revision's.
 
 ============ ============== ============================= ===========================
 Rule         Layer          Limit                         Block (r14c)
@@ -287,6 +288,11 @@ M4Fil.h      Metal4         at least 25% in every window  17.4% worst, 21 window
 M5Fil.h      Metal5         at least 25% in every window  11.3% worst, 26 windows under
 TM1.c, TM2.c TopMetal1, 2   at least 25% over the area    10.4%, 10.7%
 ============ ============== ============================= ===========================
+
+The derivative's GDS (a3) gives the same picture: the same rules fail, with
+worst windows of 14.9% on Metal2 (28 windows under), 18.4% on Metal3 (12),
+17.2% on Metal4 (21) and 10.7% on Metal5 (25), and 18.4% to 29.1% over the
+area on Metal1 to Metal5.
 
 Every maximum rule is met, and no plate is wide enough to need slits. The
 global rules count over the whole die, so the rest of the chip can make up
