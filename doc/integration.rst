@@ -224,6 +224,16 @@ corner. The chip must time the released revisions' inputs ``pte_rsp_in``,
 SPEF, or keep 0.13 ns of hold margin there. The released models stay as
 released.
 
+The derivative's timing view also times every functional input from an
+``sg13g2_buf_4`` into its routed wire, and ``flow/model_correct.py`` moves each
+input's setup and hold arcs by the difference to what the model gives with the
+same driver into the lumped load. Its models pass the comparison at both
+corners: inputs within +0.000 and -0.003 ns, outputs within +0.002 and
+-0.007 ns (release 1.1's run). The correction holds for that driver only, so a
+chip that drives an input of the derivative with a very different cell times
+that input from the netlist and SPEF. Its LEF equals release 1.0's but for the
+antenna lines.
+
 Outline and pins
 ----------------
 
