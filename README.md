@@ -170,13 +170,14 @@ derivative's spare-cell check; then the ECO (`make eco`) with the same routed
 checks, its early sign-off, its equivalence proof, its scan and reset runs and
 its cell count; and at the end the hash check of both released layouts with
 its self-check. Any part that fails or is not reached fails CI, and CI prints
-each sign-off run's verdict word. CI passed from a fresh clone of commit f7c7e27 with an empty HOME and an
-empty build folder in 2,122 s (35 minutes), inside the 180-minute limit,
-while release 1.1's sign-off run built its layouts beside it; the longest
+each sign-off run's verdict word. CI passed from a fresh clone of commit 973952b with an empty HOME and an
+empty build folder in 1,849 s (31 minutes), inside the 180-minute limit, with
+nothing else running. Earlier it passed on a fresh clone of commit f7c7e27 in
+2,122 s while release 1.1's sign-off run built its layouts beside it; the longest
 parts were the routed sign-off checks (1,192 s frozen, 1,183 s ECO, 1,133 s
 derivative), the derivative's route (934 s, with the frozen route's 558 s
-beside it) and sign-off's function checks (577 s, 653 s and 431 s). Only
-documents, records and tools/README.rst changed after f7c7e27.
+beside it) and sign-off's function checks (577 s, 653 s and 431 s). Between the two
+commits only documents, records and tools/README.rst changed.
 
 `make signoff` first rebuilds the released levels and compares their hashes,
 then builds each level in `LEVELS` (default: all three), signs it off and runs
