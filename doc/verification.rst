@@ -92,10 +92,13 @@ Runs
 ----
 
 ``tests/cases/bench_runs.txt`` lists fifteen runs. The first twelve are the
-sign-off runs, also listed in ``design.json``, and together they take under 3 s
-in Verilator. Sign-off takes twelve runs at most, so the last three
-(``write_read``, ``beat_bank`` and ``test_mode``) run only in the make targets
-below, and sign-off's coverage and mutants do not see them.
+sign-off runs, also listed in ``design.json``. In sign-off's Verilator build
+they took 3.1 s together on the restructured RTL and 8.7 s on the derivative's
+RTL, of which the ``sets`` run with its LRU walk took 0.7 s and 1.9 s.
+Sign-off takes twelve runs at most, so the last three (``write_read``,
+``beat_bank`` and ``test_mode``) stand as an extra bench in the restructured
+RTL's sign-off configuration. Its coverage and mutants count them, but a
+release binds on the design's own twelve runs alone.
 
 =========================== ======================================================
 Run                         What it covers
@@ -165,7 +168,12 @@ Run                         What it covers
 ``+test=sets``              every set: four ways filled, hits in a pattern of the
                             set's own, a store, a fifth line and all lines read
                             back, so that each set's pseudo-LRU and each bank row
-                            (sets ``s`` and ``s`` + 128 alike) are exercised
+                            (sets ``s`` and ``s`` + 128 alike) are exercised;
+                            then a core reset and the LRU walk of ``+test=lru``
+``+test=lru``               the LRU walk alone (not in the run lists): every set
+                            filled with eight lines in turn, so that its victims
+                            are ways 0, 2, 1 and 3, then the four newest lines
+                            read back, which must all hit
 ``+test=write_read``        reads in the cycle right after a write to the same
                             register: ``CTRL`` set and cleared, a narrow write,
                             read-only and unmapped offsets, ``INJECT`` written
@@ -444,23 +452,114 @@ control logic. The survivors are:
 ====== ===================================================== ====================
 Number Mutant                                                Result
 ====== ===================================================== ====================
-5      bit 9 of the write-bus word's select inverted in      not traced; it moves
-       ``u_seq`` (``head_word[72*chosen_q +: 72]``)          the select by 512
-                                                             bits, like the
-                                                             frozen draw's
-                                                             mutant 4
+5      bit 9 of the write-bus word's select inverted in      no stimulus reaches
+       ``u_seq`` (``head_word[72*chosen_q +: 72]``)          it in Verilator, see
+                                                             below
 19     bank 0's low data array also reads in a write cycle   the frozen draw's
                                                              mutant 19, see above
-23     ``u_tags.g_lru[38].bits_q[2]`` stuck at 1             not traced: no run
-                                                             makes that bit reach
-                                                             an output
+23     ``u_tags.g_lru[38].bits_q[2]`` stuck at 1             caught by ``sets``
+                                                             since the LRU walk
+                                                             was added, see below
 ====== ===================================================== ====================
 
 Mutant 23 lies in the LRU bits that the patch put behind one clock gate per
-set, but a stuck register bit acts the same with or without the gate. The
-bench is locked for this job, so no run can be added for mutants 5 and 23, and
-they stay listed as weaknesses of the bench. The draw passes the
-specification's 26 of 30.
+set, but a stuck register bit acts the same with or without the gate. The draw
+passed the specification's 26 of 30. The bench was unlocked afterwards for the
+LRU walk below, and the model was not changed.
+
+LRU walk
+~~~~~~~~
+
+A set's pseudo-LRU picks a victim only when all four ways are valid, and it
+then reads bit 0 and one of bits 1 and 2. In the ``sets`` run set 38 never
+chose a victim with bit 0 at 1 and bit 2 at 0, so bit 2 stuck at 1 went
+unseen. The LRU walk fills the four ways of every set in order and then misses
+on four more lines. From the reset state this evicts ways 0, 2, 1 and 3 in
+turn, so in every set bit 0 picks a victim once at 0 and once at 1, and bits 1
+and 2 each do the same under the bit 0 that selects them. The four newest lines of every set are then read back and must all hit.
+A wrong victim evicts one of them, which the model sees as an unexpected
+``mc_rd_valid`` and the bench counts as a memory read. The walk is 2,048
+fills and 1,024 hits in about 31,000 cycles.
+
+Sign-off takes twelve runs at most and ``design.json`` already holds twelve,
+so the walk runs at the end of the ``sets`` run, after a core reset that
+sweeps the tags, and the run lists and design files are unchanged.
+``+test=lru`` runs the walk alone. ``make sim-lru-selfcheck`` runs it on the
+RTL, where it must pass, and on a copy in which bit 2 of set 38 is stuck at 1,
+where it must fail with the bench's message on the missed lines.
+
+The walk was run in the simulator (seed 1) on copies with one LRU bit stuck,
+made by hand the same way:
+
+============================================ ============= ==================
+Broken copy                                  Run           Result
+============================================ ============= ==================
+restructured RTL, set 38 bit 2 stuck at 1    ``sets`` as   BENCH PASS
+                                             it was,
+                                             ``random``
+restructured RTL, set 38 bit 2 stuck at 1    ``lru``,      BENCH FAIL, 54
+                                             ``sets``      mismatches, 2 of
+                                                           the newest lines
+                                                           missed
+original, ECO and derivative RTL, set 38     ``lru``,      BENCH FAIL, 2
+bit 2 stuck at 1                             ``sets``      lines missed
+restructured RTL, set 0 bit 0 stuck at 0     ``lru``       BENCH FAIL, 4 lines
+or at 1, set 200 bit 0 stuck at 1                          missed
+restructured RTL, set 131 bit 1 stuck at 0   ``lru``       BENCH FAIL, 2 lines
+or at 1, set 77 bit 2 stuck at 0                           missed
+restructured RTL, set 255 bit 2 stuck at 0   ``lru``       BENCH FAIL, 1 line
+                                                           missed
+============================================ ============= ==================
+
+Mutant 5
+~~~~~~~~
+
+Sign-off's reader (Yosys) turns ``head_word[72*chosen_q +: 72]`` into a shift
+of the 288-bit ``head_word`` by a 10-bit signed offset,
+``{1'b0, 9*chosen_q, 3'b000}``, which is 0, 72, 144 or 216. Mutant 5 inverts
+the constant top bit, the sign, so the offset becomes 72 times ``chosen_q``
+minus 512 (-512, -440, -368 or -296). Each 72-bit window then lies wholly below bit 0 of ``head_word``, for
+every owner. What happens next depends on the simulator:
+
+- Verilator cuts the index of a select from a 288-bit vector to the nine bits
+  that it needs before selecting (its WIDTHTRUNC warning, "requires 9 bit
+  index, not 10 bits"). The sign bit is dropped and the mutated select
+  computes exactly the unmutated word. Sign-off simulates its mutants in
+  Verilator, so no stimulus can catch mutant 5 there.
+- The simulator follows the language standard and reads X from a select that
+  is wholly out of range. Every write-bus word is then X, and the first store
+  or swap puts X on ``mc_wr_valid``, ``mc_wr_addr`` and ``mc_wr_strb``. Fills
+  do not use the word.
+
+This was checked with a short probe of the emitted select (``sign`` and
+``chosen_q`` swept) in both simulators, which gave the unmutated words in
+Verilator and X in the simulator, and with a copy of the RTL whose select was
+mutated by hand. On that copy 12 of the 15 runs failed in the simulator
+(``workload`` from core cycle 845), and ``idle_fill``, ``beat_bank`` and
+``test_mode``, which send no store or swap, passed. All 15 passed on it in a
+Verilator build made with sign-off's options. The restructured RTL's draw has
+the same inverted bit as its mutant 4, and in both draws it stays a survivor
+that the bars allow for.
+
+Sign-off's bench, coverage and mutants were run again with the walk in place
+(``--only bench,coverage,mutants -j 4``):
+
+=================== ============ ============ ================ ================
+Configuration       Lines,       Mutants, all Mutants, control Survivors
+                    branches
+=================== ============ ============ ================ ================
+derivative          99.1%, 98.8% 28 of 30     20 of 20         5 and 19
+restructured RTL    99.7%, 98.9% 28 of 30     20 of 20         4 and 19
+=================== ============ ============ ================ ================
+
+In the derivative's run mutant 23 was caught by ``sets``, and the draw was
+the earlier one, mutant for mutant. Its twelve bench runs took 8.7 s in
+Verilator (``sets`` 1.9 s) and the five early-release runs another 0.9 s.
+The whole run took 7 min 12 s. The restructured RTL's draw holds no LRU bit,
+and its mutant 19 is the derivative's. Its twelve bench runs took 3.1 s
+(``sets`` 0.7 s) and its extra bench's three runs 0.2 s, and the whole run
+8 min 57 s. In the make targets' own Verilator build (``make sim-verilator``)
+the fifteen runs took 4.8 s on the restructured RTL, ``sets`` 1.2 s of that.
 
 Not covered yet
 ---------------
@@ -469,9 +568,10 @@ Not covered yet
   (release on the same bank, release despite a sharer, release of misses, and
   no release at all), with 2,681 to 3,068 mismatches each.
 - The ECO runs and the three runs added after the sign-off list was full are
-  not part of sign-off's bench, coverage or mutants, because sign-off takes
-  twelve runs at most and the ECO configuration names only the eco run beside
-  them. They run in CI through the make targets.
+  not part of sign-off's bench check, because sign-off takes twelve runs at
+  most. The three stand as an extra bench in the restructured RTL's sign-off
+  configuration and the ECO runs in the ECO's and the derivative's, so that
+  coverage and mutants count them. All run in CI through the make targets.
 - A miss whose t2 falls in the write cycle of the last beat of the fetch it
   would wait on cannot be made, since both use the line's bank in that cycle.
   A miss whose t2 comes after the fetch has seen an error waits on it and runs

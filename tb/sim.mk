@@ -43,7 +43,8 @@ define bench_runs
 	test $$failed -eq 0
 endef
 
-.PHONY: sim sim-original sim-random-start eco-rtl sim-eco sim-eco-all sim-eco-verilator sim-selfcheck sim-verilator
+.PHONY: sim sim-original sim-random-start eco-rtl sim-eco sim-eco-all sim-eco-verilator sim-selfcheck sim-lru-selfcheck \
+	sim-verilator
 
 sim: BENCH_RUNS_LIST = $(BENCH_RUNS)
 sim:
@@ -95,6 +96,30 @@ sim-selfcheck:
 		echo "PASS the perturbed model is caught"; \
 	else \
 		echo "FAIL the perturbed model went unnoticed"; exit 1; \
+	fi
+
+# The LRU walk must pass on the RTL and fail on a copy in which bit 2 of set 38's pseudo-LRU
+# is stuck at 1.
+LRU_BROKEN_RTL = $(BENCH_DIR)/lru_selfcheck/rtl
+
+sim-lru-selfcheck:
+	@rm -rf $(LRU_BROKEN_RTL) && mkdir -p $(LRU_BROKEN_RTL) && cp rtl/*.v $(LRU_BROKEN_RTL)
+	@sed -i -e "s/^\( *\)reg \[2:0\] bits_q;/\1reg [2:0] bits_stored;\n\1wire [2:0] bits_q = bits_stored | (set == 38 ? 3'b100 : 3'b000);/" \
+		-e 's/bits_q <= /bits_stored <= /' $(LRU_BROKEN_RTL)/l2c_tag_pipe.v
+	@test $$(grep -c 'bits_stored' $(LRU_BROKEN_RTL)/l2c_tag_pipe.v) -eq 4 || { echo "FAIL the stuck LRU bit was not applied"; exit 1; }
+	@$(call bench_list,$(BENCH_DIR)/rtl.f,rtl)
+	@$(call bench_list,$(BENCH_DIR)/lru_selfcheck.f,$(LRU_BROKEN_RTL))
+	@log=$(BENCH_DIR)/lru_selfcheck/original.log; \
+	timeout 600 $(SIM_BENCH) -f $(BENCH_DIR)/rtl.f $(SIM_BENCH_TOP) $(SIM_BENCH_SEED) +test=lru +period_ns=8 > $$log 2>&1; \
+	if [ "$$(grep -v '^ *$$' $$log | tail -1)" != "BENCH PASS" ]; then \
+		echo "FAIL the LRU run fails on the RTL, log $$log"; exit 1; \
+	fi
+	@log=$(BENCH_DIR)/lru_selfcheck/stuck.log; \
+	timeout 600 $(SIM_BENCH) -f $(BENCH_DIR)/lru_selfcheck.f $(SIM_BENCH_TOP) $(SIM_BENCH_SEED) +test=lru +period_ns=8 > $$log 2>&1; \
+	if grep -q '^BENCH ERROR .*reads of the newest lines missed' $$log && grep -q '^MISMATCH mc_rd_valid' $$log && grep -q '^BENCH FAIL' $$log; then \
+		echo "PASS the stuck LRU bit of set 38 is caught"; \
+	else \
+		echo "FAIL the stuck LRU bit of set 38 went unnoticed, log $$log"; exit 1; \
 	fi
 
 # $(1) file list, $(2) build folder; one line per run, then the totals
