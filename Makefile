@@ -117,6 +117,112 @@ gds: route
 		$(PYTHON_EXE) flow/gds.py $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).gds)
 	@tail -1 $(BUILD)/logs/gds.log
 
+# Metal fill after the last routing stage
+# The spacing plan picks nets by query on the unfilled extraction, the fill is laid once, and the
+# filled layout is extracted again with its fill seen as grounded metal. Extraction and queries run
+# in OpenROAD, whose extraction sign-off reads. The database is read back from the filled DEF.
+FILL_INPUTS = flow/fill.py flow/fill_nets.tcl flow/fill_parasitics.tcl flow/fill_db.tcl flow/settings/fill.tcl \
+	flow/lefs.tcl flow/parasitics.tcl $(SDC_FILES) tools/tools.mk $(if $(LEVEL_SETTINGS),$(wildcard $(LEVEL_SETTINGS)/fill.tcl))
+# Metal fill at the least space between fill shapes, with squares of 2 and 1 um in what the kit's
+# shape leaves, and the keep-outs of named nets on the layers above and below as well (run f01)
+FILL_OPTIONS = --close --squares 2,1 --adjacent
+FILL_THREADS = 7
+FILL_DIR = $(BUILD)/filled
+comma := ,
+
+define fill_stage
+	$(call stage,fill,$(BUILD)/gds.sha256 $(FILL_INPUTS),$(FILL_OPTIONS),$(FILL_DIR)/$(DESIGN).gds,\
+		rm -rf $(FILL_DIR) && mkdir -p $(FILL_DIR) && \
+		DEF=$(BUILD)/final/$(DESIGN).def FILL=0 SPEF=$(FILL_DIR)/unfilled $(OPENROAD) -exit flow/fill_parasitics.tcl && \
+		for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
+			DEF=$(BUILD)/final/$(DESIGN).def SPEF=$(FILL_DIR)/unfilled.slow.spef SDC=$$sdc \
+				OUT=$(FILL_DIR)/keepouts_$$(basename $$sdc .sdc).txt $(OPENROAD) -exit flow/fill_nets.tcl || exit 1; \
+		done && \
+		$(PYTHON_EXE) flow/fill.py $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).gds \
+			$(FILL_DIR)/keepouts_func.txt$(comma)$(FILL_DIR)/keepouts_shift.txt $(FILL_DIR)/$(DESIGN).def.tmp $(FILL_DIR)/$(DESIGN).gds.tmp \
+			$(FILL_DIR)/fill.json $(FILL_OPTIONS) --threads $(FILL_THREADS) && \
+		mv $(FILL_DIR)/$(DESIGN).def.tmp $(FILL_DIR)/$(DESIGN).def && \
+		DEF=$(FILL_DIR)/$(DESIGN).def SPEF=$(FILL_DIR)/filled $(OPENROAD) -exit flow/fill_parasitics.tcl && \
+		DEF=$(FILL_DIR)/$(DESIGN).def OUT=$(FILL_DIR)/$(DESIGN).odb $(PNR_RUN) flow/fill_db.tcl && \
+		mv $(FILL_DIR)/$(DESIGN).gds.tmp $(FILL_DIR)/$(DESIGN).gds)
+	@grep -h '^fill' $(BUILD)/logs/fill.log
+endef
+
+fill: gds
+	$(fill_stage)
+
+# Timing, electrical limits and the clock tree of the filled layout on its own extraction
+# Sign-off's extraction leaves fill out, so this check stands in for timing with fill. Each mode and
+# corner runs in a session of its own, side by side.
+FILL_TIMING_DIR = $(FILL_DIR)/timing
+FILL_SPEF ?= $(FILL_DIR)/filled
+
+define fill_timing
+	@test -f $(FILL_DIR)/$(DESIGN).def -a -f $(FILL_SPEF).slow.spef || { echo "$@: $(FILL_DIR) has no filled layout"; exit 1; }
+	@rm -rf $(FILL_TIMING_DIR) && mkdir -p $(FILL_TIMING_DIR)
+	@for mode in func shift; do for corner in slow typ fast; do \
+		DEF=$(FILL_DIR)/$(DESIGN).def SDC=constraints/$$mode.sdc CORNER=$$corner SPEF=$(FILL_SPEF).$$corner.spef \
+			REPORT=$(FILL_TIMING_DIR)/$${mode}_$$corner.rpt $(OPENROAD) -exit checks/fill_timing.tcl \
+			> $(FILL_TIMING_DIR)/$${mode}_$$corner.log 2>&1 & \
+	done; done; \
+	for corner in slow fast; do \
+		DEF=$(FILL_DIR)/$(DESIGN).def SDC=$(FUNC_SDC) CORNER=$$corner SPEF=$(FILL_SPEF).$$corner.spef \
+			$(OPENROAD) -exit checks/clock_tree.tcl > $(FILL_TIMING_DIR)/clock_tree_$$corner.log 2>&1 & \
+	done; wait
+	@status=0; \
+	for mode in func shift; do for corner in slow typ fast; do \
+		report=$(FILL_TIMING_DIR)/$${mode}_$$corner.rpt; \
+		if ! grep -q "^fill timing $$mode $$corner: 0 failures" $$report 2>/dev/null; then status=1; fi; \
+		grep -h '^PASS setup\|^PASS hold\|^FAIL\|clock-pin' $$report 2>/dev/null || { echo "FAIL no report from $$mode $$corner, log $(FILL_TIMING_DIR)/$${mode}_$$corner.log"; status=1; }; \
+	done; done; \
+	for corner in slow fast; do \
+		grep -h '^PASS\|^FAIL' $(FILL_TIMING_DIR)/clock_tree_$$corner.log | grep -i 'skew\|SRAM\|FAIL'; \
+		grep -q '^clock tree check: 0 failures' $(FILL_TIMING_DIR)/clock_tree_$$corner.log || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "PASS timing, limits and clock tree with fill"; else echo "FAIL timing, limits or clock tree with fill"; fi; \
+	exit $$status
+endef
+
+check-fill-timing: fill
+	$(fill_timing)
+
+# The filled layout's slow extraction with every capacitance doubled must fail the check.
+check-fill-timing-selfcheck: fill
+	@mkdir -p $(FILL_DIR)/selfcheck
+	@for corner in slow typ fast; do \
+		awk '/^\*C_UNIT/ { $$2 = $$2 * 2 } { print }' $(FILL_DIR)/filled.$$corner.spef > $(FILL_DIR)/selfcheck/doubled.$$corner.spef; \
+	done
+	@log=$(FILL_DIR)/selfcheck/check.log; \
+	if $(MAKE) --no-print-directory check-fill-timing-run FILL_SPEF=$(FILL_DIR)/selfcheck/doubled \
+		FILL_TIMING_DIR=$(FILL_DIR)/selfcheck/timing > $$log 2>&1; then \
+		echo "FAIL doubled wire capacitance passed the timing check with fill, log $$log"; exit 1; \
+	elif grep -q '^FAIL setup func slow' $$log; then \
+		echo "PASS doubled wire capacitance fails setup: $$(grep -m1 '^FAIL setup func slow' $$log)"; \
+	else \
+		echo "FAIL the timing check with fill failed on something else, log $$log"; exit 1; \
+	fi
+
+.PHONY: fill check-fill-timing check-fill-timing-run check-fill-timing-selfcheck check-fill-frozen-eco check-fill-frozen-lp
+
+# The ECO revision's and the derivative's filled layouts against their routed ones, by sign-off's
+# frozen check alone; their own configurations compare them with the frozen revision.
+define fill_frozen
+	@mkdir -p $(SIGNOFF_OUT)
+	@log=$(SIGNOFF_OUT)/$(1)_fill.log; \
+	$(SIGNOFF) run signoff/fill/$(1).toml -j 4 --only frozen $(2) --out $(SIGNOFF_OUT)/$(1)_fill > $$log 2>&1; \
+	grep -h '^PASS \|^FAIL \|^ERROR ' $$log; \
+	grep -q '^PASS  *frozen' $$log || { echo "FAIL frozen check of the filled $(1), log $$log"; exit 1; }
+endef
+
+check-fill-frozen-eco:
+	$(call fill_frozen,pyroxene_l2c_eco,-D eco=$(ECO_BUILD))
+
+check-fill-frozen-lp:
+	$(call fill_frozen,pyroxene_l2c_lp,)
+
+check-fill-timing-run:
+	$(fill_timing)
+
 # Timing in both modes and a picture of a stage's layout
 # $(1) stage, $(2) its database name, $(3) its DEF
 REPORT_INPUTS = flow/report.tcl flow/picture.tcl flow/libraries.tcl flow/corners.tcl flow/lefs.tcl flow/parasitics.tcl $(SDC_FILES)
@@ -187,26 +293,27 @@ check-antenna-selfcheck:
 # Hand-off views
 # Each corner's timing model and SPEF and each mode's SDC come from a session of their own, then the
 # LEF abstract and the netlists. The GDS is copied beside them.
-VIEWS_INPUTS = $(BUILD)/route.sha256 flow/views.tcl flow/lefs.tcl flow/parasitics.tcl $(SDC_FILES) tools/tools.mk $(PNR_SETTINGS) \
-	$(if $(LEVEL_SETTINGS),$(LEVEL_SETTINGS)/views.tcl flow/model_correct.py)
+VIEWS_INPUTS = $(BUILD)/fill.sha256 flow/views.tcl flow/settings/views.tcl flow/model_correct.py flow/lefs.tcl flow/parasitics.tcl \
+	$(SDC_FILES) tools/tools.mk $(PNR_SETTINGS)
+VIEWS_FROM = DATABASE=$(FILL_DIR)/$(DESIGN).odb SPEF=$(FILL_DIR)/filled OUT_DIR=$(BUILD)
 
 define write_views
-	@test -f $(BUILD)/route.odb -a -f $(BUILD)/final/$(DESIGN).gds || \
-		{ echo "$@: $(BUILD)/route.odb or $(BUILD)/final/$(DESIGN).gds is missing"; exit 1; }
+	@test -f $(FILL_DIR)/$(DESIGN).odb -a -f $(FILL_DIR)/$(DESIGN).gds || \
+		{ echo "$@: $(FILL_DIR)/$(DESIGN).odb or $(FILL_DIR)/$(DESIGN).gds is missing"; exit 1; }
 	$(call stage,views,$(VIEWS_INPUTS),,$(BUILD)/views/$(DESIGN).lef,\
 		rm -rf $(BUILD)/views && \
 		for corner in slow fast; do \
-			VIEW=timing CORNER=$$corner SDC=$(FUNC_SDC) OUT_DIR=$(BUILD) $(PNR_RUN) flow/views.tcl || exit 1; \
-			$(if $(LEVEL_SETTINGS),$(PYTHON_EXE) flow/model_correct.py $(BUILD)/views/$(DESIGN)_$$corner.lib \
-				$(BUILD)/logs/input_needs_$$corner.txt --report $(BUILD)/logs/input_shifts_$$corner.txt || exit 1;) \
+			VIEW=timing CORNER=$$corner SDC=$(FUNC_SDC) $(VIEWS_FROM) $(PNR_RUN) flow/views.tcl || exit 1; \
+			$(PYTHON_EXE) flow/model_correct.py $(BUILD)/views/$(DESIGN)_$$corner.lib \
+				$(BUILD)/logs/input_needs_$$corner.txt --report $(BUILD)/logs/input_shifts_$$corner.txt || exit 1; \
 		done && \
-		for sdc in $(FUNC_SDC) $(SHIFT_SDC); do VIEW=constraints SDC=$$sdc OUT_DIR=$(BUILD) $(PNR_RUN) flow/views.tcl || exit 1; done && \
-		VIEW=layout OUT_DIR=$(BUILD) $(PNR_RUN) flow/views.tcl && \
-		cp $(BUILD)/final/$(DESIGN).gds $(BUILD)/views/)
-	@$(PYTHON_EXE) checks/views.py $(BUILD)/views $(BUILD)/final/$(DESIGN).def
+		for sdc in $(FUNC_SDC) $(SHIFT_SDC); do VIEW=constraints SDC=$$sdc $(VIEWS_FROM) $(PNR_RUN) flow/views.tcl || exit 1; done && \
+		VIEW=layout $(VIEWS_FROM) $(PNR_RUN) flow/views.tcl && \
+		cp $(FILL_DIR)/$(DESIGN).gds $(FILL_DIR)/$(DESIGN).def $(BUILD)/views/)
+	@$(PYTHON_EXE) checks/views.py $(BUILD)/views $(FILL_DIR)/$(DESIGN).def
 endef
 
-views: gds
+views: fill
 	$(write_views)
 
 # The ECO revision's views come from its own routed database, and make eco must have run. Its LEF
@@ -232,7 +339,7 @@ check-timing-models-eco:
 
 # The slow model given as the fast one must fail the views check.
 check-views-selfcheck: views
-	@if $(PYTHON_EXE) checks/views.py $(BUILD)/views $(BUILD)/final/$(DESIGN).def \
+	@if $(PYTHON_EXE) checks/views.py $(BUILD)/views $(FILL_DIR)/$(DESIGN).def \
 		$(BUILD)/views/$(DESIGN)_slow.lib $(BUILD)/views/$(DESIGN)_slow.lib > $(BUILD)/logs/check_views_selfcheck.log 2>&1; then \
 		echo "FAIL the slow model given as the fast one went unnoticed, log $(BUILD)/logs/check_views_selfcheck.log"; exit 1; \
 	elif grep -q '^FAIL fast clock-to-output' $(BUILD)/logs/check_views_selfcheck.log; then \
@@ -324,17 +431,17 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_ECO = -D frozen=$(FROZEN_BUILD) -D eco=$(ECO_BUILD)
 
 # Per level: the target that builds it, make arguments, sign-off options and own checks
-LEVEL_BUILD_pyroxene_l2c = gds
-LEVEL_BUILD_pyroxene_l2c_eco = eco
-LEVEL_BUILD_pyroxene_l2c_lp = lp
+LEVEL_BUILD_pyroxene_l2c = fill
+LEVEL_BUILD_pyroxene_l2c_eco = eco-fill
+LEVEL_BUILD_pyroxene_l2c_lp = lp-fill
 LEVEL_ARGS_pyroxene_l2c_lp = LEVEL=lp
 LEVEL_SIGNOFF_pyroxene_l2c_eco = $(SIGNOFF_ECO)
 LEVEL_SIGNOFF_pyroxene_l2c_lp = -D frozen=$(FROZEN_BUILD)
-LEVEL_CHECKS_pyroxene_l2c = check-layout check-antenna sim-scan sim-reset-x views check-timing-models
-LEVEL_CHECKS_pyroxene_l2c_eco = check-eco-cells check-layout-eco check-antenna-eco sim-scan-eco sim-reset-x-eco \
-	views-eco check-timing-models-eco
-LEVEL_CHECKS_pyroxene_l2c_lp = check-design-lp check-layout check-spares check-antenna sim-scan sim-reset-x views \
-	check-timing-models
+LEVEL_CHECKS_pyroxene_l2c = check-fill-timing check-layout check-antenna sim-scan sim-reset-x views check-timing-models
+LEVEL_CHECKS_pyroxene_l2c_eco = check-fill-timing-eco check-fill-frozen-eco check-eco-cells check-layout-eco check-antenna-eco \
+	sim-scan-eco sim-reset-x-eco views-eco check-timing-models-eco
+LEVEL_CHECKS_pyroxene_l2c_lp = check-fill-timing check-fill-frozen-lp check-design-lp check-layout check-spares check-antenna \
+	sim-scan sim-reset-x views check-timing-models
 
 # $(1) level, $(2) sign-off options, $(3) log name; sorts the level by its verdict
 define signoff_level
@@ -375,33 +482,38 @@ release:
 	$(call verdicts,release)
 
 # Released levels
-# The routed DEF and the merged GDS of both released revisions must hash as release 1.0's, listed
-# in runs/release_1_0.sha256 from a build of its commit. GDS dates are left out of the hash.
-RELEASED_HASHES = runs/release_1_0.sha256
+# The routed and the filled DEF and GDS of every level must hash as release 1.2's, listed in
+# runs/release_1_2.sha256 from a build of its commit. GDS dates are left out of the hash. Release
+# 1.0's list stays as that release's record.
+RELEASED_HASHES = runs/release_1_2.sha256
 
 .PHONY: check-released check-released-selfcheck check-hashes
 
 check-released:
-	@$(MAKE) --no-print-directory gds
-	@$(MAKE) --no-print-directory eco
+	@$(MAKE) --no-print-directory fill
+	@$(MAKE) --no-print-directory eco-fill
+	@$(MAKE) --no-print-directory lp-fill
 	@$(MAKE) --no-print-directory check-hashes
 
 check-hashes:
 	@$(PYTHON_EXE) checks/layout_hash.py --check $(RELEASED_HASHES) \
-		pyroxene_l2c=$(FROZEN_BUILD)/final pyroxene_l2c_eco=$(ECO_BUILD)/final
+		pyroxene_l2c=$(FROZEN_BUILD) pyroxene_l2c_eco=$(ECO_BUILD) pyroxene_l2c_lp=$(LP_BUILD)
 
-# A copy of the frozen DEF with one cell moved by a site must fail.
+# A copy of the frozen revision's filled DEF with one fill shape moved by a micron must fail, while
+# its routed files still pass.
 check-released-selfcheck:
-	@test -f $(FROZEN_BUILD)/final/$(DESIGN).def || { echo "$@: $(FROZEN_BUILD)/final/$(DESIGN).def is missing"; exit 1; }
-	@mkdir -p $(FROZEN_BUILD)/released_selfcheck
-	@awk '!done && $$1 == "-" && / PLACED \( / { for (field = 1; field < NF; field++) if ($$field == "PLACED") { $$(field + 2) += 480; done = 1; break } } \
-		{ print }' $(FROZEN_BUILD)/final/$(DESIGN).def > $(FROZEN_BUILD)/released_selfcheck/$(DESIGN).def
-	@cp $(FROZEN_BUILD)/final/$(DESIGN).gds $(FROZEN_BUILD)/released_selfcheck/
+	@test -f $(FROZEN_BUILD)/filled/$(DESIGN).def || { echo "$@: $(FROZEN_BUILD)/filled/$(DESIGN).def is missing"; exit 1; }
+	@rm -rf $(FROZEN_BUILD)/released_selfcheck && mkdir -p $(FROZEN_BUILD)/released_selfcheck/filled
+	@ln -s $$(realpath $(FROZEN_BUILD)/final) $(FROZEN_BUILD)/released_selfcheck/final
+	@awk '!done && $$1 == "-" && $$2 == "LAYER" && $$4 == "RECT" { $$6 += 1000; $$10 += 1000; done = 1 } { print }' \
+		$(FROZEN_BUILD)/filled/$(DESIGN).def > $(FROZEN_BUILD)/released_selfcheck/filled/$(DESIGN).def
+	@cp $(FROZEN_BUILD)/filled/$(DESIGN).gds $(FROZEN_BUILD)/released_selfcheck/filled/
 	@log=$(FROZEN_BUILD)/released_selfcheck/check.log; \
 	if $(PYTHON_EXE) checks/layout_hash.py --check $(RELEASED_HASHES) pyroxene_l2c=$(FROZEN_BUILD)/released_selfcheck > $$log 2>&1; then \
-		echo "FAIL a moved cell in the frozen DEF went unnoticed, log $$log"; exit 1; \
-	elif grep -q '^FAIL pyroxene_l2c pyroxene_l2c.def .* differs from the released' $$log && grep -q '^PASS pyroxene_l2c pyroxene_l2c.gds' $$log; then \
-		echo "PASS a moved cell in the frozen DEF is caught"; \
+		echo "FAIL a moved fill shape in the filled DEF went unnoticed, log $$log"; exit 1; \
+	elif grep -q '^FAIL pyroxene_l2c filled/pyroxene_l2c.def .* differs from the released' $$log && \
+		grep -q '^PASS pyroxene_l2c final/pyroxene_l2c.def' $$log && grep -q '^PASS pyroxene_l2c filled/pyroxene_l2c.gds' $$log; then \
+		echo "PASS a moved fill shape in the filled DEF is caught"; \
 	else \
 		echo "FAIL the hash check failed on something else, log $$log"; exit 1; \
 	fi
@@ -493,11 +605,12 @@ equiv-selfcheck: route
 # Sign-off's function checks of the three levels and the testbench runs go in the background beside
 # the flows. The frozen revision and the low-power derivative are laid out side by side. The early
 # sign-off and the floorplan check of each placed layout run beside its clock tree and routing. On
-# a routed layout, sign-off's layout, slack and constraint checks and the equivalence proof run
-# beside the scan and reset runs, and the frozen one is followed by the ECO revision's flow, whose
-# routed layout gets the same checks, with its early sign-off, its equivalence proof, scan and reset
-# runs and cell count. The released layouts are then compared with release 1.0's hashes. Each part
-# writes its log to build/ci_logs, and any part that fails, or is not reached, fails the target.
+# a routed layout, sign-off's layout, slack and constraint checks, the equivalence proof and the fill
+# stage with its timing check run beside the scan and reset runs, and the frozen one is followed by
+# the ECO revision's flow, whose routed layout gets the same checks, with its early sign-off, its
+# equivalence proof, scan and reset runs and cell count. Once every level is filled, the routed and
+# filled layouts are compared with release 1.2's hashes. Each part writes its log to build/ci_logs,
+# and any part that fails, or is not reached, fails the target.
 CI_LOGS = build/ci_logs
 CI_FUNCTION = lock,design,bench,coverage,mutants
 
@@ -521,7 +634,7 @@ ci:
 	  part function $(SIGNOFF) run signoff/$(DESIGN).toml -j 4 --only $(CI_FUNCTION); verdict function; \
 	  part function-eco $(SIGNOFF) run signoff/$(DESIGN)_eco.toml -j 4 --only $(CI_FUNCTION) $(SIGNOFF_ECO); verdict function-eco; \
 	  part function-lp $(SIGNOFF) run signoff/pyroxene_l2c_lp.toml -j 4 --only $(CI_FUNCTION); verdict function-lp; } & \
-	{ part bench $$make check-design-eco check-design-eco-selfcheck check-verdicts-selfcheck sim sim-original sim-eco sim-eco-all; \
+	{ part bench $$make check-design-eco check-design-eco-selfcheck check-verdicts-selfcheck sim sim-original sim-eco sim-eco-all sim-lru-selfcheck; \
 	  part bench-lp $$make check-design-lp check-design-lp-selfcheck sim-lp sim-lp-all; } & \
 	{ part place-lp $$make place LEVEL=lp && \
 	  { part early-lp $$make early LEVEL=lp & \
@@ -529,6 +642,7 @@ ci:
 	    part route-lp $$make route LEVEL=lp && \
 	    { part check-route-lp $$make check-route LEVEL=lp & \
 	      part equiv-lp $$make equiv LEVEL=lp & \
+	      part fill-lp $$make fill check-fill-timing LEVEL=lp & \
 	      part gate-lp $$make sim-scan sim-reset-x LEVEL=lp; \
 	      part spares-lp $$make check-spares LEVEL=lp; wait; }; wait; }; } & \
 	part synth $$make synth && part place $$make place && \
@@ -537,17 +651,19 @@ ci:
 	  part route $$make route && \
 	  { part check-route $$make check-route & \
 	    part equiv $$make equiv & \
+	    part fill $$make fill check-fill-timing check-fill-timing-selfcheck & \
 	    part gate $$make sim-scan sim-reset-x sim-scan-selfcheck sim-reset-x-selfcheck; \
 	    part eco $$make eco && \
 	    { part check-route-eco $$make check-route-eco & \
 	      part early-eco $$make early-eco & \
+	      part fill-eco $$make eco-fill check-fill-timing-eco & \
 	      part eco-equiv $$make eco-equiv; \
-	      part eco-checks $$make sim-scan-eco sim-reset-x-eco check-eco-cells; \
-	      part released $$make gds check-hashes check-released-selfcheck; }; }; }; \
+	      part eco-checks $$make sim-scan-eco sim-reset-x-eco check-eco-cells; wait; }; wait; }; }; \
 	wait; \
+	part released $$make check-hashes check-released-selfcheck; \
 	expected="lp-rtl eco-synth function function-eco function-lp bench bench-lp place-lp early-lp check-floorplan-lp \
-		route-lp check-route-lp equiv-lp gate-lp spares-lp synth place early check-floorplan route check-route equiv gate \
-		eco check-route-eco early-eco eco-equiv eco-checks released"; \
+		route-lp check-route-lp equiv-lp fill-lp gate-lp spares-lp synth place early check-floorplan route check-route equiv \
+		fill gate eco check-route-eco early-eco fill-eco eco-equiv eco-checks released"; \
 	failed=""; \
 	for name in $$expected; do \
 		grep -q "^$$name 0 " $(CI_LOGS)/parts.txt || failed="$$failed $$name"; \

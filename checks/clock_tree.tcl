@@ -1,5 +1,5 @@
 # Clock skew, insertion delay and the SRAMs' lead on a routed DEF, at one corner
-# Runs in openroad: DEF, SDC and CORNER (slow or fast) from the environment, exits 1 on any miss.
+# Runs in openroad: DEF, SDC, CORNER (slow or fast) and optionally SPEF from the environment, exits 1 on any miss.
 source flow/lefs.tcl
 set corner $::env(CORNER)
 set voltage [dict get {slow 1p08V_125C fast 1p32V_m40C} $corner]
@@ -13,13 +13,18 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source flow/parasitics.tcl
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
-# Extraction reaches the timer only through a SPEF file, scaled to the corner.
-set spef [file join [file dirname $::env(DEF)] clock_tree.spef]
-write_spef $spef
-scale_spef $spef $spef.$corner [dict get $corner_capacitance $corner]
-read_spef $spef.$corner
+# Extraction reaches the timer only through a SPEF file, scaled to the corner. A filled layout
+# comes with its own, in which extraction saw the fill (SPEF, already scaled).
+if {[info exists ::env(SPEF)]} {
+    read_spef $::env(SPEF)
+} else {
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+    set spef [file join [file dirname $::env(DEF)] clock_tree.spef]
+    write_spef $spef
+    scale_spef $spef $spef.$corner [dict get $corner_capacitance $corner]
+    read_spef $spef.$corner
+}
 
 set failures 0
 proc check {ok message} {

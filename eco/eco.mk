@@ -5,13 +5,21 @@ ifndef FROZEN_BUILD
 FROZEN_BUILD := $(BUILD)
 endif
 ECO_BUILD ?= $(FROZEN_BUILD)_eco
-ECO_TARGETS = eco eco-synth eco-cones eco-place eco-route eco-gds eco-report eco-clocks eco-equiv eco-equiv-selfcheck eco-scan
+ECO_TARGETS = eco eco-synth eco-cones eco-place eco-route eco-gds eco-report eco-clocks eco-equiv eco-equiv-selfcheck eco-scan \
+	eco-fill check-fill-timing-eco
 
 .PHONY: $(ECO_TARGETS) eco-frozen
 
 $(ECO_TARGETS): override BUILD = $(ECO_BUILD)
 
 eco: eco-gds eco-report eco-clocks
+
+# Fill after the ECO route, and its timing, as for the frozen revision
+eco-fill: eco-gds
+	$(fill_stage)
+
+check-fill-timing-eco: eco-fill
+	$(fill_timing)
 
 # Frozen routed database and DEF, as make builds them
 eco-frozen:

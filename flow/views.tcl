@@ -1,8 +1,8 @@
 # Hand-off views of the routed layout, one kind per session
 # VIEW=timing writes the Liberty model and the SPEF of one CORNER, VIEW=constraints the SDC of one
-# MODE, and VIEW=layout the LEF abstract and the netlists.
+# MODE, and VIEW=layout the LEF abstract and the netlists, from DATABASE and the extraction in SPEF.
 source flow/lefs.tcl
-if {[info exists ::env(LEVEL_SETTINGS)]} { source $::env(LEVEL_SETTINGS)/views.tcl }
+source flow/settings/views.tcl
 set view $::env(VIEW)
 set views $::env(OUT_DIR)/views
 file mkdir $views
@@ -17,7 +17,7 @@ read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_${corner}_${voltage}.lib
 foreach size $sram_sizes {
     read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_${corner}_${sram_voltage}.lib
 }
-read_db $::env(OUT_DIR)/route.odb
+read_db $::env(DATABASE)
 source flow/parasitics.tcl
 set design [[ord::get_db_block] getName]
 
@@ -44,11 +44,8 @@ if {$view eq "constraints"} {
 }
 
 # Parasitics of the corner
-# Extraction gives typical wires, scaled to the corner as sign-off reads them.
-extract_parasitics -ext_model_file $env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-write_spef $views/${design}_$corner.typical.spef
-scale_spef $views/${design}_$corner.typical.spef $views/${design}_$corner.spef [dict get $corner_capacitance $corner]
-file delete $views/${design}_$corner.typical.spef
+# The fill stage's extraction, which sees the fill, scaled to the corner as sign-off reads them
+file copy -force $::env(SPEF).$corner.spef $views/${design}_$corner.spef
 read_spef $views/${design}_$corner.spef
 
 # Timing model
@@ -79,7 +76,7 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $views/${d
 # and with no uncertainty, so its needs compare directly with the model's setup and hold arcs.
 # Clock crossings and paths to outputs are left out, as the arcs leave them out. Note that the timer
 # gives a driving cell's delay above that into no load, and the correction counts it the same way.
-if {[info exists input_arc_driver]} {
+if {$input_arc_driver ne ""} {
     set core_inputs [get_ports -filter "direction == input" {cpu*_req_* cpu*_inv_ack mc_*}]
     set fab_inputs [get_ports -filter "direction == input" {ahb_* ptw_req_in* pte_rsp_in*}]
     set_clock_uncertainty 0.0 [all_clocks]

@@ -1,11 +1,15 @@
 # Low-power derivative
 # make lp patches its RTL copy (lp-rtl) and builds it through the shared stages with LEVEL=lp, so
 # its layout lands in build/pyroxene_l2c_lp.
-.PHONY: lp check-design-lp check-design-lp-selfcheck
+.PHONY: lp lp-fill check-design-lp check-design-lp-selfcheck
 
 lp:
 	@$(MAKE) --no-print-directory lp-rtl
 	@$(MAKE) --no-print-directory gds LEVEL=lp
+
+lp-fill:
+	@$(MAKE) --no-print-directory lp
+	@$(MAKE) --no-print-directory fill LEVEL=lp
 
 # Its design file and early-release runs are the ECO revision's but for the RTL copy. The self-check
 # changes the workload's seed in a copy, which must fail.

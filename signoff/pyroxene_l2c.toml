@@ -1,10 +1,18 @@
 include = "signoff/pyroxene_l2c.limits.toml"
 design = "design.json"
 
+# The filled layout ships. The fill stage adds fill to the routed layout and changes nothing else.
 [files]
 synth = "build/pyroxene_l2c/synth/pyroxene_l2c.v"
-def = "build/pyroxene_l2c/final/pyroxene_l2c.def"
-gds = "build/pyroxene_l2c/final/pyroxene_l2c.gds"
+def = "build/pyroxene_l2c/filled/pyroxene_l2c.def"
+gds = "build/pyroxene_l2c/filled/pyroxene_l2c.gds"
+
+[frozen]
+start = "build/pyroxene_l2c/final/pyroxene_l2c.def"
+keep = ["clock_tree", "placement", "ports", "pins", "pin_order", "outline"]
+
+[decks]
+density = true
 
 [[mode]]
 name = "func"

@@ -8,8 +8,11 @@ eco = "build/pyroxene_l2c_eco"
 
 [files]
 synth = "$eco/synth/pyroxene_l2c.v"
-def = "$eco/final/pyroxene_l2c.def"
-gds = "$eco/final/pyroxene_l2c.gds"
+def = "$eco/filled/pyroxene_l2c.def"
+gds = "$eco/filled/pyroxene_l2c.gds"
+
+[decks]
+density = true
 
 [[mode]]
 name = "func"

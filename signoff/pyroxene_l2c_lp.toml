@@ -7,8 +7,11 @@ frozen = "build/pyroxene_l2c"
 
 [files]
 synth = "build/pyroxene_l2c_lp/synth/pyroxene_l2c.v"
-def = "build/pyroxene_l2c_lp/final/pyroxene_l2c.def"
-gds = "build/pyroxene_l2c_lp/final/pyroxene_l2c.gds"
+def = "build/pyroxene_l2c_lp/filled/pyroxene_l2c.def"
+gds = "build/pyroxene_l2c_lp/filled/pyroxene_l2c.gds"
+
+[decks]
+density = true
 
 [[mode]]
 name = "func"

@@ -1,4 +1,4 @@
-# Views settings of the low-power derivative
+# Views settings
 
 # Input arcs against the budget's driver
 # The model lumps each input's routed wire into its pin load, and a chip times its driver into that
