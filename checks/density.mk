@@ -1,9 +1,9 @@
-# Layer density of the final GDS against the kit's density deck
+# Layer density of the filled GDS against the kit's density deck
 DESIGN ?= pyroxene_l2c
 BUILD ?= build/$(DESIGN)
 PYTHON_EXE ?= python3
 
-DENSITY_GDS ?= $(BUILD)/final/$(DESIGN).gds
+DENSITY_GDS ?= $(BUILD)/filled/$(DESIGN).gds
 DENSITY_DIR ?= $(BUILD)/density
 DENSITY_THREADS ?= 4
 

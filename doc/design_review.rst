@@ -292,3 +292,63 @@ it.
        (the slow model as the fast one fails); the released models fail it
        at 229 input checks, the derivative's corrected models pass
      - closed for the derivative; the released models stay as released
+
+Metal fill
+----------
+
+Rows F1 to F4 are findings on the plan for the metal fill of all three levels
+(release 1.2), made before the fill stage was written. Run f01 is the trial on
+the frozen layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 30 24 8
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - F1. Filling to the windows does not meet the global minimum of 35%:
+       the SRAMs take no fill on Metal1 to Metal4, so the rest of the block
+       must reach about 34% on Metal2, which needs fill near the least
+       spacing over most of the core.
+     - medium
+     - The spacing plan was set from measured trials, not from the rules'
+       least spacing (f01): fill at the least space between fill shapes,
+       with wider keep-outs only where timing and limits need them. Activ,
+       Metal2 and Metal3 stay under 35% over the block after the attempts
+       A3, E and F, and are listed with their figures and the die's share.
+     - run f01 (density by the kit's deck and capacitance by class for each
+       trial); sign-off's density check on every level
+     - open for AFil.g, M2.j and M3.j, as listed in ``tb/pending``
+   * - F2. Fill breaks electrical limits that name no path: the route stage
+       holds loads only 10% under their limits.
+     - high
+     - The keep-out query takes every net that breaks a slew or capacitance
+       limit with 20% more wire capacitance (52 on the frozen layout) and
+       keeps fill 2.0 um from it on its layer and the layers next to it. The
+       check with fill includes slew, capacitance, fanout and clock-pin slew.
+     - f01 trials D (``u_pt.rsp_stage2_q[61]`` at 0.30 pF) and E; ``make
+       check-fill-timing`` on every level
+     - closed
+   * - F3. The ECO revision's own logic was repaired without fill, and its
+       long new paths could go negative once filled.
+     - high
+     - Fill is laid once, after the ECO route, with the keep-outs found on
+       the ECO layout's own extraction. Timed with its fill, the ECO revision
+       meets setup by 0.133 ns and hold by 0.076 ns, so neither released
+       revision needed a repair, and the ECO stays at 188 cells.
+     - ``make check-fill-timing-eco``; ``make check-eco-cells``
+     - closed
+   * - F4. The hashes covered the routed files, not the filled ones that
+       ship.
+     - medium
+     - ``runs/release_1_2.sha256`` holds the routed and the filled DEF and GDS
+       of every level, read by ``make check-released`` and CI. Each level's
+       filled layout is held to its routed one by sign-off's frozen check.
+     - ``make check-released-selfcheck`` (a fill shape moved by 1 um in a
+       copy of the filled DEF fails); the frozen check in the frozen
+       revision's sign-off and ``make check-fill-frozen-eco``,
+       ``check-fill-frozen-lp``
+     - closed
