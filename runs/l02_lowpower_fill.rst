@@ -1,0 +1,59 @@
+l02: metal fill of the low-power derivative
+===========================================
+
+The derivative (l01, a3) was filled by ``make lp-fill`` with the plan of run
+f01, on its own unfilled extraction, and timed with ``make check-fill-timing
+LEVEL=lp``. Its routed layout is release 1.1's (the DEF hashes as before).
+
+========= ================================== ========= ======= ============ ===========
+Attempt   Keep-outs                          Setup     Hold    core_clk     Electrical
+                                             (ns)      (ns)    skew (ns)    misses
+========= ================================== ========= ======= ============ ===========
+unfilled  --                                 +0.291    +0.094  0.285        0
+b1        f01's plan: clock 2.0 um, nets      +0.326    +0.090  0.299        1
+          near a limit at +20%
+b2        clock 3.0 um, nets near a limit at  +0.326    +0.090  0.299        0
+          +40%
+b3        clock 2.0 um, nets near a limit at  +0.326    +0.090  0.298        0
+          +40% (shipped)
+========= ================================== ========= ======= ============ ===========
+
+Setup is at the slow corner in the functional mode (+0.532 ns in shift mode
+for b3), hold the least over three corners and both modes. The unfilled row is
+sign-off's figure of release 1.1, and the skew there is the project's clock
+check on the unfilled extraction. On the unfilled extraction the timing check
+itself reads +0.337 ns of setup on this layout, 0.046 ns above sign-off's
++0.291 ns, where on the frozen revision the two agree to the picosecond. The
+cause was not found. Fill costs the derivative 0.011 ns by the check, so its
+setup with fill is taken as about +0.28 ns.
+
+b1 put one buffer output over its limit::
+
+    load_slew64289/X                        0.30    0.33   -0.03 (VIOLATED)
+
+That net carried less than 0.25 pF unfilled, so it was not among the 21 nets
+that break a limit with 20% more wire capacitance. At 40% the query names 205
+nets, and none breaks a limit with fill. The skew rose by 0.013 to 0.014 ns
+in every attempt, and a wider keep-out beside the clock nets (b2) did not lower
+it: the latest and earliest flops both moved later by about 0.05 ns, on gated
+branches. The derivative's tree keeps 0.002 ns of its 0.30 ns bound, the least
+of the three levels, and its SRAM lead stays at 0.242 to 0.723 ns.
+
+Fill in b3 adds 4.0% to all signal nets, 3.1% to the 4,888 clock nets and 2.1%
+to the nets of the 100 worst paths. Density by the kit's deck:
+
+============ ========= ========== =============================================
+Rule         Limit     b3         Attempts b1 and b2 (the fill script's measure)
+============ ========= ========== =============================================
+AFil.g       35%       34.03%     the same Activ fill
+M2.j         35%       34.25%     35.3%, 33.8%
+M3.j         35%       34.62%     35.4%, 34.6%
+M4.j         35%       33.90%     35.9%, 33.1%
+M5.j         35%       36.81%     39.8%, 38.4%
+windows      25%       27.11%     28.1%, 26.0% least
+============ ========= ========== =============================================
+
+The fill script's own measure reads up to 2 points above the deck over the
+block, so b1's Metal4 may have met 35%. It also broke a limit, so Activ,
+Metal2, Metal3 and Metal4 stay listed for the derivative with the die's share
+in the integration notes. b1 and b2 were not run through the deck.
