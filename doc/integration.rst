@@ -275,57 +275,103 @@ none wider than 5 um in either GDS (r14c, e03).
 Metal density and fill
 ----------------------
 
-The block's GDS carries no metal fill. The route stage places filler cells
-only, and the LEF obstructs every layer from Metal1 to TopMetal2 over the
-whole outline, so a chip fill tool that follows the LEF leaves the block
-empty. ``make report-density`` runs the kit's density deck on the block's GDS
-as the chip sees it, with the outline as the area (5,613,578 um2) and the
-deck's 800 um windows at a 400 um step (28 windows). Both released revisions
-give the same figures within 0.03 points, and the table gives the frozen
-revision's.
+Every level ships filled. The fill stage (``make fill``, ``make eco-fill``,
+``make lp-fill``) runs after the level's last routing stage and adds floating
+fill to the routed layout without touching a cell, wire, via or pin; sign-off's
+frozen check holds each filled layout to its routed one. The filled DEF
+carries the metal fill in its FILLS section, and the GDS carries the same
+shapes on the kit's filler datatype (22) in the top cell, with Activ fill
+besides.
 
-============ ============== ============================= ===========================
-Rule         Layer          Limit                         Block (r14c)
-============ ============== ============================= ===========================
-AFil.g       Activ          at least 35% over the area    30.7%
-GFil.g       GatPoly        at least 15% over the area    18.8%, met
-M1.j         Metal1         at least 35% over the area    29.1%
-M2.j to M5.j Metal2 to 5    at least 35% over the area    18.6%, 24.7%, 22.0%, 17.4%
-M1Fil.h      Metal1         at least 25% in every window  26.4% worst, met
-M2Fil.h      Metal2         at least 25% in every window  14.9% worst, 28 windows under
-M3Fil.h      Metal3         at least 25% in every window  20.0% worst, 11 windows under
-M4Fil.h      Metal4         at least 25% in every window  17.4% worst, 21 windows under
-M5Fil.h      Metal5         at least 25% in every window  11.3% worst, 26 windows under
-TM1.c, TM2.c TopMetal1, 2   at least 25% over the area    10.4%, 10.7%
-============ ============== ============================= ===========================
+================ ========================================================================
+Layer            Fill
+================ ========================================================================
+Metal1 to Metal5 the kit's 5 x 2 um shape along the routing direction, 0.6 um apart,
+                 then 2 um and 1 um squares in what it leaves; 0.42 um from any metal,
+                 wider beside named nets (below); none over the SRAMs on Metal1 to Metal4
+TopMetal1, 2     5 x 10 um at 3 um, 3 um from the supply straps
+Activ            3.4 um squares at 1.6 um where no cell lies: the margin ring and the
+                 SRAMs' surroundings
+GatPoly          none; the block holds 18.8% against the 15% minimum
+================ ========================================================================
 
-The derivative's GDS (a3) gives the same picture: the same rules fail, with
-worst windows of 14.9% on Metal2 (28 windows under), 18.4% on Metal3 (12),
-17.2% on Metal4 (21) and 10.7% on Metal5 (25), and 18.4% to 29.1% over the
-area on Metal1 to Metal5.
+Fill keeps 2.0 um from clock nets, from the nets of paths with less than 0.4 ns
+of setup slack and from nets near a slew or capacitance limit, and 1.0 um from
+the nets of paths under 0.8 ns, on the net's own layer and on the layers next
+to it. The nets are found on each level's own unfilled extraction; the
+derivative keeps fill from nets within 1/1.4 of a limit instead of 1/1.2. The
+trials behind these values are in run f01. Fill keeps 1 um inside the outline.
 
-Every maximum rule is met, and no plate is wide enough to need slits. The
-global rules count over the whole die, so the rest of the chip can make up
-part of them, but an 800 um window that lies inside the block sees only the
-block's metal, so the window rules on Metal2 to Metal5 fail over the block
-whatever the rest of the die holds. Fill over the block must be added from its
-real geometry, up to 10.1 points on Metal2 (64,807 um2 in the worst window) and
-13.7 points on Metal5, and on Metal2 it must come within about 1 um of the
-wires to reach 25% in the worst window. TopMetal1 and TopMetal2 carry only the
-supply grid, so fill there does not touch the timing.
+Density by the kit's deck over the block alone:
 
-The block's timing does not allow for that fill. With every wire's
-capacitance raised by one factor, the timer of the layout flow reads the
-frozen revision's setup slack falling to zero at +2.5% (about +4% with the
-difference to sign-off's timer), after which long nets driven by small cells
-(``u_bank1.s4_fill_q`` to ``u_err.single_q[18]``) lose about 0.055 ns per
-percent. Hold barely moves. From the geometry and the kit's extraction rules,
-fill at the kit's least spacing would add roughly 3% to 11% to the block's
-wire capacitance, and 13% to 19% to the long nets of that path. This is an
-estimate: no filled layout was extracted. The block must therefore be filled
-in its own flow on Metal2 to Metal5 (TopMetal1 and TopMetal2 with it), then
-extracted, timed and repaired, before the chip's fill is run. This is open for
-every level, and until then the chip's fill must keep out of the block.
+============ ============ ============================== ============== ============== ==============
+Rule         Layer        Limit                          Frozen         ECO            Derivative
+============ ============ ============================== ============== ============== ==============
+AFil.g       Activ        at least 35% over the area     33.96%         33.96%         34.03%
+GFil.g       GatPoly      at least 15% over the area     18.8%          18.8%          18.9%
+M1.j         Metal1       at least 35% over the area     42.30%         42.30%         42.09%
+M2.j         Metal2       at least 35% over the area     34.42%         34.41%         34.25%
+M3.j         Metal3       at least 35% over the area     34.49%         34.45%         34.62%
+M4.j         Metal4       at least 35% over the area     35.77%         35.67%         33.90%
+M5.j         Metal5       at least 35% over the area     37.62%         37.59%         36.81%
+MnFil.h      Metal1 to 5  at least 25% in every window   28.09% least   28.05% least   27.11% least
+TM1.c, TM2.c TopMetal1, 2 at least 25% over the area     40.07%, 43.20% 40.07%, 43.20% 40.07%, 43.20%
+============ ============ ============================== ============== ============== ==============
+
+Every window rule and every maximum is met on every level. Activ, Metal2 and
+Metal3 stay under their global minimum on every level, and Metal4 on the
+derivative. The SRAMs take no fill on Metal1 to Metal4, Activ fill fits only
+where no cell lies, and the keep-outs that hold the timing leave the rest
+(runs f01 and l02, three attempts each). The global rules
+count over the whole die, so the rest of the die must carry more than 35% to
+make the die's figure. Over its own area it must add, above 35%:
+
+============ ============== ============== ==============
+Layer        Frozen         ECO            Derivative
+============ ============== ============== ==============
+Activ        58,381 um2     58,381 um2     54,452 um2
+Metal2       32,559 um2     33,120 um2     42,102 um2
+Metal3       28,629 um2     30,875 um2     21,332 um2
+Metal4       met            met            61,749 um2
+============ ============== ============== ==============
+
+For a 25 mm2 die, for example, the remaining 19.4 mm2 must reach about 35.3%
+Activ, 35.2% on Metal2 and Metal3, and with the derivative 35.3% on Metal4.
+
+The abstract still obstructs every layer from Metal1 to TopMetal2 over the
+whole outline, so the chip's fill must stay out of the block, which is filled
+already. Chip metal beside the outline keeps its usual spacing to the block's
+edge, where the block's fill keeps 1 um inside.
+
+Timing with fill
+~~~~~~~~~~~~~~~~
+
+Sign-off extracts the block with OpenROAD, whose extraction skips the fill in
+the DEF: with a million fill shapes read in, the frozen layout's wire
+capacitance stays 1,712.43 pF, equal to the unfilled layout's (run f01).
+Sign-off's timing, electrical and clock checks therefore read the block
+without its fill, and ``make check-fill-timing`` stands in for that part. It
+extracts the filled layout with every fill shape as grounded metal, which
+reads more coupling than floating fill has, and checks setup at the slow
+corner, hold at all three corners, slew, capacitance, fanout and the
+clock-pin slew in both modes, and the clock tree's own bounds at the slow and
+fast corners. Its self-check doubles the capacitance and must fail. The SPEF
+files of the views are this filled extraction.
+
+============================= ================ ================ ================
+With fill                     Frozen           ECO              Derivative
+============================= ================ ================ ================
+setup, functional, slow       +0.134 ns        +0.133 ns        +0.326 ns
+setup, shift, slow            +1.375 ns        +1.410 ns        +0.532 ns
+hold, least over corners      +0.091 ns        +0.076 ns        +0.090 ns
+slew, capacitance, fanout     no pin over      no pin over      no pin over
+clock-pin slew, typical       59.1 ps          59.4 ps          59.5 ps
+core_clk skew, slow and fast  0.260, 0.126 ns  0.261, 0.127 ns  0.298, 0.201 ns
+SRAM lead, slow               0.425-0.504 ns   0.417-0.506 ns   0.242-0.723 ns
+============================= ================ ================ ================
+
+Without fill the same check reads +0.165 ns of setup on the frozen revision,
+as sign-off does. The derivative's skew comes closest to its 0.30 ns bound.
 
 Clocks and timing
 -----------------

@@ -1014,3 +1014,31 @@ most of it. Nothing was padded and nothing was cut. The outline is derived from
 the measured area (see Floorplan), and at RTL freeze it became a limit of both
 revisions: a die of at most 5,620,000 um2, which the 2,894.88 x 1,939.14 um die
 meets.
+
+Metal fill
+----------
+
+Every level is filled in its own flow after its last routing stage, and the
+filled layout is what ships and what sign-off reads. The fill stage adds only
+floating fill: the routed DEF gains a FILLS section and the GDS the same shapes
+on the kit's filler datatype, with Activ fill where no cell lies. Metal fill
+follows the kit's rules (5 x 2 um shapes, 0.42 um from metal, at most 5 um
+wide), laid at the least space between fill shapes and completed with 2 um and
+1 um squares, because the kit's global minimum of 35% needs nearly all the room
+there is. The SRAMs take none on Metal1 to Metal4.
+
+Fill raises the capacitance of every wire by 4% to 5% on average, and much more
+on long nets driven by small cells. The spacing plan therefore keeps fill 2.0 um
+from clock nets, from the nets of paths with less than 0.4 ns of setup slack
+and from nets near a slew or capacitance limit, and 1.0 um from the nets of
+paths under 0.8 ns, on their own layer and on the layers next to it, since most
+of the added capacitance comes from above and below. The trials that set these
+values are in run f01, the derivative's in run l02. With this fill the frozen
+and ECO revisions keep their routed layouts, with +0.134 and +0.133 ns of setup,
+and no level needed a repair.
+
+Sign-off extracts without the fill, so ``make check-fill-timing`` times each
+filled layout on its own extraction with the fill as grounded metal. Every
+window rule and maximum is met. Activ, Metal2 and Metal3 stay a little under
+35% over the block on every level, and Metal4 on the derivative; the rest of the
+die must make up the difference, as the integration notes give it.

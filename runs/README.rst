@@ -46,7 +46,15 @@ Run                     Stage  WNS (ns) TNS (ns) Hold (ns) Overflow DRC   Area (
   (a2)
 ``l01_lowpower``        route  0.067    0        0.061     no       0     1,707,601
   (a3)
+``f01_fill_trial``      fill   0.134    0        0.091     --       --    1,703,743
+  (F, on r14c)
+``l02_lowpower_fill``   fill   0.326    0        0.090     --       --    1,707,601
+  (b3, on a3)
 ======================= ====== ======== ======== ========= ======== ===== ==========
+
+The fill rows are the timing check with fill (``make check-fill-timing``) on the
+extraction that sees the fill as grounded metal, with the flow platform's
+Liberty as sign-off reads it.
 
 Sign-off read the routed layouts at -0.633 ns (r05), -0.541 ns (r06),
 -1.222 ns (r07a), -0.441 ns (r08), +0.250 ns (r11a), +0.194 ns (r12) and
@@ -68,7 +76,7 @@ Columns
 
 - Run: the record's file name.
 - Stage: the last stage that finished (synth, floorplan, place, cts, groute for
-  the global route, route).
+  the global route, route, fill).
 - WNS and TNS: setup, in ns, over all path groups.
 - Hold: worst hold slack in ns.
 - Overflow: global placement overflow, or from routing on whether the global
