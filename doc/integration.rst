@@ -202,37 +202,32 @@ and a pessimistic one only costs margin, so it gets under a third of the setup
 margin (0.165 ns). ``make check-timing-models-selfcheck`` gives the slow model
 as the fast one, which must fail.
 
-================= ======= ===================== ===================== ========
-Level             Corner  Inputs, setup         Inputs, hold          Checks
-                          (model minus flat)    (model minus flat)    failing
-================= ======= ===================== ===================== ========
-frozen (r14c)     slow    down to -0.161 ns     up to +0.126 ns       137
-frozen (r14c)     fast    down to -0.063 ns     up to +0.048 ns       92
-ECO (e03)         slow    down to -0.161 ns     up to +0.126 ns       137
-ECO (e03)         fast    down to -0.063 ns     up to +0.048 ns       92
-================= ======= ===================== ===================== ========
-
-In both released revisions every output agrees with flat timing within 6 ps,
-but the released models fail at 229 input checks, nearly all on
-``pte_rsp_in`` and six on ``ahb_haddr``, ``cpu3_inv_ack`` and
-``mc_rd_ready``. The model lumps an input's routed wire into its pin
-capacitance, and a chip that drives a long wire such as ``pte_rsp_in[45]``
-(0.385 pF) into that lump reads it 0.2 ns slower than into the routed wire, so
-setup is pessimistic and hold optimistic, by up to 0.126 ns at the slow
-corner. The chip must time the released revisions' inputs ``pte_rsp_in``,
-``ahb_haddr``, ``cpu3_inv_ack`` and ``mc_rd_ready`` from the netlist and
-SPEF, or keep 0.13 ns of hold margin there. The released models stay as
-released.
-
-The derivative's timing view also times every functional input from an
+Every level's timing view now also times each functional input from an
 ``sg13g2_buf_4`` into its routed wire, and ``flow/model_correct.py`` moves each
 input's setup and hold arcs by the difference to what the model gives with the
-same driver into the lumped load. Its models pass the comparison at both
-corners: inputs within +0.000 and -0.003 ns, outputs within +0.002 and
--0.007 ns (release 1.1's run). The correction holds for that driver only, so a
-chip that drives an input of the derivative with a very different cell times
-that input from the netlist and SPEF. Its LEF equals release 1.0's but for the
-antenna lines.
+same driver into the lumped load. The model by itself lumps an input's routed
+wire into its pin capacitance, and a chip that drives a long wire such as
+``pte_rsp_in[45]`` (0.385 pF) into that lump reads it 0.2 ns slower than into
+the routed wire. Release 1.0's models, written without that correction, failed
+the comparison at 229 input checks (hold up to 0.126 ns optimistic at
+``pte_rsp_in``); release 1.2's views, written from the filled layouts with the
+correction, pass on every level:
+
+================= ======= ============================ ============================
+Level             Corner  Inputs (model minus flat)    Outputs (model minus flat)
+================= ======= ============================ ============================
+frozen            slow    +0.000 to -0.012 ns          +0.003 to -0.006 ns
+frozen            fast    +0.000 to -0.005 ns          +0.001 to -0.002 ns
+ECO               slow    +0.000 to -0.012 ns          +0.003 to -0.006 ns
+ECO               fast    +0.000 to -0.005 ns          +0.001 to -0.002 ns
+================= ======= ============================ ============================
+
+The derivative's models passed at release 1.1 with inputs within +0.000 and
+-0.003 ns and outputs within +0.002 and -0.007 ns, and are written the same
+way from its filled layout. The correction holds for that driver only, so a
+chip that drives an input with a very different cell times that input from
+the netlist and SPEF. The ECO revision's and the derivative's LEF equal
+release 1.0's but for the antenna lines.
 
 Outline and pins
 ----------------
