@@ -175,9 +175,18 @@ def fill_layer(job):
                 shapes.append(box.transformed(array_member))
         remaining = left
 
+    # Shapes in free polygons that meet only at a corner can come closer than the least space
+    # between fill shapes, so one shape of each such pair is dropped.
     fill = db.Region()
     for box in shapes:
         fill.insert(box)
+    least = um(rules["MFil_b"] if prefix == "MFil" else rules[f"{prefix}_space"])
+    close = fill.space_check(least, False, db.Metrics.Euclidian)
+    dropped = fill.interacting(close.second_edges()) if close.count() else db.Region()
+    if dropped.count():
+        fill -= dropped
+        kept = {(polygon.bbox().left, polygon.bbox().bottom, polygon.bbox().right, polygon.bbox().top) for polygon in fill.each()}
+        shapes = [box for box in shapes if (box.left, box.bottom, box.right, box.top) in kept]
     inside = fill & srams
 
     # Density in the deck's windows
@@ -198,7 +207,8 @@ def fill_layer(job):
         "drawn_in_srams_um2": (drawn & srams).area() * layout.dbu ** 2,
         "fill_in_srams_um2": inside.area() * layout.dbu ** 2,
         "srams_um2": srams.area() * layout.dbu ** 2, "die_um2": db.Region(die).area() * layout.dbu ** 2,
-        "widened_net_shapes": widened, "seconds": round(time.time() - started, 1),
+        "widened_net_shapes": widened, "dropped_close_shapes": dropped.count(),
+        "seconds": round(time.time() - started, 1),
         "windows": windows, "window_min_pct": min((density for _, _, density in windows), default=None),
         "window_limit_pct": 100 * rules["MFil_h"] if prefix == "MFil" else None,
     }
