@@ -305,9 +305,9 @@ Rule         Layer        Limit                          Frozen         ECO     
 AFil.g       Activ        at least 35% over the area     33.96%         33.96%         34.03%
 GFil.g       GatPoly      at least 15% over the area     18.8%          18.8%          18.9%
 M1.j         Metal1       at least 35% over the area     42.30%         42.30%         42.09%
-M2.j         Metal2       at least 35% over the area     34.42%         34.41%         34.25%
+M2.j         Metal2       at least 35% over the area     34.41%         34.41%         34.25%
 M3.j         Metal3       at least 35% over the area     34.49%         34.45%         34.62%
-M4.j         Metal4       at least 35% over the area     35.77%         35.67%         33.90%
+M4.j         Metal4       at least 35% over the area     35.76%         35.66%         33.90%
 M5.j         Metal5       at least 35% over the area     37.62%         37.59%         36.81%
 MnFil.h      Metal1 to 5  at least 25% in every window   28.09% least   28.05% least   27.11% least
 TM1.c, TM2.c TopMetal1, 2 at least 25% over the area     40.07%, 43.20% 40.07%, 43.20% 40.07%, 43.20%
@@ -325,7 +325,7 @@ make the die's figure. Over its own area it must add, above 35%:
 Layer        Frozen         ECO            Derivative
 ============ ============== ============== ==============
 Activ        58,381 um2     58,381 um2     54,452 um2
-Metal2       32,559 um2     33,120 um2     42,102 um2
+Metal2       33,120 um2     33,120 um2     42,102 um2
 Metal3       28,629 um2     30,875 um2     21,332 um2
 Metal4       met            met            61,749 um2
 ============ ============== ============== ==============

@@ -222,5 +222,15 @@ and A3, with no keep-outs at all, still gave 34.30% and 34.75% while missing
 setup by 0.135 ns. These are global rules, which the rest of the die can make
 up; the integration notes give the share.
 
-Nothing in this run was checked by the kit's main DRC deck; that runs in each
-level's sign-off.
+The trials were not run through the kit's main DRC deck. The first sign-off
+of the filled frozen revision was, and failed rule MnFil.b (0.42 um between
+fill shapes) at 206 places on Metal1 to Metal5: the fill places each free
+polygon's pattern on an origin of its own, and polygons that meet only at a
+corner got shapes 0.06 to 0.34 um apart::
+
+    fail rule/M2Fil.b: 136 of 'Min. Metal2:filler space = 0.42' at (2401.09, 1837.48) ...
+
+The stage now drops one shape of each pair under the least space between fill
+shapes (0.6 um, MFil.b; 3 um on TopMetal), 106 shapes of about a million on
+the frozen revision. Density moved by 0.01 point at most (Metal2 34.41%) and
+timing not at all.

@@ -10,145 +10,102 @@ at 125 MHz, with 18 SRAM macros.
 
 ![layout](runs/layout.png)
 
-The picture shows the low-power derivative's routed layout (l01, a3).
+The picture shows the low-power derivative's routed layout (l01, a3) before fill.
 
 ## Status
 
 Three levels of the block are built from this repository, each by its own make
-target into its own folder under `build/`:
+target into its own folder under `build/`, and each ships filled:
 
 | Level | What it is | Built by | Status |
 |---|---|---|---|
-| `pyroxene_l2c` | the frozen revision (RTL f5f89f7, layout r14c) | `make gds` | SIGNOFF PASS, release 1.0 |
-| `pyroxene_l2c_eco` | the early-slot-release ECO on the frozen layout (e03) | `make eco` | SIGNOFF PASS, release 1.0 |
-| `pyroxene_l2c_lp` | the low-power derivative: the ECO's RTL with clock gates, laid out anew (l01, a3) | `make lp` | SIGNOFF PASS, release 1.1 |
+| `pyroxene_l2c` | the frozen revision (RTL f5f89f7, layout r14c), with metal fill | `make fill` | @FROZEN_STATUS@ |
+| `pyroxene_l2c_eco` | the early-slot-release ECO on the frozen layout (e03), with metal fill | `make eco-fill` | @ECO_STATUS@ |
+| `pyroxene_l2c_lp` | the low-power derivative: the ECO's RTL with clock gates, laid out anew (l01, a3), with metal fill | `make lp-fill` | @LP_STATUS@ |
 
-**Release 1.1 is made from commit 547c318.** It adds `pyroxene_l2c_lp`
-(release note below, record [runs/release_1_1.rst](runs/release_1_1.rst)).
-**Release 1.0 is made from commit d37c719** and holds the two released levels
-(record [runs/release_1_0.rst](runs/release_1_0.rst)).
+**Release 1.2 is in progress: @REL12@** Release 1.1 (commit 547c318) added
+`pyroxene_l2c_lp`, release 1.0 (commit d37c719) the two released revisions
+(records [runs/release_1_1.rst](runs/release_1_1.rst),
+[runs/release_1_0.rst](runs/release_1_0.rst)).
 
-The released levels are held as released: `make check-released` rebuilds both
-and compares their routed DEF and GDS with the hashes of
-[runs/release_1_0.sha256](runs/release_1_0.sha256) (taken from a build of
-d37c719, GDS dates left out), and CI does the same. With the hashes equal,
-their release 1.0 sign-off stands and is not run again. Their RTL, constraints,
-flow settings, sign-off configurations and records are those of release 1.0;
-the shared layout scripts gained hooks that only a level's own settings
-(`flow/settings/lp`) switch on.
-
-**pyroxene_l2c_lp: SIGNOFF PASS** on layout l01 a3 with `--record`, 29
-checks, power 45.1 mW against the goal of 50 mW and the ECO revision's
-61.05 mW. It is the ECO revision's RTL (`CTRL.ESR_EN` reset off) with
-`lp/rtl.patch`, which puts 2,627 flops behind 277 more clock gates and changes
-no port, laid out anew in release 1.0's outline with release 1.0's pin shapes
-and with 960 spare cells. The breakdown that chose the fix is in the plan's
-section "Low-power derivative", the attempts in
-[runs/l01_lowpower.rst](runs/l01_lowpower.rst). In the same clean clone
-`make release LEVELS=pyroxene_l2c_lp` passed (31 checks, the record compared),
-and every own check of the derivative passed: design file, floorplan, clock
-tree at both corners, TopMetal2 spacing, spare cells, the stricter antenna
-deck, scan shift through all 16 chains, the four-state reset run, its views
-and the timing models against flat timing. [tb/pending](tb/pending) is empty
-for every level.
-
-### Release 1.1
-
-- What it is: the third level `pyroxene_l2c_lp`, a new base for the same
-  chip slot with the ECO revision's function (early slot release, control bit
-  reset off) at 45.1 mW on the sign-off workload instead of 61.05 mW, in the
-  same outline, pins, SRAMs, clocks and budgets, with spare cells for later
-  metal-only changes. The released levels are unchanged and held by their
-  hashes. [doc/integration.rst](doc/integration.rst) says which views to take.
-- What was run: in a clean clone of commit f7c7e27 with `build/` linked to an
-  empty folder, `make signoff LEVELS=pyroxene_l2c_lp SIGNOFF_FLAGS=--record`
-  (both released levels rebuilt to their hashes, the derivative built, signed
-  off and its own checks run), then `make release LEVELS=pyroxene_l2c_lp`, as
-  listed in [runs/release_1_1.rst](runs/release_1_1.rst).
-- What is open: the block carries no metal fill and is under the kit's density
-  minimum, so it must be filled and timed again in its own flow (every level);
-  the released timing models fail the comparison with flat timing at the long
-  `pte_rsp_in` input wires, so the chip times those inputs from the netlist
-  and SPEF; mutants 5 and 23 survive in the derivative's draw and the bench is
-  locked for this job (below).
-
-### Release 1.0
-
-- What it is: `pyroxene_l2c`, the frozen revision (RTL f5f89f7, layout r14c),
-  and `pyroxene_l2c_eco`, the same block with the early slot release: control
-  bit `CTRL.ESR_EN` at address 0x00, bit 0, reset off; with it on, the next
-  slot opens in t3 after a release. Outline, pins, clock tree and SRAMs are
-  the same in both; [doc/integration.rst](doc/integration.rst) says which
-  views the integrator takes for which revision.
-- What was run: `make signoff SIGNOFF_FLAGS=--record` (both sign-offs and
-  every own check), `make views`, `make views-eco`, their self-check, the
-  ECO's equivalence proof with its planted fault, and `make release`, all in
-  one clean clone, as listed in [runs/release_1_0.rst](runs/release_1_0.rst).
-- What was open then, and is now answered: the timing models had not been
-  compared with flat timing (they now are, and fail at 229 input checks, see
-  below), and fill density was not checked (it now is, and the block is under
-  the kit's minimum density, see below).
+What release 1.2 changes: every level gets metal fill in its own flow, after
+its last routing stage (`make fill`, `make eco-fill`, `make lp-fill`), and its
+sign-off reads the filled DEF and GDS with the kit's density deck on
+(`[decks] density = true`). The fill changes no cell, wire, via or pin, which
+sign-off's frozen check confirms for each level, so the routed layouts stay
+release 1.0's and 1.1's: [runs/release_1_2.sha256](runs/release_1_2.sha256)
+holds the routed and filled DEF and GDS of every level, and the routed ones
+hash as before. The spacing plan comes from measured trials on the frozen
+layout ([runs/f01_fill_trial.rst](runs/f01_fill_trial.rst)) and the
+derivative's attempts ([runs/l02_lowpower_fill.rst](runs/l02_lowpower_fill.rst)).
+Sign-off's extraction does not see fill in the DEF (a million fill shapes leave
+the wire capacitance at 1,712.43 pF), so `make check-fill-timing` times every
+filled layout on an extraction that sees the fill as grounded metal, with the
+electrical limits, the clock-pin slew and the clock tree's own bounds; no level
+needed a repair, and the ECO stays at 188 cells. The hand-off views are written
+from the filled layouts, and every level's timing models now carry corrected
+input arcs and pass the comparison with flat timing. The testbench's sets run
+now walks every set's pseudo-LRU, which catches the derivative's mutant 23.
 
 ## Targets
 
-| Target | Specification | Frozen revision (r14c) | ECO revision (e03) | Low-power derivative (a3) |
+| Target | Specification | Frozen revision | ECO revision | Low-power derivative |
 |---|---|---|---|---|
-| core_clk setup, slow corner | 8.0 ns, 0.25 ns uncertainty, 5% OCV | WNS +0.165 ns | WNS +0.160 ns | WNS +0.291 ns |
-| hold, every corner and mode | no negative slack | +0.093 ns | +0.077 ns | +0.094 ns |
-| fab_clk, functional mode: setup (slow), hold (fast) | 10 ns, 0.30 ns uncertainty | +1.044 ns, +0.093 ns | +1.151 ns, +0.093 ns | +0.366 ns, +0.094 ns |
-| shift mode: setup (slow), hold (fast) | 40 ns on both clocks | +1.781 ns, +0.093 ns | +1.713 ns, +0.077 ns | +0.734 ns, +0.094 ns |
+| core_clk setup, slow corner, sign-off (unfilled extraction) | 8.0 ns, 0.25 ns uncertainty, 5% OCV | WNS +0.165 ns | WNS +0.160 ns | WNS +0.291 ns |
+| setup with fill, functional and shift (`check-fill-timing`) | no negative slack | +0.134 ns, +1.375 ns | +0.133 ns, +1.410 ns | +0.326 ns, +0.532 ns |
+| hold, every corner and mode, sign-off | no negative slack | +0.093 ns | +0.077 ns | +0.094 ns |
+| hold with fill, least over three corners | no negative slack | +0.091 ns | +0.076 ns | +0.090 ns |
+| slew, capacitance, fanout with fill | Liberty's and the SDC's | no pin over | no pin over | no pin over |
+| clock-pin slew with fill, typical | at most 150 ps | 59.1 ps | 59.4 ps | 59.5 ps |
+| clock skew with fill, own bound | at most 0.30 ns | 0.260 ns slow, 0.126 ns fast | 0.261 ns, 0.127 ns | 0.298 ns, 0.201 ns |
+| SRAM clock lead with fill | 0.2 to 0.8 ns | 0.425 to 0.504 ns | 0.417 to 0.506 ns | 0.242 to 0.723 ns |
 | port skew at port registers | at most 0.5 ns | 0.127 ns | 0.130 ns | 0.170 ns |
-| clock skew, own bound | at most 0.30 ns | 0.254 ns slow, 0.120 ns fast (core_clk) | 0.255 ns slow, 0.121 ns fast | 0.285 ns slow, 0.195 ns fast |
-| SRAM clock lead | 0.2 to 0.8 ns | 0.429 to 0.505 ns | 0.421 to 0.506 ns | 0.247 to 0.719 ns |
 | per-core interval, all hitting | at most 24 cycles | 24 | 24 | 24 |
 | burst stall, ENTRIES requests | 0 cycles | 0 | 0 | 0 |
-| cells | about 56,000, at most 112,000 | 56,229 after synthesis, 82,767 placed and routed | 56,435 after synthesis of the patched RTL, 82,905 placed and routed | 49,508 after synthesis, 80,035 placed and routed, spare cells included |
+| cells | about 56,000, at most 112,000 | 56,229 after synthesis, 82,767 placed and routed | 56,435 after synthesis, 82,905 placed and routed | 49,508 after synthesis, 80,035 placed and routed |
 | ECO cells added, resized or moved | at most 300 | | 188 (156 added, 17 resized, 15 moved, 18 removed) | |
-| spare cells | about 1%, in clusters | | | 960 in 64 clusters of 15 (1.2%) |
-| outline, pins, pin order | release 1.0's | 2,894.9 x 1,939.1 um, 5.61 mm2 (at most 5.62) | unchanged by the ECO, clock tree and SRAMs too | release 1.0's, checked by sign-off against the frozen layout |
-| utilization | 62% | 63.1% routed | 63.1% routed | 63.1% routed |
-| IR drop | 3% per rail | 0.217% (2.60 mV, VDD) | 0.218% (2.61 mV) | 0.165% (1.98 mV) |
-| power, workload, typical corner | at most 50 mW for the derivative | 61.0 mW | 61.1 mW | 45.1 mW |
-| DRC | no marker | 0 markers (density not checked) | 0 markers (density not checked) | 0 markers (density not checked) |
-| LVS | clean | clean | clean | clean |
-| antennas, stricter deck | no marker | 0 markers | 0 markers | 0 markers |
-| scan chains | 16, balanced per clock | 15 of 1,019 or 1,020 flops on core_clk, one of 471 on fab_clk; all shift | 1,019 or 1,020 and 472; all shift | 1,019 or 1,020 and 472; all shift |
-| coverage, mutants | 90%, 26 of 30 | 99.7% lines, 99.2% branches, 28 of 30 | 99.7% lines, 98.9% branches, 28 of 30 | 99.1% lines, 98.8% branches, 27 of 30 |
-| timing models against flat timing | within 0.030 ns optimistic, 0.050 ns pessimistic | 229 input checks outside | 229 input checks outside | within tolerance at both corners |
-| metal density, kit's rules | no marker | under the minimum on Metal1 to 5, TopMetal1 and 2 and Activ | same | same |
+| outline, pins, pin order | release 1.0's | 2,894.9 x 1,939.1 um, 5.61 mm2 | unchanged by the ECO | release 1.0's |
+| IR drop | 3% per rail | 0.217% | 0.218% | 0.165% |
+| power, workload, typical corner | at most 50 mW for the derivative | 61.0 mW | 61.1 mW | 45.1 mW (unfilled extraction) |
+| DRC with fill, kit's main and extra rules | no marker | @FROZEN_DRC@ | @ECO_DRC@ | @LP_DRC@ |
+| density windows, Metal1 to 5 | at least 25% in every 800 um window | 28.09% least | 28.05% least | 27.11% least |
+| density over the block | Activ, Metal1 to 5 at least 35%, TopMetal 25% | Activ 33.96%, Metal2 34.41%, Metal3 34.49% under; others met | Activ 33.96%, Metal2 34.41%, Metal3 34.45% under | Activ 34.03%, Metal2 34.25%, Metal3 34.62%, Metal4 33.90% under |
+| LVS | clean | clean | clean (release 1.0) | clean (release 1.1) |
+| antennas, stricter deck | no marker | 0 markers (release 1.0) | 0 markers (release 1.0) | 0 markers (release 1.1) |
+| coverage, mutants | 90%, 26 of 30 | 99.7% lines, 98.9% branches, 28 of 30 | 28 of 30 (release 1.0) | 99.1%, 98.8%, 28 of 30 (survivors 5 and 19) |
+| timing models against flat timing | within 0.030 ns optimistic, 0.050 ns pessimistic | pass | pass | pass (release 1.1) |
 
-The released levels' figures come from release 1.0's record run (a clean clone
-of commit 40733a5, runs/release_1_0.rst), whose layouts hash as
-runs/release_1_0.sha256 lists. The derivative's come from release 1.1's run
-(a clean clone of commit f7c7e27, runs/release_1_1.rst). The fab_clk and shift
-mode slacks are read from the same runs' timing reports.
+@FIGURES_NOTE@
 
 ## Open points
 
-- Metal fill: no level carries fill, and every level is under the kit's
-  minimum density on Metal1 to Metal5, TopMetal1, TopMetal2 and Activ, with the
-  800 um window rule failing on Metal2 to Metal5 over the block. The chip cannot
-  make that up from outside, and fill at the kit's spacing would take more
-  setup slack than the blocks have, so the block must be filled in its own
-  flow, extracted and timed again. Until then the chip's fill keeps out of the
-  block ([doc/integration.rst](doc/integration.rst), "Metal density and fill").
-  Sign-off's DRC does not check density.
-- Timing models: the released levels' models fail `make
-  check-timing-models` at 229 input checks (model lumps the routed input wire
-  into the pin load; `pte_rsp_in` hold up to 0.126 ns optimistic), and stay as
-  released; the chip times those inputs from the netlist and SPEF. The
-  derivative's models carry corrected input arcs and pass, for an
-  `sg13g2_buf_4` driver. Scan shift is timed from the netlist and SPEF for
-  every level, since the models hold the functional mode only.
-- Mutants: 28 of 30 in the released draws (survivors 4 and 19), 27 of 30 in
-  the derivative's (survivors 5, 19 and 23); the specification asks 26. The
-  testbench is locked for this job, so no run was added for them
+- Global density: Activ, Metal2 and Metal3 stay under the kit's 35% over the
+  block on every level, and Metal4 on the derivative, after three recorded
+  attempts each (runs f01 and l02). The SRAMs take no fill on Metal1 to Metal4,
+  Activ fill fits only where no cell lies, and the keep-outs that hold the
+  timing take the rest. These are listed in [tb/pending](tb/pending), so those
+  levels end SIGNOFF OPEN, not PASS, and the rest of the die must add the
+  shares that [doc/integration.rst](doc/integration.rst) gives. Every window
+  rule and every maximum is met.
+- Timing with fill is an own check: sign-off's extraction skips the DEF's fill,
+  so its slack, electrical and clock figures are those of the unfilled
+  extraction, and `make check-fill-timing` stands in for the fill (grounded
+  fill, so its figures err on the safe side). On the derivative that check
+  reads 0.046 ns more setup than sign-off on the unfilled layout, for a cause
+  not found (run l02). The derivative's skew with fill is 0.298 ns against the
+  own bound of 0.30 ns.
+- The derivative's power (45.1 mW) was measured on the unfilled extraction in
+  release 1.1; sign-off's power also reads the layout without fill. Fill adds
+  4% to the wire capacitance, which puts the switching power of wires up by a
+  similar share; this was not measured.
+- @SIGNOFF_OPEN@
+- Mutants: 28 of 30 on both draws; survivors 4 (frozen, the same as the
+  derivative's 5) and 19. Mutant 5 inverts the sign bit of a part-select offset:
+  the simulator reads X and fails 12 of 15 runs, but Verilator, which sign-off
+  uses, drops the bit, so no stimulus can reach it there
   ([doc/verification.rst](doc/verification.rst)).
 - The `--release` runs leave out the kit's extra DRC rules, which the record
-  runs ran and passed.
-- `make signoff` with all three levels fails on the released levels' timing
-  model comparison above, which is listed here and not hidden; `make signoff
-  LEVELS=pyroxene_l2c_lp` is the release 1.1 run.
+  runs ran.
 
 ## Build and test
 
@@ -161,27 +118,22 @@ bench, coverage and mutants checks of all three levels; the checks that the
 ECO's and the derivative's design files repeat the runs they must, with their
 self-checks, and the self-check of make's verdict lines; the testbench,
 compared cycle by cycle with the reference model, on the original, the
-restructured, the ECO and the derivative's RTL; the frozen revision's and the
-derivative's synthesis, placement, early sign-off and floorplan check, their
-route stage with sign-off's placement, macro, grid, routing, slack, sdc,
-constrained and exceptions checks, the equivalence proof of each routed
-netlist against its RTL and the scan-shift and four-state reset runs; the
-derivative's spare-cell check; then the ECO (`make eco`) with the same routed
-checks, its early sign-off, its equivalence proof, its scan and reset runs and
-its cell count; and at the end the hash check of both released layouts with
-its self-check. Any part that fails or is not reached fails CI, and CI prints
-each sign-off run's verdict word. CI passed from a fresh clone of commit 973952b with an empty HOME and an
-empty build folder in 1,849 s (31 minutes), inside the 180-minute limit, with
-nothing else running. Earlier it passed on a fresh clone of commit f7c7e27 in
-2,122 s while release 1.1's sign-off run built its layouts beside it; the longest
-parts were the routed sign-off checks (1,192 s frozen, 1,183 s ECO, 1,133 s
-derivative), the derivative's route (934 s, with the frozen route's 558 s
-beside it) and sign-off's function checks (577 s, 653 s and 431 s). Between the two
-commits only documents, records and tools/README.rst changed.
+restructured, the ECO and the derivative's RTL, and the LRU walk's self-check;
+the frozen revision's and the derivative's synthesis, placement, early
+sign-off and floorplan check, their route stage with sign-off's placement,
+macro, grid, routing, slack, sdc, constrained and exceptions checks, the
+equivalence proof of each routed netlist against its RTL, the fill stage with
+the timing check with fill (and its self-check on the frozen revision), and the
+scan-shift and four-state reset runs; the derivative's spare-cell check; then
+the ECO (`make eco`) with the same routed checks, its early sign-off, its
+equivalence proof, its fill and timing with fill, its scan and reset runs and
+its cell count; and at the end the hash check of the routed and filled layouts
+of all three levels with its self-check. Any part that fails or is not reached
+fails CI, and CI prints each sign-off run's verdict word. @CI_TIME@
 
-`make signoff` first rebuilds the released levels and compares their hashes,
-then builds each level in `LEVELS` (default: all three), signs it off and runs
-its own checks, and prints each level's verdict as sign-off gives it: a level
+`make signoff` first rebuilds and fills every level and compares the hashes,
+then builds and fills each level in `LEVELS` (default: all three), signs it off
+and runs its own checks, and prints each level's verdict as sign-off gives it: a level
 that ends SIGNOFF OPEN is named "OPEN, not signed off", and only SIGNOFF PASS
 counts as signed off. `make signoff LEVELS=pyroxene_l2c_lp
 SIGNOFF_FLAGS=--record` signs off the derivative alone; `make release
@@ -190,6 +142,10 @@ most of it DRC, and close to 30 GB of memory each, so the levels run one after
 the other.
 
 Own checks, per level (`LEVEL=lp` selects the derivative's build):
+`make check-fill-timing` (setup, hold, slew, capacitance, fanout, clock-pin
+slew and the clock tree on the filled extraction, since sign-off's extraction
+skips fill), `make check-fill-frozen-eco` and `check-fill-frozen-lp`
+(sign-off's frozen check of the filled layout against the routed one),
 `make check-layout` (floorplan, clock tree at both corners, TopMetal2 spacing),
 `make check-antenna` (a stricter copy of the kit's antenna deck, about 30
 minutes), `make sim-scan` and `make sim-reset-x` (scan shift through all 16
@@ -198,9 +154,9 @@ chains and the four-state reset run on the routed netlist), `make views` and
 of a top, see [doc/integration.rst](doc/integration.rst)), `make check-spares`
 (the derivative's spare cells), `make check-eco-cells` and the `-eco` variants
 for the ECO, `make check-design-eco` and `make check-design-lp` (design files),
-`make check-released` (hashes of the released layouts) and `make
-report-density` (the kit's density deck on a GDS, a report for the
-integration notes). Each check has a `-selfcheck` target that must see it fail
+`make check-released` (hashes of the routed and filled layouts of every
+level) and `make report-density` (the kit's density deck on the filled GDS,
+with the windows, for the integration notes). Each check has a `-selfcheck` target that must see it fail
 on a planted fault. `make model` runs the protocol model checks (rumur) outside
 CI.
 
