@@ -524,8 +524,8 @@ signoff-timing: gds
 		--out $(SIGNOFF_OUT)/$(DESIGN).timing > $(SIGNOFF_OUT)/$(DESIGN).timing.log 2>&1; \
 		status=$$?; tail -3 $(SIGNOFF_OUT)/$(DESIGN).timing.log; exit $$status
 
-# Placement, macros, supplies, routing, slack and constraints of the routed layout, judged by sign-off
-check-route: route
+# Placement, macros, supplies, routing, slack and constraints of the filled layout, judged by sign-off
+check-route: fill
 	$(SIGNOFF) run signoff/$(SIGNOFF_NAME).toml -j 4 --only placement,macros,grid,routing,slack,sdc,constrained,exceptions \
 		--out $(SIGNOFF_OUT)/$(SIGNOFF_NAME).route
 
@@ -552,7 +552,7 @@ check-design-eco-selfcheck:
 
 .PHONY: check-route-eco
 
-check-route-eco: eco-route
+check-route-eco: eco-fill
 	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml -j 4 $(SIGNOFF_ECO) --only placement,macros,grid,routing,slack,sdc,constrained,exceptions \
 		--out $(SIGNOFF_OUT)/$(DESIGN)_eco.route
 
@@ -639,24 +639,24 @@ ci:
 	{ part place-lp $$make place LEVEL=lp && \
 	  { part early-lp $$make early LEVEL=lp & \
 	    part check-floorplan-lp $$make check-floorplan LEVEL=lp & \
-	    part route-lp $$make route LEVEL=lp && \
-	    { part check-route-lp $$make check-route LEVEL=lp & \
+	    part route-lp $$make route gds LEVEL=lp && \
+	    { { part fill-lp $$make fill check-fill-timing LEVEL=lp && \
+	        part check-route-lp $$make check-route LEVEL=lp; } & \
 	      part equiv-lp $$make equiv LEVEL=lp & \
-	      part fill-lp $$make fill check-fill-timing LEVEL=lp & \
 	      part gate-lp $$make sim-scan sim-reset-x LEVEL=lp; \
 	      part spares-lp $$make check-spares LEVEL=lp; wait; }; wait; }; } & \
 	part synth $$make synth && part place $$make place && \
 	{ part early $$make early & \
 	  part check-floorplan $$make check-floorplan & \
-	  part route $$make route && \
-	  { part check-route $$make check-route & \
+	  part route $$make route gds && \
+	  { { part fill $$make fill check-fill-timing check-fill-timing-selfcheck && \
+	      part check-route $$make check-route; } & \
 	    part equiv $$make equiv & \
-	    part fill $$make fill check-fill-timing check-fill-timing-selfcheck & \
 	    part gate $$make sim-scan sim-reset-x sim-scan-selfcheck sim-reset-x-selfcheck; \
 	    part eco $$make eco && \
-	    { part check-route-eco $$make check-route-eco & \
+	    { { part fill-eco $$make eco-fill check-fill-timing-eco && \
+	        part check-route-eco $$make check-route-eco; } & \
 	      part early-eco $$make early-eco & \
-	      part fill-eco $$make eco-fill check-fill-timing-eco & \
 	      part eco-equiv $$make eco-equiv; \
 	      part eco-checks $$make sim-scan-eco sim-reset-x-eco check-eco-cells; wait; }; wait; }; }; \
 	wait; \

@@ -1,6 +1,7 @@
 """Metal fill of a routed layout, with keep-outs by net"""
 import argparse
 import json
+import multiprocessing
 import os
 import sys
 import time
@@ -98,12 +99,18 @@ def sram_boxes(def_file):
     return boxes
 
 
+# The layouts are read once before the workers start, which share them until they write. A worker
+# adds cells of its own to its copy, so the top cell is kept by index.
+LOADED = None
+TOP = None
+
+
 # One layer's fill
 def fill_layer(job):
     layer, args, rules, keepouts = job
     started = time.time()
-    layout, nets = load(args)
-    top = layout.top_cell()
+    layout, nets = LOADED
+    top = layout.cell(TOP)
     gds, _, prefix, sram_obstruction = METALS[layer]
     um = lambda value: round(value / layout.dbu)
 
@@ -221,9 +228,8 @@ def fill_layer(job):
 def fill_activ(job):
     _, args, rules, _ = job
     started = time.time()
-    layout = db.Layout()
-    layout.read(args.gds)
-    top = layout.top_cell()
+    layout = LOADED[0]
+    top = layout.cell(TOP)
     um = lambda value: round(value / layout.dbu)
     cells = db.Region()
     for instance in top.each_inst():
@@ -303,7 +309,10 @@ def main():
     keepouts = read_keepouts(args.keepouts)
     layers = args.layers.split(",")
     jobs = [(layer, args, rules, keepouts) for layer in layers if layer in METALS]
-    with ProcessPoolExecutor(max_workers=args.threads) as pool:
+    global LOADED, TOP
+    LOADED = load(args)
+    TOP = LOADED[0].top_cell().cell_index()
+    with ProcessPoolExecutor(max_workers=args.threads, mp_context=multiprocessing.get_context("fork")) as pool:
         results = list(pool.map(fill_layer, jobs))
         if "Activ" in layers:
             results.append(pool.submit(fill_activ, ("Activ", args, rules, keepouts)).result())
