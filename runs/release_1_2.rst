@@ -1,0 +1,88 @@
+Release 1.2 (in progress)
+=========================
+
+Release 1.2 of Pyroxene-L2C fills every level in its own flow and signs off the
+filled layouts with the kit's density deck on. The routed layouts are those of
+release 1.0 (``pyroxene_l2c``, ``pyroxene_l2c_eco``) and release 1.1
+(``pyroxene_l2c_lp``): their routed DEF and GDS hash as before, and the fill
+stage changes no cell, wire, via or pin. ``runs/release_1_2.sha256`` holds the
+routed and the filled DEF and GDS of all three levels.
+
+What changed in each level
+--------------------------
+
+=================== =========================================================================
+Level               Change
+=================== =========================================================================
+``pyroxene_l2c``    metal fill on Metal1 to TopMetal2 and Activ fill (1,017,854 shapes),
+                    views from the filled layout with corrected input arcs
+``pyroxene_l2c_eco`` the same after its ECO route (1,014,379 shapes); still 188 cells
+                    changed against the frozen revision
+``pyroxene_l2c_lp`` the same (971,185 shapes), keeping fill from nets within 1/1.4 of a
+                    limit (run l02)
+=================== =========================================================================
+
+The testbench's sets run now walks every set's pseudo-LRU (mutant 23 of the
+derivative's draw is caught), and the timing views of every level carry
+corrected input arcs.
+
+What was run
+------------
+
+In a clean clone of commit f596b8b (``../shared`` beside it, so that the lock
+was compared), with ``build/`` a link to a folder seeded with the working
+build's stage outputs, at ten sign-off jobs:
+
+1. ``make signoff LEVELS=pyroxene_l2c SIGNOFF_FLAGS=--record SIGNOFF_JOBS=10``
+   (started 02:36). ``make check-released`` found every stage of the three
+   levels unchanged by its content stamp, filled nothing anew and compared all
+   twelve hashes (PASS), then sign-off ran on the frozen revision's filled DEF
+   and GDS with the density deck: SIGNOFF OPEN, 29 checks passed, DRC open on
+   the three listed density rows only, after 3,662 s. The level's own checks
+   followed: @OWN@
+
+An earlier record run of commit 8638741 failed DRC on rule MnFil.b (206
+places where fill shapes of neighbouring free polygons came 0.06 to 0.34 um
+apart, run f01); the fill stage was corrected in f596b8b and every level was
+filled again. Commits after f596b8b change documents, CI ordering and the fill
+script's memory use (its output is byte for byte the same), no stage output.
+
+Not run in this session: the sign-off of the ECO revision's and the
+derivative's filled layouts, and ``make release`` for any level. Their fill,
+timing with fill (``make check-fill-timing``, all PASS) and frozen check of
+the filled layout against the routed one (``make check-fill-frozen-eco``,
+``check-fill-frozen-lp``, PASS) were run in the working build.
+
+CI: @CI@
+
+Sign-off's verdicts
+-------------------
+
+From ``build/signoff/pyroxene_l2c.log`` of that clone::
+
+    PASS  frozen       6 of 6 items passed, 597 s
+    PASS  routing      6 of 6 items passed, 931 s
+    PASS  lvs          13 of 13 items passed, 1399 s
+    OPEN  drc          3 of 6 items passed, 3662 s
+            fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.' [open: ...]
+            fail rule/M2.j: 1 of '5.17. M2.j: Min. global Metal2 density [%]: 35.00.' [open: ...]
+            fail rule/M3.j: 1 of '5.17. M3.j: Min. global Metal3 density [%]: 35.00.' [open: ...]
+    SIGNOFF OPEN pyroxene_l2c (not signed off): 29 passed; open: drc; not applicable: rebuilt, levels, faults, record
+
+Its figures equal release 1.0's (setup +0.165 ns, hold +0.093 ns, power
+60.97 mW), since sign-off's extraction does not see the fill; the record wrote
+the same 15 figures to ``runs/signoff.csv``. The frozen check held the filled
+layout to the routed one (placement, clock tree, ports, pins, pin order and
+outline), and the routing check traced every wire, via, pin and fill shape
+for shorts.
+
+What is open
+------------
+
+- Activ, Metal2 and Metal3 are under the kit's global minimum on every level,
+  and Metal4 on the derivative (``tb/pending``), so no level can pass the
+  release bars; the integration notes give the die's share.
+- The ECO revision and the derivative have not been signed off with their
+  fill; their release 1.0 and 1.1 sign-offs cover the routed layouts only.
+- Timing with fill is the project's own check, since sign-off's extraction
+  skips the fill.

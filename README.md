@@ -19,13 +19,18 @@ target into its own folder under `build/`, and each ships filled:
 
 | Level | What it is | Built by | Status |
 |---|---|---|---|
-| `pyroxene_l2c` | the frozen revision (RTL f5f89f7, layout r14c), with metal fill | `make fill` | @FROZEN_STATUS@ |
-| `pyroxene_l2c_eco` | the early-slot-release ECO on the frozen layout (e03), with metal fill | `make eco-fill` | @ECO_STATUS@ |
-| `pyroxene_l2c_lp` | the low-power derivative: the ECO's RTL with clock gates, laid out anew (l01, a3), with metal fill | `make lp-fill` | @LP_STATUS@ |
+| `pyroxene_l2c` | the frozen revision (RTL f5f89f7, layout r14c), with metal fill | `make fill` | SIGNOFF OPEN, not signed off: only the density rows AFil.g, M2.j and M3.j are open (record run of f596b8b, release 1.2 in progress); release 1.0's SIGNOFF PASS covers the routed layout |
+| `pyroxene_l2c_eco` | the early-slot-release ECO on the frozen layout (e03), with metal fill | `make eco-fill` | filled, timed with fill and held to its routed layout; its sign-off with fill is not run yet; release 1.0's SIGNOFF PASS covers the routed layout |
+| `pyroxene_l2c_lp` | the low-power derivative: the ECO's RTL with clock gates, laid out anew (l01, a3), with metal fill | `make lp-fill` | filled, timed with fill and held to its routed layout; its sign-off with fill is not run yet; release 1.1's SIGNOFF PASS covers the routed layout |
 
-**Release 1.2 is in progress: @REL12@** Release 1.1 (commit 547c318) added
-`pyroxene_l2c_lp`, release 1.0 (commit d37c719) the two released revisions
-(records [runs/release_1_1.rst](runs/release_1_1.rst),
+**Release 1.2 is in progress and not made yet.** The frozen revision's filled
+layout was signed off from a clean checkout of commit f596b8b with the
+density check on: SIGNOFF OPEN, with only the three global density rows open
+and every other check passed ([runs/release_1_2.rst](runs/release_1_2.rst)).
+The ECO revision's and the derivative's sign-offs with fill and `make release`
+have not been run. Release 1.1 (commit 547c318) added `pyroxene_l2c_lp`,
+release 1.0 (commit d37c719) the two released revisions (records
+[runs/release_1_1.rst](runs/release_1_1.rst),
 [runs/release_1_0.rst](runs/release_1_0.rst)).
 
 What release 1.2 changes: every level gets metal fill in its own flow, after
@@ -47,6 +52,58 @@ from the filled layouts, and every level's timing models now carry corrected
 input arcs and pass the comparison with flat timing. The testbench's sets run
 now walks every set's pseudo-LRU, which catches the derivative's mutant 23.
 
+### Release 1.2 (in progress)
+
+- What changes: every level is filled in its own flow (metal fill on Metal1
+  to TopMetal2, Activ fill where no cell lies), its sign-off reads the filled
+  DEF and GDS with the density check on, the views are written from the filled
+  layouts with corrected input arcs, and the hashes cover the filled files.
+  The routed layouts, RTL and constraints of all three levels are unchanged.
+- What was run: the trials of run f01 and the derivative's attempts l02;
+  `make fill`, `make eco-fill`, `make lp-fill` with `make check-fill-timing`
+  on each; the frozen checks of the ECO's and the derivative's fill; and the
+  frozen revision's record run from a clean checkout (SIGNOFF OPEN on the
+  density rows), see [runs/release_1_2.rst](runs/release_1_2.rst).
+- What is open: the global density rows; the ECO revision's and the
+  derivative's sign-off with fill; `make release` of every level.
+
+### Release 1.1
+
+- What it is: the third level `pyroxene_l2c_lp`, a new base for the same
+  chip slot with the ECO revision's function (early slot release, control bit
+  reset off) at 45.1 mW on the sign-off workload instead of 61.05 mW, in the
+  same outline, pins, SRAMs, clocks and budgets, with spare cells for later
+  metal-only changes. The released levels are unchanged and held by their
+  hashes. [doc/integration.rst](doc/integration.rst) says which views to take.
+- What was run: in a clean clone of commit f7c7e27 with `build/` linked to an
+  empty folder, `make signoff LEVELS=pyroxene_l2c_lp SIGNOFF_FLAGS=--record`
+  (both released levels rebuilt to their hashes, the derivative built, signed
+  off and its own checks run), then `make release LEVELS=pyroxene_l2c_lp`, as
+  listed in [runs/release_1_1.rst](runs/release_1_1.rst).
+- What is open: the block carries no metal fill and is under the kit's density
+  minimum, so it must be filled and timed again in its own flow (every level);
+  the released timing models fail the comparison with flat timing at the long
+  `pte_rsp_in` input wires, so the chip times those inputs from the netlist
+  and SPEF; mutants 5 and 23 survive in the derivative's draw and the bench is
+  locked for this job (below).
+
+### Release 1.0
+
+- What it is: `pyroxene_l2c`, the frozen revision (RTL f5f89f7, layout r14c),
+  and `pyroxene_l2c_eco`, the same block with the early slot release: control
+  bit `CTRL.ESR_EN` at address 0x00, bit 0, reset off; with it on, the next
+  slot opens in t3 after a release. Outline, pins, clock tree and SRAMs are
+  the same in both; [doc/integration.rst](doc/integration.rst) says which
+  views the integrator takes for which revision.
+- What was run: `make signoff SIGNOFF_FLAGS=--record` (both sign-offs and
+  every own check), `make views`, `make views-eco`, their self-check, the
+  ECO's equivalence proof with its planted fault, and `make release`, all in
+  one clean clone, as listed in [runs/release_1_0.rst](runs/release_1_0.rst).
+- What was open then, and is now answered: the timing models had not been
+  compared with flat timing (they now are, and fail at 229 input checks, see
+  below), and fill density was not checked (it now is, and the block is under
+  the kit's minimum density, see below).
+
 ## Targets
 
 | Target | Specification | Frozen revision | ECO revision | Low-power derivative |
@@ -67,7 +124,7 @@ now walks every set's pseudo-LRU, which catches the derivative's mutant 23.
 | outline, pins, pin order | release 1.0's | 2,894.9 x 1,939.1 um, 5.61 mm2 | unchanged by the ECO | release 1.0's |
 | IR drop | 3% per rail | 0.217% | 0.218% | 0.165% |
 | power, workload, typical corner | at most 50 mW for the derivative | 61.0 mW | 61.1 mW | 45.1 mW (unfilled extraction) |
-| DRC with fill, kit's main and extra rules | no marker | @FROZEN_DRC@ | @ECO_DRC@ | @LP_DRC@ |
+| DRC with fill, kit's main and extra rules | no marker | open on AFil.g, M2.j, M3.j only (f596b8b record run); fill rules clean | not run with fill | not run with fill |
 | density windows, Metal1 to 5 | at least 25% in every 800 um window | 28.09% least | 28.05% least | 27.11% least |
 | density over the block | Activ, Metal1 to 5 at least 35%, TopMetal 25% | Activ 33.96%, Metal2 34.41%, Metal3 34.49% under; others met | Activ 33.96%, Metal2 34.41%, Metal3 34.45% under | Activ 34.03%, Metal2 34.25%, Metal3 34.62%, Metal4 33.90% under |
 | LVS | clean | clean | clean (release 1.0) | clean (release 1.1) |
@@ -75,7 +132,15 @@ now walks every set's pseudo-LRU, which catches the derivative's mutant 23.
 | coverage, mutants | 90%, 26 of 30 | 99.7% lines, 98.9% branches, 28 of 30 | 28 of 30 (release 1.0) | 99.1%, 98.8%, 28 of 30 (survivors 5 and 19) |
 | timing models against flat timing | within 0.030 ns optimistic, 0.050 ns pessimistic | pass | pass | pass (release 1.1) |
 
-@FIGURES_NOTE@
+Sign-off's timing, power and IR figures of every level are those of its
+routed layout, which the fill does not change, since sign-off's extraction
+skips fill: the frozen revision's come from release 1.2's record run of
+f596b8b (equal to release 1.0's), the ECO revision's from release 1.0 (commit
+40733a5) and the derivative's from release 1.1 (f7c7e27). The figures "with
+fill" come from `make check-fill-timing` on each level's filled layout in the
+working build at commit f596b8b, whose filled layouts hash as
+runs/release_1_2.sha256 lists, and the density figures from the kit's deck on
+those layouts (`make report-density`).
 
 ## Open points
 
@@ -98,7 +163,12 @@ now walks every set's pseudo-LRU, which catches the derivative's mutant 23.
   release 1.1; sign-off's power also reads the layout without fill. Fill adds
   4% to the wire capacitance, which puts the switching power of wires up by a
   similar share; this was not measured.
-- @SIGNOFF_OPEN@
+- Sign-off with fill: only the frozen revision has been signed off filled
+  (SIGNOFF OPEN on the density rows). The ECO revision and the derivative are
+  filled, timed with fill and held to their routed layouts by sign-off's frozen
+  check, but their full sign-off with fill, and `make release` of every level,
+  are still to be run, level by level from one commit. No level can pass the
+  release bars while the density rows are open.
 - Mutants: 28 of 30 on both draws; survivors 4 (frozen, the same as the
   derivative's 5) and 19. Mutant 5 inverts the sign bit of a part-select offset:
   the simulator reads X and fails 12 of 15 runs, but Verilator, which sign-off
