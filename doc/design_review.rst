@@ -321,7 +321,9 @@ the frozen layout.
        A3, E and F, and are listed with their figures and the die's share.
      - run f01 (density by the kit's deck and capacitance by class for each
        trial); sign-off's density check on every level
-     - open for AFil.g, M2.j and M3.j, as listed in ``tb/pending``
+     - open for AFil.g, M2.j and M3.j on every level and M4.j on the
+       derivative, as listed in ``tb/pending``; the frozen revision's record
+       run of f596b8b ends SIGNOFF OPEN on those rows only
    * - F2. Fill breaks electrical limits that name no path: the route stage
        holds loads only 10% under their limits.
      - high
