@@ -39,7 +39,14 @@ build's stage outputs, at ten sign-off jobs:
    twelve hashes (PASS), then sign-off ran on the frozen revision's filled DEF
    and GDS with the density deck: SIGNOFF OPEN, 29 checks passed, DRC open on
    the three listed density rows only, after 3,662 s. The level's own checks
-   followed: @OWN@
+   followed: the timing check with fill (PASS), the floorplan check
+   and the clock tree at both corners on the unfilled extraction, the
+   TopMetal2 spacing check, the stricter antenna deck (0 markers in 31 rules),
+   scan shift through all 16 chains, the four-state reset run, the views from
+   the filled layout (views check 0 failures) and the timing models against
+   flat timing (every port at both corners within tolerance). The call ended
+   ``signoff: OPEN, not signed off: pyroxene_l2c`` with no failed part, after
+   5,616 s in all.
 
 An earlier record run of commit 8638741 failed DRC on rule MnFil.b (206
 places where fill shapes of neighbouring free polygons came 0.06 to 0.34 um

@@ -127,10 +127,10 @@ now walks every set's pseudo-LRU, which catches the derivative's mutant 23.
 | DRC with fill, kit's main and extra rules | no marker | open on AFil.g, M2.j, M3.j only (f596b8b record run); fill rules clean | not run with fill | not run with fill |
 | density windows, Metal1 to 5 | at least 25% in every 800 um window | 28.09% least | 28.05% least | 27.11% least |
 | density over the block | Activ, Metal1 to 5 at least 35%, TopMetal 25% | Activ 33.96%, Metal2 34.41%, Metal3 34.49% under; others met | Activ 33.96%, Metal2 34.41%, Metal3 34.45% under | Activ 34.03%, Metal2 34.25%, Metal3 34.62%, Metal4 33.90% under |
-| LVS | clean | clean | clean (release 1.0) | clean (release 1.1) |
-| antennas, stricter deck | no marker | 0 markers (release 1.0) | 0 markers (release 1.0) | 0 markers (release 1.1) |
+| LVS | clean | clean with fill (f596b8b run) | clean (release 1.0, unfilled) | clean (release 1.1, unfilled) |
+| antennas, stricter deck | no marker | 0 markers (f596b8b run) | 0 markers (release 1.0) | 0 markers (release 1.1) |
 | coverage, mutants | 90%, 26 of 30 | 99.7% lines, 98.9% branches, 28 of 30 | 28 of 30 (release 1.0) | 99.1%, 98.8%, 28 of 30 (survivors 5 and 19) |
-| timing models against flat timing | within 0.030 ns optimistic, 0.050 ns pessimistic | pass | pass | pass (release 1.1) |
+| timing models against flat timing | within 0.030 ns optimistic, 0.050 ns pessimistic | pass (f596b8b run) | pass (working build) | pass (release 1.1) |
 
 Sign-off's timing, power and IR figures of every level are those of its
 routed layout, which the fill does not change, since sign-off's extraction
