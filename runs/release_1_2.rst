@@ -60,7 +60,11 @@ timing with fill (``make check-fill-timing``, all PASS) and frozen check of
 the filled layout against the routed one (``make check-fill-frozen-eco``,
 ``check-fill-frozen-lp``, PASS) were run in the working build.
 
-CI: @CI@
+CI (``.ci/run``) passed on a fresh clone of commit 868c4c3 with an empty HOME
+and an empty build folder in 2,822 s, with the fill stage of every level, the
+timing check with fill (and its self-check), sign-off's routed checks of the
+filled layouts and the hash check of the routed and filled files of all three
+levels (``ci: every part passed``).
 
 Sign-off's verdicts
 -------------------

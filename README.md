@@ -199,7 +199,13 @@ the ECO (`make eco`) with the same routed checks, its early sign-off, its
 equivalence proof, its fill and timing with fill, its scan and reset runs and
 its cell count; and at the end the hash check of the routed and filled layouts
 of all three levels with its self-check. Any part that fails or is not reached
-fails CI, and CI prints each sign-off run's verdict word. @CI_TIME@
+fails CI, and CI prints each sign-off run's verdict word. CI passed from a
+fresh clone of commit 868c4c3 with an empty HOME and an empty build folder in
+2,822 s (47 minutes), inside the 180-minute limit, while the frozen revision's
+record run did its own checks beside it; the longest parts were the routed
+sign-off checks of the filled layouts (1,067 to 1,140 s), the derivative's
+route (848 s) and the fill stages (788 to 817 s). Commits after 868c4c3
+change documents only.
 
 `make signoff` first rebuilds and fills every level and compares the hashes,
 then builds and fills each level in `LEVELS` (default: all three), signs it off
