@@ -12,10 +12,14 @@ foreach size $sram_sizes {
     read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_${corner}_${sram_voltage}.lib
 }
 read_def $::env(DEF)
+# Parasitics come before the constraints: the port budgets' reference register is the one nearest
+# the mean clock arrival, which the SDC finds from the loaded wires, as sign-off does. Read the
+# other way round, it was chosen from unwired delays, and the derivative's worst path (from an
+# input port) read 0.046 ns better than sign-off's on the same extraction.
+read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(SPEF)
 set mode [file rootname [file tail $::env(SDC)]]
 
 set failures 0

@@ -21,11 +21,36 @@ b3        clock 2.0 um, nets near a limit at  +0.326    +0.090  0.298        0
 Setup is at the slow corner in the functional mode (+0.532 ns in shift mode
 for b3), hold the least over three corners and both modes. The unfilled row is
 sign-off's figure of release 1.1, and the skew there is the project's clock
-check on the unfilled extraction. On the unfilled extraction the timing check
-itself reads +0.337 ns of setup on this layout, 0.046 ns above sign-off's
-+0.291 ns, where on the frozen revision the two agree to the picosecond. The
-cause was not found. Fill costs the derivative 0.011 ns by the check, so its
-setup with fill is taken as about +0.28 ns.
+check on the unfilled extraction.
+
+The setup and hold of b1 to b3 in the table were read by the first version of
+the timing check, which read the constraints before the wires. On the
+unfilled extraction it read +0.337 ns of setup, 0.046 ns above sign-off's
++0.291 ns. The cause: the constraints give the port budgets against the
+register nearest the mean clock arrival, and that register was chosen from
+delays without wires. Sign-off's worst path here starts at the input port
+``cpu1_req_valid``, so its slack moved with the choice, while on the frozen
+revision the worst path is between registers and the two agreed. The check
+now reads the parasitics first. Re-read so, with ``make check-fill-timing
+LEVEL=lp`` on the working build at the commit that corrected it:
+
+=================== ========= ========= ============ =====================
+Extraction          Setup     Shift     Hold         Worst setup path
+                    (ns)      (ns)      (ns)
+=================== ========= ========= ============ =====================
+unfilled            +0.291    --        --           ``cpu1_req_valid`` to
+                                                     ``u_port1.head_entry_q[72]``
+b3 filled           +0.275    +0.532    +0.096 fast  the same
+=================== ========= ========= ============ =====================
+
+The unfilled figure now equals sign-off's to the picosecond, and fill costs
+the derivative 0.016 ns of setup. b1 and b2 were not read again. The fill
+stage's own query of the nets nearest failure (``flow/fill_nets.tcl``) still
+reads the constraints before the wires, so its ranking of port paths may be
+off by such amounts. Its tiers are 0.4 and 0.8 ns, the derivative's worst
+port path falls in the first tier either way, and the filled layout is judged
+by the corrected check. That query was left as it is, since changing it
+changes the fill of every level and the records made from it.
 
 b1 put one buffer output over its limit::
 
