@@ -356,17 +356,19 @@ files of the views are this filled extraction.
 ============================= ================ ================ ================
 With fill                     Frozen           ECO              Derivative
 ============================= ================ ================ ================
-setup, functional, slow       +0.134 ns        +0.133 ns        +0.326 ns
+setup, functional, slow       +0.134 ns        +0.133 ns        +0.275 ns
 setup, shift, slow            +1.375 ns        +1.410 ns        +0.532 ns
-hold, least over corners      +0.091 ns        +0.076 ns        +0.090 ns
+hold, least over corners      +0.096 ns        +0.076 ns        +0.096 ns
 slew, capacitance, fanout     no pin over      no pin over      no pin over
 clock-pin slew, typical       59.1 ps          59.4 ps          59.5 ps
 core_clk skew, slow and fast  0.260, 0.126 ns  0.261, 0.127 ns  0.298, 0.201 ns
 SRAM lead, slow               0.425-0.504 ns   0.417-0.506 ns   0.242-0.723 ns
 ============================= ================ ================ ================
 
-Without fill the same check reads +0.165 ns of setup on the frozen revision,
-as sign-off does. The derivative's skew comes closest to its 0.30 ns bound.
+The figures are from ``make check-fill-timing`` at commit e301ccc. Without
+fill the same check reads sign-off's setup: +0.165 ns on the frozen revision
+and +0.291 ns on the derivative. The derivative's skew comes closest to its
+0.30 ns bound.
 
 Clocks and timing
 -----------------

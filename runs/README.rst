@@ -48,13 +48,17 @@ Run                     Stage  WNS (ns) TNS (ns) Hold (ns) Overflow DRC   Area (
   (a3)
 ``f01_fill_trial``      fill   0.134    0        0.091     --       --    1,703,743
   (F, on r14c)
-``l02_lowpower_fill``   fill   0.326    0        0.090     --       --    1,707,601
-  (b3, on a3)
+``l02_lowpower_fill``   fill   0.275    0        0.096     --       --    1,707,601
+  (b3, on a3, re-read)
 ======================= ====== ======== ======== ========= ======== ===== ==========
 
 The fill rows are the timing check with fill (``make check-fill-timing``) on the
 extraction that sees the fill as grounded metal, with the flow platform's
-Liberty as sign-off reads it.
+Liberty as sign-off reads it. The f01 row was read by the check's first
+version, which read the constraints before the wires; l02's row was read
+again at commit e301ccc, which reads the wires first (setup was +0.326 ns
+before, see the record). The frozen revision's setup is the same either way,
+and its least hold is +0.096 ns by the corrected check.
 
 Sign-off read the routed layouts at -0.633 ns (r05), -0.541 ns (r06),
 -1.222 ns (r07a), -0.441 ns (r08), +0.250 ns (r11a), +0.194 ns (r12) and

@@ -109,9 +109,9 @@ now walks every set's pseudo-LRU, which catches the derivative's mutant 23.
 | Target | Specification | Frozen revision | ECO revision | Low-power derivative |
 |---|---|---|---|---|
 | core_clk setup, slow corner, sign-off (unfilled extraction) | 8.0 ns, 0.25 ns uncertainty, 5% OCV | WNS +0.165 ns | WNS +0.160 ns | WNS +0.291 ns |
-| setup with fill, functional and shift (`check-fill-timing`) | no negative slack | +0.134 ns, +1.375 ns | +0.133 ns, +1.410 ns | +0.326 ns, +0.532 ns |
+| setup with fill, functional and shift (`check-fill-timing`) | no negative slack | +0.134 ns, +1.375 ns | +0.133 ns, +1.410 ns | +0.275 ns, +0.532 ns |
 | hold, every corner and mode, sign-off | no negative slack | +0.093 ns | +0.077 ns | +0.094 ns |
-| hold with fill, least over three corners | no negative slack | +0.091 ns | +0.076 ns | +0.090 ns |
+| hold with fill, least over three corners | no negative slack | +0.096 ns | +0.076 ns | +0.096 ns |
 | slew, capacitance, fanout with fill | Liberty's and the SDC's | no pin over | no pin over | no pin over |
 | clock-pin slew with fill, typical | at most 150 ps | 59.1 ps | 59.4 ps | 59.5 ps |
 | clock skew with fill, own bound | at most 0.30 ns | 0.260 ns slow, 0.126 ns fast | 0.261 ns, 0.127 ns | 0.298 ns, 0.201 ns |
@@ -138,9 +138,9 @@ skips fill: the frozen revision's come from release 1.2's record run of
 f596b8b (equal to release 1.0's), the ECO revision's from release 1.0 (commit
 40733a5) and the derivative's from release 1.1 (f7c7e27). The figures "with
 fill" come from `make check-fill-timing` on each level's filled layout in the
-working build at commit f596b8b, whose filled layouts hash as
-runs/release_1_2.sha256 lists, and the density figures from the kit's deck on
-those layouts (`make report-density`).
+working build at commit e301ccc, whose filled layouts hash as
+runs/release_1_2.sha256 lists (the density figures from the kit's deck on
+those layouts, `make report-density`, at f596b8b, with the same filled files).
 
 ## Open points
 
@@ -155,10 +155,14 @@ those layouts (`make report-density`).
 - Timing with fill is an own check: sign-off's extraction skips the DEF's fill,
   so its slack, electrical and clock figures are those of the unfilled
   extraction, and `make check-fill-timing` stands in for the fill (grounded
-  fill, so its figures err on the safe side). On the derivative that check
-  reads 0.046 ns more setup than sign-off on the unfilled layout, for a cause
-  not found (run l02). The derivative's skew with fill is 0.298 ns against the
-  own bound of 0.30 ns.
+  fill, so its figures err on the safe side). On the unfilled extraction it
+  reads sign-off's setup to the picosecond on every level, since it reads the
+  parasitics before the constraints (commit e301ccc; before that it read the
+  derivative's worst path, from an input port, 0.046 ns too well, run l02).
+  The fill stage's own query of the nets nearest failure still reads the
+  constraints first, so it may rank port paths by that much; the filled
+  layouts are judged by the corrected check. The derivative's skew with fill
+  is 0.298 ns against the own bound of 0.30 ns.
 - The derivative's power (45.1 mW) was measured on the unfilled extraction in
   release 1.1; sign-off's power also reads the layout without fill. Fill adds
   4% to the wire capacitance, which puts the switching power of wires up by a
