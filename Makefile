@@ -202,7 +202,26 @@ check-fill-timing-selfcheck: fill
 		echo "FAIL the timing check with fill failed on something else, log $$log"; exit 1; \
 	fi
 
-.PHONY: fill check-fill-timing check-fill-timing-run check-fill-timing-selfcheck check-fill-frozen-eco check-fill-frozen-lp
+# The fill's share of the power: the same activity on the unfilled and the filled extraction at the
+# typical corner. Sign-off's power reads the layout without its fill. A report that cannot be read fails.
+FILL_POWER_DIR = $(FILL_DIR)/power
+
+report-fill-power: fill
+	@rm -rf $(FILL_POWER_DIR) && mkdir -p $(FILL_POWER_DIR)
+	@for spef in unfilled filled; do \
+		DEF=$(FILL_DIR)/$(DESIGN).def SPEF=$(FILL_DIR)/$$spef.typ.spef REPORT=$(FILL_POWER_DIR)/$$spef.rpt \
+			$(OPENROAD) -exit checks/fill_power.tcl > $(FILL_POWER_DIR)/$$spef.log 2>&1 & \
+	done; wait
+	@for spef in unfilled filled; do \
+		grep -q '^Total ' $(FILL_POWER_DIR)/$$spef.rpt 2>/dev/null && ! grep -q '^FAIL' $(FILL_POWER_DIR)/$$spef.rpt || \
+			{ echo "FAIL no power report from the $$spef extraction, log $(FILL_POWER_DIR)/$$spef.log"; exit 1; }; \
+	done
+	@awk '$$1 == "Total" { sw[FILENAME ~ /unfilled/] = $$5; all[FILENAME ~ /unfilled/] = $$9 } \
+		END { printf "fill power: switching %.3f to %.3f mW (+%.2f%%), total %.3f to %.3f mW (+%.2f%%) at one activity\n", \
+		sw[1], sw[0], 100 * (sw[0] / sw[1] - 1), all[1], all[0], 100 * (all[0] / all[1] - 1) }' \
+		$(FILL_POWER_DIR)/unfilled.rpt $(FILL_POWER_DIR)/filled.rpt | tee $(FILL_POWER_DIR)/fill_power.txt
+
+.PHONY: fill check-fill-timing check-fill-timing-run check-fill-timing-selfcheck check-fill-frozen-eco check-fill-frozen-lp report-fill-power
 
 # The ECO revision's and the derivative's filled layouts against their routed ones, by sign-off's
 # frozen check alone; their own configurations compare them with the frozen revision.
