@@ -164,9 +164,13 @@ those layouts, `make report-density`, at f596b8b, with the same filled files).
   layouts are judged by the corrected check. The derivative's skew with fill
   is 0.298 ns against the own bound of 0.30 ns.
 - The derivative's power (45.1 mW) was measured on the unfilled extraction in
-  release 1.1; sign-off's power also reads the layout without fill. Fill adds
-  4% to the wire capacitance, which puts the switching power of wires up by a
-  similar share; this was not measured.
+  release 1.1; sign-off's power also reads the layout without fill. The
+  workload's power with fill was not measured. `make report-fill-power
+  LEVEL=lp` times the same activity (0.1 on every input) on the unfilled and
+  the filled extraction: switching power rises 2.50% and internal power
+  0.02%, at commit 1c1a65c. Were all of sign-off's 45.13 mW switching power,
+  2.5% more would be 46.26 mW, under the 50 mW limit; this is an estimate,
+  not the workload's figure.
 - Sign-off with fill: only the frozen revision has been signed off filled
   (SIGNOFF OPEN on the density rows). The ECO revision and the derivative are
   filled, timed with fill and held to their routed layouts by sign-off's frozen
