@@ -205,11 +205,12 @@ check-fill-timing-selfcheck: fill
 # The fill's share of the power: the same activity on the unfilled and the filled extraction at the
 # typical corner. Sign-off's power reads the layout without its fill. A report that cannot be read fails.
 FILL_POWER_DIR = $(FILL_DIR)/power
+FILL_POWER_SPEF ?= $(FILL_DIR)
 
-report-fill-power: fill
+define fill_power
 	@rm -rf $(FILL_POWER_DIR) && mkdir -p $(FILL_POWER_DIR)
 	@for spef in unfilled filled; do \
-		DEF=$(FILL_DIR)/$(DESIGN).def SPEF=$(FILL_DIR)/$$spef.typ.spef REPORT=$(FILL_POWER_DIR)/$$spef.rpt \
+		DEF=$(FILL_DIR)/$(DESIGN).def SPEF=$(FILL_POWER_SPEF)/$$spef.typ.spef REPORT=$(FILL_POWER_DIR)/$$spef.rpt \
 			$(OPENROAD) -exit checks/fill_power.tcl > $(FILL_POWER_DIR)/$$spef.log 2>&1 & \
 	done; wait
 	@for spef in unfilled filled; do \
@@ -220,8 +221,29 @@ report-fill-power: fill
 		END { printf "fill power: switching %.3f to %.3f mW (+%.2f%%), total %.3f to %.3f mW (+%.2f%%) at one activity\n", \
 		sw[1], sw[0], 100 * (sw[0] / sw[1] - 1), all[1], all[0], 100 * (all[0] / all[1] - 1) }' \
 		$(FILL_POWER_DIR)/unfilled.rpt $(FILL_POWER_DIR)/filled.rpt | tee $(FILL_POWER_DIR)/fill_power.txt
+endef
 
-.PHONY: fill check-fill-timing check-fill-timing-run check-fill-timing-selfcheck check-fill-frozen-eco check-fill-frozen-lp report-fill-power
+report-fill-power: fill
+	$(fill_power)
+
+report-fill-power-run:
+	$(fill_power)
+
+# Extractions that are not there must leave no report and fail.
+report-fill-power-selfcheck: fill
+	@mkdir -p $(FILL_DIR)/selfcheck
+	@log=$(FILL_DIR)/selfcheck/power.log; \
+	if $(MAKE) --no-print-directory report-fill-power-run FILL_POWER_DIR=$(FILL_DIR)/selfcheck/power \
+		FILL_POWER_SPEF=$(FILL_DIR)/selfcheck/missing > $$log 2>&1; then \
+		echo "FAIL the power report passed without extractions, log $$log"; exit 1; \
+	elif grep -q '^FAIL no power report from the unfilled extraction' $$log; then \
+		echo "PASS missing extractions fail the power report: $$(grep -m1 '^FAIL' $$log)"; \
+	else \
+		echo "FAIL the power report failed on something else, log $$log"; exit 1; \
+	fi
+
+.PHONY: fill check-fill-timing check-fill-timing-run check-fill-timing-selfcheck check-fill-frozen-eco check-fill-frozen-lp report-fill-power \
+	report-fill-power-run report-fill-power-selfcheck
 
 # The ECO revision's and the derivative's filled layouts against their routed ones, by sign-off's
 # frozen check alone; their own configurations compare them with the frozen revision.

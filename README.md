@@ -239,8 +239,9 @@ of a top, see [doc/integration.rst](doc/integration.rst)), `make check-spares`
 (the derivative's spare cells), `make check-eco-cells` and the `-eco` variants
 for the ECO, `make check-design-eco` and `make check-design-lp` (design files),
 `make check-released` (hashes of the routed and filled layouts of every
-level) and `make report-density` (the kit's density deck on the filled GDS,
-with the windows, for the integration notes). Each check has a `-selfcheck` target that must see it fail
+level), `make report-density` (the kit's density deck on the filled GDS,
+with the windows, for the integration notes) and `make report-fill-power`
+(the fill's share of the power at one activity). Each check has a `-selfcheck` target that must see it fail
 on a planted fault. `make model` runs the protocol model checks (rumur) outside
 CI.
 
