@@ -358,10 +358,13 @@ views: fill
 	$(write_views)
 
 # The ECO revision's views come from its own routed database, and make eco must have run. Its LEF
-# must equal the frozen revision's but for the antenna data of rerouted pins.
+# must equal the frozen revision's but for the antenna data of rerouted pins, so the frozen
+# revision's views are made first where a call signs off the ECO revision alone.
 views-eco: override BUILD = $(ECO_BUILD)
 views-eco:
 	$(write_views)
+	@$(MAKE) --no-print-directory views BUILD=$(FROZEN_BUILD) > $(BUILD)/logs/views_frozen.log 2>&1 || \
+		{ echo "$@: the frozen revision's views failed, log $(BUILD)/logs/views_frozen.log"; exit 1; }
 	@test -f $(FROZEN_BUILD)/views/$(DESIGN).lef || { echo "$@: $(FROZEN_BUILD)/views/$(DESIGN).lef is missing"; exit 1; }
 	@grep -v ANTENNA $(FROZEN_BUILD)/views/$(DESIGN).lef > $(BUILD)/logs/lef_shapes_frozen.txt; \
 	grep -v ANTENNA $(BUILD)/views/$(DESIGN).lef > $(BUILD)/logs/lef_shapes_eco.txt; \
