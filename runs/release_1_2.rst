@@ -48,6 +48,39 @@ build's stage outputs, at ten sign-off jobs:
    ``signoff: OPEN, not signed off: pyroxene_l2c`` with no failed part, after
    5,616 s in all.
 
+2. ``make signoff LEVELS=pyroxene_l2c_eco SIGNOFF_FLAGS=--record
+   SIGNOFF_JOBS=10`` in a clean clone of commit 762ea6d (``../shared``
+   beside it), with ``build/`` a link to a folder holding the stage outputs
+   of CI's fresh build of 868c4c3, whose stage inputs equal 762ea6d's
+   (started 05:06). ``make check-released`` compared all twelve hashes
+   (PASS); the fill stages of the three levels ran again there (the fill
+   script had changed since that build, its output byte for byte the same).
+   Sign-off on the ECO revision's filled DEF and GDS with the density deck:
+   SIGNOFF OPEN, 29 checks passed, DRC open on the three listed density rows
+   only, after 3,768 s. The level's own checks followed: the timing check with
+   fill (PASS), sign-off's frozen check of the filled layout against the ECO's
+   routed one (PASS), the ECO's cell count (188 of at most 300), the floorplan,
+   clock tree and TopMetal2 checks, the stricter antenna deck, scan shift,
+   the four-state reset run, the views and the timing models. Every one
+   passed but ``views-eco``, which found no frozen LEF to compare the ECO's
+   with (only the three-level call had made the frozen views), so the call
+   ended ``signoff: OPEN, not signed off: pyroxene_l2c_eco`` and ``failed:
+   pyroxene_l2c_eco:views-eco`` after 5,959 s. Commit 5d602b7 makes the
+   frozen views first; ``make views-eco`` in the same clone at that commit
+   then passed (views check 0 failures on both revisions, ``PASS LEF
+   outline, pins and obstructions equal the frozen revision's``).
+
+The ECO's record wrote its figures to ``runs/signoff.csv``; all equal release
+1.0's (setup +0.160 ns, hold +0.077 ns, power 61.05 mW) but one: sign-off
+counts 445 rerouted nets against the frozen revision where release 1.0 had
+444. A frozen-check-only run of the same configuration pointed at the ECO's
+routed, unfilled DEF read 444 again, and the DEF that sign-off wrote from each
+holds the same text in its NETS section (84,520 nets, none different); the
+two differ only in the FILLS section. The count of 445 is therefore sign-off's
+reading of the fill, not a changed net; cells added, resized, moved and
+removed are as before (156, 17, 15, 18; 188 against the limit of 300).
+
+
 An earlier record run of commit 8638741 failed DRC on rule MnFil.b (206
 places where fill shapes of neighbouring free polygons came 0.06 to 0.34 um
 apart, run f01); the fill stage was corrected in f596b8b and every level was

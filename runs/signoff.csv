@@ -21,7 +21,7 @@ pyroxene_l2c_eco,core_area_um2,5.50929e+06
 pyroxene_l2c_eco,die_area_um2,5.61358e+06
 pyroxene_l2c_eco,eco_changed_cells,188
 pyroxene_l2c_eco,eco_removed_cells,18
-pyroxene_l2c_eco,eco_rerouted_nets,444
+pyroxene_l2c_eco,eco_rerouted_nets,445
 pyroxene_l2c_eco,excepted_endpoints,36758
 pyroxene_l2c_eco,exceptions,9
 pyroxene_l2c_eco,hold_slack_ns,0.077312
