@@ -70,6 +70,26 @@ build's stage outputs, at ten sign-off jobs:
    then passed (views check 0 failures on both revisions, ``PASS LEF
    outline, pins and obstructions equal the frozen revision's``).
 
+3. ``make signoff LEVELS=pyroxene_l2c_lp SIGNOFF_FLAGS=--record
+   SIGNOFF_JOBS=10`` in a clean clone of commit f323ad4 (``../shared``
+   beside it), with ``build/`` a link to a copy of the stage outputs of step
+   2's folder (started 06:12). The stage inputs of f323ad4 equal 762ea6d's;
+   it changes the timing check with fill (the parasitics are read before the
+   constraints) and adds the power report. ``make check-released`` compared
+   all twelve hashes (PASS). Sign-off on the derivative's filled DEF and GDS
+   with the density deck: SIGNOFF OPEN, 29 checks passed, DRC open on the
+   four listed density rows only (AFil.g, M2.j, M3.j, M4.j), after 3,516 s.
+   Every own check passed: the timing check with fill (setup +0.275 ns, hold
+   +0.096 ns, skew 0.298 ns, SRAM lead 0.242 to 0.723 ns), sign-off's frozen
+   check of the filled layout against the routed one, the design file check,
+   the floorplan, clock tree and TopMetal2 checks, the 960 spare cells, the
+   stricter antenna deck (0 markers in 31 rules), scan shift through all 16
+   chains, the four-state reset run, the views (0 failures) and the timing
+   models (every port at both corners within tolerance). The call ended
+   ``signoff: OPEN, not signed off: pyroxene_l2c_lp`` with no failed part,
+   after 5,343 s. Its figures equal release 1.1's (setup +0.291 ns, hold
+   +0.094 ns, power 45.13 mW), and ``runs/signoff.csv`` was left unchanged.
+
 The ECO's record wrote its figures to ``runs/signoff.csv``; all equal release
 1.0's (setup +0.160 ns, hold +0.077 ns, power 61.05 mW) but one: sign-off
 counts 445 rerouted nets against the frozen revision where release 1.0 had
@@ -113,8 +133,31 @@ From ``build/signoff/pyroxene_l2c.log`` of that clone::
             fail rule/M3.j: 1 of '5.17. M3.j: Min. global Metal3 density [%]: 35.00.' [open: ...]
     SIGNOFF OPEN pyroxene_l2c (not signed off): 29 passed; open: drc; not applicable: rebuilt, levels, faults, record
 
-Its figures equal release 1.0's (setup +0.165 ns, hold +0.093 ns, power
-60.97 mW), since sign-off's extraction does not see the fill; the record wrote
+From ``build/signoff/pyroxene_l2c_eco.log`` of step 2's clone::
+
+    PASS  frozen       7 of 7 items passed, 565 s
+    PASS  routing      6 of 6 items passed, 960 s
+    PASS  lvs          13 of 13 items passed, 1413 s
+    OPEN  drc          3 of 6 items passed, 3768 s
+            fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.' [open: ...]
+            fail rule/M2.j: 1 of '5.17. M2.j: Min. global Metal2 density [%]: 35.00.' [open: ...]
+            fail rule/M3.j: 1 of '5.17. M3.j: Min. global Metal3 density [%]: 35.00.' [open: ...]
+    SIGNOFF OPEN pyroxene_l2c_eco (not signed off): 29 passed; open: drc; not applicable: rebuilt, levels, faults, record
+
+From ``build/signoff/pyroxene_l2c_lp.log`` of step 3's clone::
+
+    PASS  frozen       4 of 4 items passed, 461 s
+    PASS  routing      6 of 6 items passed, 861 s
+    PASS  lvs          13 of 13 items passed, 1291 s
+    OPEN  drc          3 of 7 items passed, 3516 s
+            fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.' [open: ...]
+            fail rule/M2.j: 1 of '5.17. M2.j: Min. global Metal2 density [%]: 35.00.' [open: ...]
+            fail rule/M3.j: 1 of '5.17. M3.j: Min. global Metal3 density [%]: 35.00.' [open: ...]
+            fail rule/M4.j: 1 of '5.17. M4.j: Min. global Metal4 density [%]: 35.00.' [open: ...]
+    SIGNOFF OPEN pyroxene_l2c_lp (not signed off): 29 passed; open: drc; not applicable: rebuilt, levels, faults, record
+
+The frozen revision's figures equal release 1.0's (setup +0.165 ns, hold
++0.093 ns, power 60.97 mW), since sign-off's extraction does not see the fill; the record wrote
 the same 15 figures to ``runs/signoff.csv``. The frozen check held the filled
 layout to the routed one (placement, clock tree, ports, pins, pin order and
 outline), and the routing check traced every wire, via, pin and fill shape
