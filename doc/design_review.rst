@@ -322,8 +322,9 @@ the frozen layout.
      - run f01 (density by the kit's deck and capacitance by class for each
        trial); sign-off's density check on every level
      - open for AFil.g, M2.j and M3.j on every level and M4.j on the
-       derivative, as listed in ``tb/pending``; the frozen revision's record
-       run of f596b8b ends SIGNOFF OPEN on those rows only
+       derivative, as listed in ``tb/pending``; the record runs of release
+       1.2 (frozen f596b8b, ECO 762ea6d, derivative f323ad4) end SIGNOFF
+       OPEN on those rows only, and ``make release`` fails on them
    * - F2. Fill breaks electrical limits that name no path: the route stage
        holds loads only 10% under their limits.
      - high

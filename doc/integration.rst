@@ -90,8 +90,12 @@ Low-power derivative
 into ``build/pyroxene_l2c_lp``. Its function is the ECO revision's, ``ESR_EN``
 included, so every port behaves as in the ECO revision, and as in the frozen
 revision while ``ESR_EN`` is clear. It draws 45.1 mW on the workload run
-against the ECO revision's 61.1 mW (plan, section "Low-power derivative"). Its
-die, core, ports, pin shapes, pin order, SRAMs, power grid, clocks, modes and
+against the ECO revision's 61.1 mW (plan, section "Low-power derivative"),
+read by sign-off without the fill. At one activity on every input, the fill
+puts the derivative's switching power up by 2.50% (``make report-fill-power
+LEVEL=lp``). Were all of the workload's 45.1 mW switching power, and rose by
+that share, it would read 46.3 mW; this is an estimate, since the workload
+was not run on the filled extraction. Its die, core, ports, pin shapes, pin order, SRAMs, power grid, clocks, modes and
 port budgets are release 1.0's, and sign-off's comparison with the frozen
 layout checks the outline, ports, pins and pin order (l01, a3), so a chip
 floorplan made for release 1.0 takes it without change.
@@ -220,11 +224,12 @@ frozen            slow    +0.000 to -0.012 ns          +0.003 to -0.006 ns
 frozen            fast    +0.000 to -0.005 ns          +0.001 to -0.002 ns
 ECO               slow    +0.000 to -0.012 ns          +0.003 to -0.006 ns
 ECO               fast    +0.000 to -0.005 ns          +0.001 to -0.002 ns
+derivative        slow    +0.000 to -0.003 ns          +0.003 to -0.007 ns
+derivative        fast    +0.000 to -0.001 ns          +0.003 to -0.004 ns
 ================= ======= ============================ ============================
 
-The derivative's models passed at release 1.1 with inputs within +0.000 and
--0.003 ns and outputs within +0.002 and -0.007 ns, and are written the same
-way from its filled layout. The correction holds for that driver only, so a
+The rows come from each level's record run of release 1.2 (frozen f596b8b,
+ECO 762ea6d, derivative f323ad4). The correction holds for that driver only, so a
 chip that drives an input with a very different cell times that input from
 the netlist and SPEF. The ECO revision's and the derivative's LEF equal
 release 1.0's but for the antenna lines.
@@ -317,7 +322,9 @@ Every window rule and every maximum is met on every level. Activ, Metal2 and
 Metal3 stay under their global minimum on every level, and Metal4 on the
 derivative. The SRAMs take no fill on Metal1 to Metal4, Activ fill fits only
 where no cell lies, and the keep-outs that hold the timing leave the rest
-(runs f01 and l02, three attempts each). The global rules
+(runs f01 and l02, three attempts each). Each level's sign-off with the
+kit's density deck on (release 1.2's record runs) passes every DRC rule but
+these global minima, so every level ends SIGNOFF OPEN. The global rules
 count over the whole die, so the rest of the die must carry more than 35% to
 make the die's figure. Over its own area it must add, above 35%:
 

@@ -68,7 +68,10 @@ checkout passed (record r14_signoff). Release 1.0 rebuilt r14c and e03 by one
 call of ``make signoff`` from a clean clone and met the same figures exactly,
 then passed the release bars (record release_1_0). The low-power
 derivative's attempts a1 to a3 are in record l01, and its sign-off from a
-clean checkout in release_1_1. The ECO run e02 (b10) was read at
+clean checkout in release_1_1. Release 1.2 filled every level and signed
+off the filled layouts level by level from clean checkouts, each SIGNOFF
+OPEN on the global density rows only, with the release bars failing on
+those rows (record release_1_2). The ECO run e02 (b10) was read at
 +0.361 ns. From r11a on the route
 stage's figures come from the extraction scaled to each corner as sign-off
 reads it (1.12 and 0.88 times the typical capacitance). Those of r08 come from the unscaled extraction with

@@ -1,5 +1,5 @@
-Release 1.2 (in progress)
-=========================
+Release 1.2
+===========
 
 Release 1.2 of Pyroxene-L2C fills every level in its own flow and signs off the
 filled layouts with the kit's density deck on. The routed layouts are those of
@@ -7,6 +7,11 @@ release 1.0 (``pyroxene_l2c``, ``pyroxene_l2c_eco``) and release 1.1
 (``pyroxene_l2c_lp``): their routed DEF and GDS hash as before, and the fill
 stage changes no cell, wire, via or pin. ``runs/release_1_2.sha256`` holds the
 routed and the filled DEF and GDS of all three levels.
+
+No level of release 1.2 is signed off: each ends SIGNOFF OPEN with only the
+kit's global density minima open (AFil.g, M2.j, M3.j, and M4.j on the
+derivative), and ``make release`` fails on those rows alone. Every other
+check of sign-off and every own check passed.
 
 What changed in each level
 --------------------------
@@ -107,11 +112,21 @@ apart, run f01); the fill stage was corrected in f596b8b and every level was
 filled again. Commits after f596b8b change documents, CI ordering and the fill
 script's memory use (its output is byte for byte the same), no stage output.
 
-Not run in this session: the sign-off of the ECO revision's and the
-derivative's filled layouts, and ``make release`` for any level. Their fill,
-timing with fill (``make check-fill-timing``, all PASS) and frozen check of
-the filled layout against the routed one (``make check-fill-frozen-eco``,
-``check-fill-frozen-lp``, PASS) were run in the working build.
+4. ``make release LEVELS=pyroxene_l2c_eco SIGNOFF_JOBS=10`` in step 2's
+   clone (at 5d602b7, with the record's ``runs/signoff.csv``, which c8463f0
+   holds), 07:27 to 07:54: SIGNOFF FAIL, 30 checks passed, the record
+   comparison 20 of 20, DRC failed on AFil.g, M2.j and M3.j only, since the
+   release bars let nothing stay open.
+5. ``make release LEVELS=pyroxene_l2c_lp SIGNOFF_JOBS=10`` in step 3's clone,
+   08:02 to 08:30: SIGNOFF FAIL, 30 checks passed, the record comparison 17
+   of 17, DRC failed on AFil.g, M2.j, M3.j and M4.j only.
+6. ``make release LEVELS=pyroxene_l2c SIGNOFF_JOBS=10`` in step 1's clone:
+   (FROZEN_RELEASE)
+
+No call of ``make signoff`` over all three levels at once was run: at about
+95 minutes a level and close to 30 GB of memory each, the levels were run
+one after the other from the commits named, whose stage inputs are equal;
+each call compared the twelve hashes of the routed and filled files.
 
 CI (``.ci/run``) passed on a fresh clone of commit 868c4c3 with an empty HOME
 and an empty build folder in 2,822 s, with the fill stage of every level, the
@@ -169,7 +184,15 @@ What is open
 - Activ, Metal2 and Metal3 are under the kit's global minimum on every level,
   and Metal4 on the derivative (``tb/pending``), so no level can pass the
   release bars; the integration notes give the die's share.
-- The ECO revision and the derivative have not been signed off with their
-  fill; their release 1.0 and 1.1 sign-offs cover the routed layouts only.
 - Timing with fill is the project's own check, since sign-off's extraction
-  skips the fill.
+  skips the fill. Its first version read the derivative's worst port path
+  0.046 ns too well (run l02); the corrected check (e301ccc) reads +0.275 ns
+  with fill. The fill stage's own query of the nets nearest failure still
+  reads the constraints before the wires, so it may rank port paths by such
+  amounts; it was left as it is, since changing it changes every level's
+  fill and its records.
+- The derivative's power with fill was not run on the workload; at one
+  activity on every input the fill puts its switching power up by 2.50%
+  (``make report-fill-power LEVEL=lp``).
+- Sign-off counts 445 rerouted nets on the filled ECO revision where its
+  routed layout reads 444 (above); recorded as sign-off wrote it.
