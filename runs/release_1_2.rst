@@ -121,18 +121,30 @@ script's memory use (its output is byte for byte the same), no stage output.
    08:02 to 08:30: SIGNOFF FAIL, 30 checks passed, the record comparison 17
    of 17, DRC failed on AFil.g, M2.j, M3.j and M4.j only.
 6. ``make release LEVELS=pyroxene_l2c SIGNOFF_JOBS=10`` in step 1's clone:
-   (FROZEN_RELEASE)
+   08:33 to 09:01: SIGNOFF FAIL, 30 checks passed, the record comparison 17
+   of 17, DRC failed on AFil.g, M2.j and M3.j only.
 
 No call of ``make signoff`` over all three levels at once was run: at about
 95 minutes a level and close to 30 GB of memory each, the levels were run
 one after the other from the commits named, whose stage inputs are equal;
 each call compared the twelve hashes of the routed and filled files.
 
-CI (``.ci/run``) passed on a fresh clone of commit 868c4c3 with an empty HOME
-and an empty build folder in 2,822 s, with the fill stage of every level, the
-timing check with fill (and its self-check), sign-off's routed checks of the
+CI (``.ci/run``) passed on a fresh clone of commit 968898d with an empty HOME
+and an empty build folder in 3,102 s, beside step 6 (``ci: every part
+passed``): the fill stage of every level with the timing check with fill
+(and its self-check on the frozen revision), sign-off's routed checks of the
 filled layouts and the hash check of the routed and filled files of all three
-levels (``ci: every part passed``).
+levels with its self-check (``PASS a moved fill shape in the filled DEF is
+caught``). Commits after 968898d change documents and records only. An
+earlier CI run, of 868c4c3, passed in 2,822 s.
+
+Excerpts of the release runs, from ``build/signoff/*.release.log``::
+
+    pyroxene_l2c_eco: SIGNOFF FAIL pyroxene_l2c_eco (not signed off): 30 passed; failed: drc; not applicable: rebuilt, levels, faults
+    pyroxene_l2c_lp: SIGNOFF FAIL pyroxene_l2c_lp (not signed off): 30 passed; failed: drc; not applicable: rebuilt, levels, faults
+    pyroxene_l2c: SIGNOFF FAIL pyroxene_l2c (not signed off): 30 passed; failed: drc; not applicable: rebuilt, levels, faults
+
+each with ``FAIL drc`` on the density rows listed below and ``PASS record``.
 
 Sign-off's verdicts
 -------------------
