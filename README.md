@@ -19,17 +19,21 @@ target into its own folder under `build/`, and each ships filled:
 
 | Level | What it is | Built by | Status |
 |---|---|---|---|
-| `pyroxene_l2c` | the frozen revision (RTL f5f89f7, layout r14c), with metal fill | `make fill` | SIGNOFF OPEN, not signed off: only the density rows AFil.g, M2.j and M3.j are open (record run of f596b8b, release 1.2 in progress); release 1.0's SIGNOFF PASS covers the routed layout |
-| `pyroxene_l2c_eco` | the early-slot-release ECO on the frozen layout (e03), with metal fill | `make eco-fill` | filled, timed with fill and held to its routed layout; its sign-off with fill is not run yet; release 1.0's SIGNOFF PASS covers the routed layout |
-| `pyroxene_l2c_lp` | the low-power derivative: the ECO's RTL with clock gates, laid out anew (l01, a3), with metal fill | `make lp-fill` | filled, timed with fill and held to its routed layout; its sign-off with fill is not run yet; release 1.1's SIGNOFF PASS covers the routed layout |
+| `pyroxene_l2c` | the frozen revision (RTL f5f89f7, layout r14c), with metal fill | `make fill` | SIGNOFF OPEN, not signed off: only the density rows AFil.g, M2.j and M3.j are open (record run of f596b8b); `make release` fails on them; release 1.0's SIGNOFF PASS covers the routed layout |
+| `pyroxene_l2c_eco` | the early-slot-release ECO on the frozen layout (e03), with metal fill | `make eco-fill` | SIGNOFF OPEN, not signed off: only AFil.g, M2.j and M3.j are open (record run of 762ea6d); `make release` fails on them; release 1.0's SIGNOFF PASS covers the routed layout |
+| `pyroxene_l2c_lp` | the low-power derivative: the ECO's RTL with clock gates, laid out anew (l01, a3), with metal fill | `make lp-fill` | SIGNOFF OPEN, not signed off: only AFil.g, M2.j, M3.j and M4.j are open (record run of f323ad4); `make release` fails on them; release 1.1's SIGNOFF PASS covers the routed layout |
 
-**Release 1.2 is in progress and not made yet.** The frozen revision's filled
-layout was signed off from a clean checkout of commit f596b8b with the
-density check on: SIGNOFF OPEN, with only the three global density rows open
-and every other check passed ([runs/release_1_2.rst](runs/release_1_2.rst)).
-The ECO revision's and the derivative's sign-offs with fill and `make release`
-have not been run. Release 1.1 (commit 547c318) added `pyroxene_l2c_lp`,
-release 1.0 (commit d37c719) the two released revisions (records
+**Release 1.2 is commit b8c0c5f, and no level of it is signed off.** Each
+level's filled layout was signed off from a clean checkout with the density
+check on and ended SIGNOFF OPEN, with only the kit's global density minima
+open (AFil.g, M2.j, M3.j, and M4.j on the derivative), which the block cannot
+reach with the fill that its timing allows after three recorded attempts
+each; every other check of sign-off and every own check passed, and `make
+release`, on which nothing may be open, fails on those rows alone
+([runs/release_1_2.rst](runs/release_1_2.rst)). The rest of the die must add
+the fill that [doc/integration.rst](doc/integration.rst) gives. Release 1.1
+(commit 547c318) added `pyroxene_l2c_lp`, release 1.0 (commit d37c719) the
+two released revisions (records
 [runs/release_1_1.rst](runs/release_1_1.rst),
 [runs/release_1_0.rst](runs/release_1_0.rst)).
 
@@ -52,7 +56,7 @@ from the filled layouts, and every level's timing models now carry corrected
 input arcs and pass the comparison with flat timing. The testbench's sets run
 now walks every set's pseudo-LRU, which catches the derivative's mutant 23.
 
-### Release 1.2 (in progress)
+### Release 1.2 (commit b8c0c5f, not signed off)
 
 - What changes: every level is filled in its own flow (metal fill on Metal1
   to TopMetal2, Activ fill where no cell lies), its sign-off reads the filled
@@ -61,11 +65,16 @@ now walks every set's pseudo-LRU, which catches the derivative's mutant 23.
   The routed layouts, RTL and constraints of all three levels are unchanged.
 - What was run: the trials of run f01 and the derivative's attempts l02;
   `make fill`, `make eco-fill`, `make lp-fill` with `make check-fill-timing`
-  on each; the frozen checks of the ECO's and the derivative's fill; and the
-  frozen revision's record run from a clean checkout (SIGNOFF OPEN on the
-  density rows), see [runs/release_1_2.rst](runs/release_1_2.rst).
-- What is open: the global density rows; the ECO revision's and the
-  derivative's sign-off with fill; `make release` of every level.
+  on each; `make signoff SIGNOFF_FLAGS=--record` level by level from clean
+  checkouts of f596b8b (frozen), 762ea6d (ECO) and f323ad4 (derivative), whose
+  stage inputs are equal and which each compared the twelve hashes of the
+  routed and filled files: SIGNOFF OPEN on the density rows only, every own
+  check passed (the ECO's views check after the fix of 5d602b7); then `make
+  release` for each level, which failed on the density rows only, the record
+  comparison passing; see [runs/release_1_2.rst](runs/release_1_2.rst).
+- What is open: the global density rows, with the die's share in the
+  integration notes; timing with fill is an own check, since sign-off's
+  extraction skips fill; the derivative's power with fill is an estimate.
 
 ### Release 1.1
 
@@ -124,19 +133,19 @@ now walks every set's pseudo-LRU, which catches the derivative's mutant 23.
 | outline, pins, pin order | release 1.0's | 2,894.9 x 1,939.1 um, 5.61 mm2 | unchanged by the ECO | release 1.0's |
 | IR drop | 3% per rail | 0.217% | 0.218% | 0.165% |
 | power, workload, typical corner | at most 50 mW for the derivative | 61.0 mW | 61.1 mW | 45.1 mW (unfilled extraction) |
-| DRC with fill, kit's main and extra rules | no marker | open on AFil.g, M2.j, M3.j only (f596b8b record run); fill rules clean | not run with fill | not run with fill |
+| DRC with fill, kit's main and extra rules | no marker | open on AFil.g, M2.j, M3.j only (f596b8b record run); fill rules clean | open on AFil.g, M2.j, M3.j only (762ea6d) | open on AFil.g, M2.j, M3.j, M4.j only (f323ad4) |
 | density windows, Metal1 to 5 | at least 25% in every 800 um window | 28.09% least | 28.05% least | 27.11% least |
 | density over the block | Activ, Metal1 to 5 at least 35%, TopMetal 25% | Activ 33.96%, Metal2 34.41%, Metal3 34.49% under; others met | Activ 33.96%, Metal2 34.41%, Metal3 34.45% under | Activ 34.03%, Metal2 34.25%, Metal3 34.62%, Metal4 33.90% under |
-| LVS | clean | clean with fill (f596b8b run) | clean (release 1.0, unfilled) | clean (release 1.1, unfilled) |
-| antennas, stricter deck | no marker | 0 markers (f596b8b run) | 0 markers (release 1.0) | 0 markers (release 1.1) |
-| coverage, mutants | 90%, 26 of 30 | 99.7% lines, 98.9% branches, 28 of 30 | 28 of 30 (release 1.0) | 99.1%, 98.8%, 28 of 30 (survivors 5 and 19) |
-| timing models against flat timing | within 0.030 ns optimistic, 0.050 ns pessimistic | pass (f596b8b run) | pass (working build) | pass (release 1.1) |
+| LVS | clean | clean with fill (f596b8b run) | clean with fill (762ea6d) | clean with fill (f323ad4) |
+| antennas, stricter deck | no marker | 0 markers (f596b8b run) | 0 markers (762ea6d) | 0 markers (f323ad4) |
+| coverage, mutants | 90%, 26 of 30 | 99.7% lines, 98.9% branches, 28 of 30 | 99.7%, 98.9%, 28 of 30 (762ea6d) | 99.1%, 98.8%, 28 of 30 (f323ad4; survivors 5 and 19) |
+| timing models against flat timing | within 0.030 ns optimistic, 0.050 ns pessimistic | pass (f596b8b run) | pass (762ea6d) | pass (f323ad4) |
 
 Sign-off's timing, power and IR figures of every level are those of its
 routed layout, which the fill does not change, since sign-off's extraction
 skips fill: the frozen revision's come from release 1.2's record run of
-f596b8b (equal to release 1.0's), the ECO revision's from release 1.0 (commit
-40733a5) and the derivative's from release 1.1 (f7c7e27). The figures "with
+f596b8b, the ECO revision's from that of 762ea6d and the derivative's from
+that of f323ad4, each equal to its release 1.0 or 1.1 figures. The figures "with
 fill" come from `make check-fill-timing` on each level's filled layout in the
 working build at commit e301ccc, whose filled layouts hash as
 runs/release_1_2.sha256 lists (the density figures from the kit's deck on
@@ -171,12 +180,13 @@ those layouts, `make report-density`, at f596b8b, with the same filled files).
   0.02%, at commit 1c1a65c. Were all of sign-off's 45.13 mW switching power,
   2.5% more would be 46.26 mW, under the 50 mW limit; this is an estimate,
   not the workload's figure.
-- Sign-off with fill: only the frozen revision has been signed off filled
-  (SIGNOFF OPEN on the density rows). The ECO revision and the derivative are
-  filled, timed with fill and held to their routed layouts by sign-off's frozen
-  check, but their full sign-off with fill, and `make release` of every level,
-  are still to be run, level by level from one commit. No level can pass the
-  release bars while the density rows are open.
+- Sign-off with fill: every level was signed off filled, level by level from
+  clean checkouts of three commits with equal stage inputs, and ended SIGNOFF
+  OPEN on the density rows only; `make release` fails on those rows. A call
+  of `make signoff` over all three levels was not run in one session (about
+  five hours). Sign-off counts 445 rerouted nets on the filled ECO revision
+  against 444 on its routed layout, whose nets are the same text; the extra
+  one is its reading of the fill (release 1.2 record).
 - Mutants: 28 of 30 on both draws; survivors 4 (frozen, the same as the
   derivative's 5) and 19. Mutant 5 inverts the sign bit of a part-select offset:
   the simulator reads X and fails 12 of 15 runs, but Verilator, which sign-off
@@ -208,12 +218,12 @@ equivalence proof, its fill and timing with fill, its scan and reset runs and
 its cell count; and at the end the hash check of the routed and filled layouts
 of all three levels with its self-check. Any part that fails or is not reached
 fails CI, and CI prints each sign-off run's verdict word. CI passed from a
-fresh clone of commit 868c4c3 with an empty HOME and an empty build folder in
-2,822 s (47 minutes), inside the 180-minute limit, while the frozen revision's
-record run did its own checks beside it; the longest parts were the routed
-sign-off checks of the filled layouts (1,067 to 1,140 s), the derivative's
-route (848 s) and the fill stages (788 to 817 s). Commits after 868c4c3
-change documents only.
+fresh clone of commit 968898d with an empty HOME and an empty build folder in
+3,102 s (52 minutes), inside the 180-minute limit, while the frozen
+revision's release run went on beside it; an earlier run of 868c4c3 took
+2,822 s, its longest parts the routed sign-off checks of the filled layouts
+(1,067 to 1,140 s), the derivative's route (848 s) and the fill stages (788
+to 817 s). Commits after 968898d change documents and records only.
 
 `make signoff` first rebuilds and fills every level and compares the hashes,
 then builds and fills each level in `LEVELS` (default: all three), signs it off
