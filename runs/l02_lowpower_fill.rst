@@ -44,13 +44,30 @@ b3 filled           +0.275    +0.532    +0.096 fast  the same
 =================== ========= ========= ============ =====================
 
 The unfilled figure now equals sign-off's to the picosecond, and fill costs
-the derivative 0.016 ns of setup. b1 and b2 were not read again. The fill
-stage's own query of the nets nearest failure (``flow/fill_nets.tcl``) still
-reads the constraints before the wires, so its ranking of port paths may be
-off by such amounts. Its tiers are 0.4 and 0.8 ns, the derivative's worst
-port path falls in the first tier either way, and the filled layout is judged
-by the corrected check. That query was left as it is, since changing it
-changes the fill of every level and the records made from it.
+the derivative 0.016 ns of setup. b1 and b2 were not read again.
+
+The fill stage's own query of the nets nearest failure (``flow/fill_nets.tcl``)
+still reads the constraints before the wires. A copy of it with the wires read
+first was run outside the flow on each level's unfilled extraction, in the
+functional mode, and its keep-out list compared with the shipped one:
+
+========== =============== ========================== ===================== ============
+Level      Nets kept out   kept 1.0 um, not needed    not kept, would be    1.0 um, would
+           (shipped)       by the corrected ranking   1.0 um                be 2.0 um
+========== =============== ========================== ===================== ============
+frozen     6,006           273                        7                     0
+ECO        6,043           243                        7                     0
+derivative 6,854           38                         267                   14
+========== =============== ========================== ===================== ============
+
+The shift mode's lists are the same either way. So the frozen revision and
+the ECO keep fill from some nets that the plan does not name, which costs only
+density, while the derivative lays fill 0.42 um from 267 nets of paths with
+0.4 to 0.8 ns of slack and 1.0 um from 14 nets of paths under 0.4 ns, nearer
+than the plan says. The corrected timing check judges the filled layouts as
+they are, and all three meet setup, hold and the limits with fill. The query
+was left as it is, since changing it changes the fill of every level and the
+records made from it; the deviation stays listed.
 
 b1 put one buffer output over its limit::
 

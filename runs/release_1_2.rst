@@ -200,9 +200,11 @@ What is open
   skips the fill. Its first version read the derivative's worst port path
   0.046 ns too well (run l02); the corrected check (e301ccc) reads +0.275 ns
   with fill. The fill stage's own query of the nets nearest failure still
-  reads the constraints before the wires, so it may rank port paths by such
-  amounts; it was left as it is, since changing it changes every level's
-  fill and its records.
+  reads the constraints before the wires; read the other way, the
+  derivative's plan would keep fill 1.0 um from 267 more nets and 2.0 um
+  instead of 1.0 from 14 (run l02). It was left as it is, since changing it
+  changes every level's fill and its records, and the filled layouts meet
+  timing with fill as they are.
 - The derivative's power with fill was not run on the workload; at one
   activity on every input the fill puts its switching power up by 2.50%
   (``make report-fill-power LEVEL=lp``).

@@ -169,8 +169,10 @@ those layouts, `make report-density`, at f596b8b, with the same filled files).
   parasitics before the constraints (commit e301ccc; before that it read the
   derivative's worst path, from an input port, 0.046 ns too well, run l02).
   The fill stage's own query of the nets nearest failure still reads the
-  constraints first, so it may rank port paths by that much; the filled
-  layouts are judged by the corrected check. The derivative's skew with fill
+  constraints first: read the other way, the derivative's plan would keep
+  fill 1.0 um from 267 more nets and 2.0 um instead of 1.0 from 14 (run
+  l02), so its fill lies nearer to those nets than the plan says. The filled
+  layouts are judged by the corrected check and meet timing as they are. The derivative's skew with fill
   is 0.298 ns against the own bound of 0.30 ns.
 - The derivative's power (45.1 mW) was measured on the unfilled extraction in
   release 1.1; sign-off's power also reads the layout without fill. The
