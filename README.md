@@ -132,7 +132,7 @@ now walks every set's pseudo-LRU, which catches the derivative's mutant 23.
 | ECO cells added, resized or moved | at most 300 | | 188 (156 added, 17 resized, 15 moved, 18 removed) | |
 | outline, pins, pin order | release 1.0's | 2,894.9 x 1,939.1 um, 5.61 mm2 | unchanged by the ECO | release 1.0's |
 | IR drop | 3% per rail | 0.217% | 0.218% | 0.165% |
-| power, workload, typical corner | at most 50 mW for the derivative | 61.0 mW | 61.1 mW | 45.1 mW (unfilled extraction) |
+| power, workload, typical corner | at most 50 mW for the derivative | 61.0 mW | 61.1 mW | 45.1 mW (unfilled extraction; fill adds 2.50% to switching power at one activity, `report-fill-power`) |
 | DRC with fill, kit's main and extra rules | no marker | open on AFil.g, M2.j, M3.j only (f596b8b record run); fill rules clean | open on AFil.g, M2.j, M3.j only (762ea6d) | open on AFil.g, M2.j, M3.j, M4.j only (f323ad4) |
 | density windows, Metal1 to 5 | at least 25% in every 800 um window | 28.09% least | 28.05% least | 27.11% least |
 | density over the block | Activ, Metal1 to 5 at least 35%, TopMetal 25% | Activ 33.96%, Metal2 34.41%, Metal3 34.49% under; others met | Activ 33.96%, Metal2 34.41%, Metal3 34.45% under | Activ 34.03%, Metal2 34.25%, Metal3 34.62%, Metal4 33.90% under |
