@@ -118,34 +118,46 @@ gds: route
 	@tail -1 $(BUILD)/logs/gds.log
 
 # Metal fill after the last routing stage
-# The spacing plan picks nets by query on the unfilled extraction, the fill is laid once, and the
-# filled layout is extracted again with its fill seen as grounded metal. Extraction and queries run
-# in OpenROAD, whose extraction sign-off reads. The database is read back from the filled DEF.
+# The spacing plan picks nets by query on the unfilled extraction and lays the fill on a copy, whose
+# extraction is timed. Every net that the copy puts over a limit or a setup miss then keeps fill
+# further away, and the fill is laid once more. The filled layout is extracted with its fill seen as
+# grounded metal. Extraction and queries run in OpenROAD, whose extraction sign-off reads. The
+# database is read back from the filled DEF.
 FILL_INPUTS = flow/fill.py flow/fill_nets.tcl flow/fill_parasitics.tcl flow/fill_db.tcl flow/settings/fill.tcl \
-	flow/lefs.tcl flow/parasitics.tcl $(SDC_FILES) tools/tools.mk $(if $(LEVEL_SETTINGS),$(wildcard $(LEVEL_SETTINGS)/fill.tcl))
-# Metal fill at the least space between fill shapes, with squares of 2 and 1 um in what the kit's
-# shape leaves, and the keep-outs of named nets on the layers above and below as well (run f01)
-FILL_OPTIONS = --close --squares 2,1 --adjacent
+	flow/lefs.tcl flow/parasitics.tcl checks/fill_timing.tcl checks/clock_tree.tcl $(SDC_FILES) tools/tools.mk \
+	$(if $(LEVEL_SETTINGS),$(wildcard $(LEVEL_SETTINGS)/fill.tcl))
+# Metal1 to Metal5 and Activ take rectangles from 5 x 5 um down to the least fill width, at the least
+# space between fill shapes that the kit's deck checks, and the keep-outs of named nets hold on the
+# layers above and below as well (run f02). TopMetal keeps the kit's shape.
+FILL_OPTIONS = --dense 5x5,5x3,5x2,3x3,5x1,2x2,2x1,1x1 --adjacent
 FILL_THREADS = 7
 FILL_DIR = $(BUILD)/filled
 comma := ,
 
+# Keep-outs of one mode's nets, from the unfilled extraction and, given a filled one, from that too
+fill_nets = DEF=$(BUILD)/final/$(DESIGN).def SPEF=$(FILL_DIR)/unfilled.slow.spef SDC=constraints/$(2).sdc \
+	$(if $(3),FILLED_SPEF=$(3)) OUT=$(1)/keepouts_$(2).txt $(OPENROAD) -exit flow/fill_nets.tcl
+
+fill_lay = $(PYTHON_EXE) flow/fill.py $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).gds \
+	$(1)/keepouts_func.txt$(comma)$(1)/keepouts_shift.txt $(1)/$(DESIGN).def.tmp $(1)/$(DESIGN).gds.tmp \
+	$(1)/fill.json $(FILL_OPTIONS) --threads $(FILL_THREADS) && \
+	mv $(1)/$(DESIGN).def.tmp $(1)/$(DESIGN).def && \
+	DEF=$(1)/$(DESIGN).def SPEF=$(1)/filled $(OPENROAD) -exit flow/fill_parasitics.tcl
+
 define fill_stage
 	$(call stage,fill,$(BUILD)/gds.sha256 $(FILL_INPUTS),$(FILL_OPTIONS),$(FILL_DIR)/$(DESIGN).gds,\
-		rm -rf $(FILL_DIR) && mkdir -p $(FILL_DIR) && \
+		rm -rf $(FILL_DIR) && mkdir -p $(FILL_DIR)/copy && \
 		DEF=$(BUILD)/final/$(DESIGN).def FILL=0 SPEF=$(FILL_DIR)/unfilled $(OPENROAD) -exit flow/fill_parasitics.tcl && \
-		for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
-			DEF=$(BUILD)/final/$(DESIGN).def SPEF=$(FILL_DIR)/unfilled.slow.spef SDC=$$sdc \
-				OUT=$(FILL_DIR)/keepouts_$$(basename $$sdc .sdc).txt $(OPENROAD) -exit flow/fill_nets.tcl || exit 1; \
-		done && \
-		$(PYTHON_EXE) flow/fill.py $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).gds \
-			$(FILL_DIR)/keepouts_func.txt$(comma)$(FILL_DIR)/keepouts_shift.txt $(FILL_DIR)/$(DESIGN).def.tmp $(FILL_DIR)/$(DESIGN).gds.tmp \
-			$(FILL_DIR)/fill.json $(FILL_OPTIONS) --threads $(FILL_THREADS) && \
-		mv $(FILL_DIR)/$(DESIGN).def.tmp $(FILL_DIR)/$(DESIGN).def && \
-		DEF=$(FILL_DIR)/$(DESIGN).def SPEF=$(FILL_DIR)/filled $(OPENROAD) -exit flow/fill_parasitics.tcl && \
+		$(call fill_nets,$(FILL_DIR)/copy,func) && $(call fill_nets,$(FILL_DIR)/copy,shift) && \
+		$(call fill_lay,$(FILL_DIR)/copy) && \
+		{ $(MAKE) --no-print-directory check-fill-timing-run BUILD=$(BUILD) FILL_DIR=$(FILL_DIR)/copy || true; } && \
+		$(call fill_nets,$(FILL_DIR),func,$(FILL_DIR)/copy/filled.slow.spef) && \
+		$(call fill_nets,$(FILL_DIR),shift,$(FILL_DIR)/copy/filled.slow.spef) && \
+		$(call fill_lay,$(FILL_DIR)) && \
 		DEF=$(FILL_DIR)/$(DESIGN).def OUT=$(FILL_DIR)/$(DESIGN).odb $(PNR_RUN) flow/fill_db.tcl && \
+		mv $(FILL_DIR)/copy/$(DESIGN).gds.tmp $(FILL_DIR)/copy/$(DESIGN).gds && \
 		mv $(FILL_DIR)/$(DESIGN).gds.tmp $(FILL_DIR)/$(DESIGN).gds)
-	@grep -h '^fill' $(BUILD)/logs/fill.log
+	@grep -h '^fill\|timing, limits' $(BUILD)/logs/fill.log
 endef
 
 fill: gds

@@ -3,6 +3,7 @@ import argparse
 import json
 import multiprocessing
 import os
+import re
 import sys
 import time
 from concurrent.futures import ProcessPoolExecutor
@@ -31,7 +32,19 @@ FILL_DATATYPE = 22
 def kit_rules():
     path = os.path.join(KIT, "libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json")
     with open(path) as handle:
-        return json.load(handle)["drc_rules"]
+        rules = json.load(handle)["drc_rules"]
+
+    # Fill width and space as the kit's full deck checks them
+    # The rule table's MFil_b and AFil_b (0.6 and 1.0 um) are the fill generator's settings. The deck
+    # that sign-off runs checks 0.42 um between fill shapes and 1.0 um of width.
+    path = os.path.join(KIT, "libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc")
+    with open(path) as handle:
+        for name, value in re.findall(r'output\("((?:M\dFil|AFil)\.\w+)", "[^"]*= ([0-9.]+)"\)', handle.read()):
+            rules[name] = float(value)
+    for name in ["AFil.a", "AFil.a1", "AFil.b"] + [f"M{n}Fil.{rule}" for n in range(1, 6) for rule in ("a1", "b")]:
+        if name not in rules:
+            sys.exit(f"fill: rule {name} not found in {path}")
+    return rules
 
 
 def read_keepouts(paths):
@@ -99,6 +112,62 @@ def sram_boxes(def_file):
     return boxes
 
 
+# Rectangles from the largest down, each given as length along the routing direction by width
+# across it. A layer without a direction (Activ) takes each rectangle both ways.
+def dense_passes(sizes, direction, least_width, most_width, space):
+    passes = []
+    for length, width in sizes:
+        if min(length, width) < least_width or max(length, width) > most_width:
+            sys.exit(f"fill: {length} x {width} um lies outside the fill widths {least_width} to {most_width} um")
+        if direction == "vertical":
+            passes.append((width, length, space))
+        elif direction == "horizontal":
+            passes.append((length, width, space))
+        else:
+            passes.append((length, width, space))
+            if length != width:
+                passes.append((width, length, space))
+    return passes
+
+
+# Passes of fixed shapes, each in what the passes before it left
+def lay_passes(layout, name, gds, free, passes):
+    um = lambda value: round(value / layout.dbu)
+    shapes = []
+    remaining = free
+    for number, (pass_width, pass_height, space) in enumerate(passes):
+        cell = layout.create_cell(f"FILL_{name}_{number}")
+        box = db.Box(0, 0, um(pass_width), um(pass_height))
+        cell.shapes(layout.layer(gds, FILL_DATATYPE)).insert(box)
+        left = db.Region()
+        target = layout.create_cell(f"TARGET_{name}_{number}")
+        # What is left for the next pass lies that pass's space away from this pass's shapes.
+        margin = passes[number + 1][2] if number + 1 < len(passes) else space
+        untouched = db.Region()
+        target.fill_region(remaining, cell.cell_index(), box, db.Vector(um(pass_width + space), 0),
+                           db.Vector(0, um(pass_height + space)), None, left,
+                           db.Vector(um(margin), um(margin)), untouched)
+        left += untouched
+        for instance in target.each_inst():
+            for array_member in instance.cell_inst.each_trans():
+                shapes.append(box.transformed(array_member))
+        remaining = left
+    return shapes
+
+
+def drop_close(shapes, least):
+    fill = db.Region()
+    for box in shapes:
+        fill.insert(box)
+    close = fill.space_check(least, False, db.Metrics.Euclidian)
+    dropped = fill.interacting(close.second_edges()) if close.count() else db.Region()
+    if dropped.count():
+        fill -= dropped
+        kept = {(polygon.bbox().left, polygon.bbox().bottom, polygon.bbox().right, polygon.bbox().top) for polygon in fill.each()}
+        shapes = [box for box in shapes if (box.left, box.bottom, box.right, box.top) in kept]
+    return shapes, fill, dropped
+
+
 # The layouts are read once before the workers start, which share them until they write. A worker
 # adds cells of its own to its copy, so the top cell is kept by index.
 LOADED = None
@@ -157,43 +226,24 @@ def fill_layer(job):
     # shapes, then the smaller squares of its fill macro in what is left. TopMetal fill takes the
     # kit's shape at its pattern's space only.
     width, height = shape_of(layer, rules)
-    first_space = rules["MFil_b"] if prefix == "MFil" and args.close else rules[f"{prefix}_space"]
-    passes = [(width, height, first_space)]
-    if prefix == "MFil":
-        passes += [(size, size, rules["MFil_b"]) for size in args.squares]
-    shapes = []
-    remaining = free
-    for number, (pass_width, pass_height, space) in enumerate(passes):
-        cell = layout.create_cell(f"FILL_{layer}_{number}")
-        box = db.Box(0, 0, um(pass_width), um(pass_height))
-        fill_layer_index = layout.layer(gds, FILL_DATATYPE)
-        cell.shapes(fill_layer_index).insert(box)
-        left = db.Region()
-        target = layout.create_cell(f"TARGET_{layer}_{number}")
-        # What is left for the next pass lies that pass's space away from this pass's shapes.
-        margin = passes[number + 1][2] if number + 1 < len(passes) else space
-        untouched = db.Region()
-        target.fill_region(remaining, cell.cell_index(), box, db.Vector(um(pass_width + space), 0),
-                           db.Vector(0, um(pass_height + space)), None, left,
-                           db.Vector(um(margin), um(margin)), untouched)
-        left += untouched
-        for instance in target.each_inst():
-            for array_member in instance.cell_inst.each_trans():
-                shapes.append(box.transformed(array_member))
-        remaining = left
+    number_of_layer = order.index(layer) + 1
+    if prefix == "MFil" and args.dense:
+        passes = dense_passes(args.dense, METALS[layer][1], rules[f"M{number_of_layer}Fil.a1"], rules["MFil_a2"],
+                              rules[f"M{number_of_layer}Fil.b"])
+    else:
+        first_space = rules["MFil_b"] if prefix == "MFil" and args.close else rules[f"{prefix}_space"]
+        passes = [(width, height, first_space)]
+        if prefix == "MFil":
+            passes += [(size, size, rules["MFil_b"]) for size in args.squares]
+    shapes = lay_passes(layout, layer, gds, free, passes)
 
     # Shapes in free polygons that meet only at a corner can come closer than the least space
     # between fill shapes, so one shape of each such pair is dropped.
-    fill = db.Region()
-    for box in shapes:
-        fill.insert(box)
-    least = um(rules["MFil_b"] if prefix == "MFil" else rules[f"{prefix}_space"])
-    close = fill.space_check(least, False, db.Metrics.Euclidian)
-    dropped = fill.interacting(close.second_edges()) if close.count() else db.Region()
-    if dropped.count():
-        fill -= dropped
-        kept = {(polygon.bbox().left, polygon.bbox().bottom, polygon.bbox().right, polygon.bbox().top) for polygon in fill.each()}
-        shapes = [box for box in shapes if (box.left, box.bottom, box.right, box.top) in kept]
+    if prefix == "MFil" and args.dense:
+        least = um(rules[f"M{number_of_layer}Fil.b"])
+    else:
+        least = um(rules["MFil_b"] if prefix == "MFil" else rules[f"{prefix}_space"])
+    shapes, fill, dropped = drop_close(shapes, least)
     inside = fill & srams
 
     # Density in the deck's windows
@@ -239,15 +289,14 @@ def fill_activ(job):
     area = db.Region(die.enlarged(-um(args.edge), -um(args.edge)))
     keep = max(rules["AFil_c"], rules["AFil_d"], rules["AFil_e"])
     free = area - cells.sized(um(keep))
-    size, space = rules["AFil_size_x"], rules["AFil_space"]
-    cell = layout.create_cell("FILL_Activ")
-    box = db.Box(0, 0, um(size), um(size))
-    cell.shapes(layout.layer(1, FILL_DATATYPE)).insert(box)
-    target = layout.create_cell("TARGET_Activ")
-    target.fill_region(free, cell.cell_index(), box, db.Vector(um(size + space), 0), db.Vector(0, um(size + space)),
-                       None, None, db.Vector(0, 0), None)
-    shapes = [box.transformed(member) for instance in target.each_inst() for member in instance.cell_inst.each_trans()]
-    summary = {"layer": "Activ", "shapes": len(shapes), "fill_um2": len(shapes) * size * size,
+    if args.dense:
+        passes = dense_passes(args.dense, None, rules["AFil.a1"], rules["AFil.a"], rules["AFil.b"])
+        shapes, _, dropped = drop_close(lay_passes(layout, "Activ", ACTIV, free, passes), um(rules["AFil.b"]))
+    else:
+        size, space = rules["AFil_size_x"], rules["AFil_space"]
+        shapes, dropped = lay_passes(layout, "Activ", ACTIV, free, [(size, size, space)]), db.Region()
+    summary = {"layer": "Activ", "shapes": len(shapes), "fill_um2": sum(box.area() for box in shapes) * layout.dbu ** 2,
+               "dropped_close_shapes": dropped.count(),
                "free_um2": free.area() * layout.dbu ** 2, "die_um2": db.Region(die).area() * layout.dbu ** 2,
                "seconds": round(time.time() - started, 1)}
     return "Activ", [(box.left, box.bottom, box.right, box.top) for box in shapes], summary
@@ -300,6 +349,9 @@ def main():
     parser.add_argument("--edge", type=float, default=1.0)
     parser.add_argument("--squares", type=lambda text: [float(size) for size in text.split(",") if size], default=[],
                         help="sizes of the square shapes that fill what the kit's shape leaves, in um")
+    parser.add_argument("--dense", type=lambda text: [tuple(float(size) for size in item.split("x")) for item in text.split(",")],
+                        default=[], help="metal and Activ fill as rectangles, length x width in um, largest first, "
+                        "at the least space between fill shapes that the kit's deck checks")
     parser.add_argument("--close", action="store_true", help="the kit's metal shape at the least space between fill shapes")
     parser.add_argument("--adjacent", action="store_true", help="keep-outs of named nets on the layers next to theirs too")
     parser.add_argument("--threads", type=int, default=4)

@@ -4,6 +4,5 @@ set fill_keepout_clock 2.0
 # Nets of paths with little setup slack at the slow corner, unfilled: {slack_ns keepout_um} pairs,
 # the first that a net's worst slack lies under applies.
 set fill_keepout_slack {{0.4 2.0} {0.8 1.0}}
-# Nets that break a slew or capacitance limit with this much more wire capacitance, and their keep-out
-set fill_limit_margin 1.2
+# Nets that break a slew, capacitance or fanout limit or fail setup on a trial fill's extraction
 set fill_keepout_limit 2.0
