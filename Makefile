@@ -130,7 +130,7 @@ FILL_INPUTS = flow/fill.py flow/fill_nets.tcl flow/fill_parasitics.tcl flow/fill
 # space between fill shapes that the kit's deck checks, and the keep-outs of named nets hold on the
 # layers above and below as well (run f02). TopMetal keeps the kit's shape.
 FILL_OPTIONS = --dense 5x5,5x3,5x2,3x3,5x1,2x2,2x1,1x1 --adjacent
-FILL_THREADS = 7
+FILL_THREADS = 4
 FILL_DIR = $(BUILD)/filled
 comma := ,
 
@@ -150,14 +150,16 @@ define fill_stage
 		DEF=$(BUILD)/final/$(DESIGN).def FILL=0 SPEF=$(FILL_DIR)/unfilled $(OPENROAD) -exit flow/fill_parasitics.tcl && \
 		$(call fill_nets,$(FILL_DIR)/copy,func) && $(call fill_nets,$(FILL_DIR)/copy,shift) && \
 		$(call fill_lay,$(FILL_DIR)/copy) && \
-		{ $(MAKE) --no-print-directory check-fill-timing-run BUILD=$(BUILD) FILL_DIR=$(FILL_DIR)/copy || true; } && \
+		{ $(MAKE) --no-print-directory check-fill-timing-run BUILD=$(BUILD) FILL_DIR=$(FILL_DIR)/copy \
+			> $(FILL_DIR)/copy/timing.log 2>&1; grep -h '^FAIL' $(FILL_DIR)/copy/timing.log; \
+			echo "fill: the copy: $$(grep -h 'timing$(comma) limits' $(FILL_DIR)/copy/timing.log | tail -1)"; } && \
 		$(call fill_nets,$(FILL_DIR),func,$(FILL_DIR)/copy/filled.slow.spef) && \
 		$(call fill_nets,$(FILL_DIR),shift,$(FILL_DIR)/copy/filled.slow.spef) && \
 		$(call fill_lay,$(FILL_DIR)) && \
 		DEF=$(FILL_DIR)/$(DESIGN).def OUT=$(FILL_DIR)/$(DESIGN).odb $(PNR_RUN) flow/fill_db.tcl && \
 		mv $(FILL_DIR)/copy/$(DESIGN).gds.tmp $(FILL_DIR)/copy/$(DESIGN).gds && \
 		mv $(FILL_DIR)/$(DESIGN).gds.tmp $(FILL_DIR)/$(DESIGN).gds)
-	@grep -h '^fill\|timing, limits' $(BUILD)/logs/fill.log
+	@grep -h '^fill' $(BUILD)/logs/fill.log
 endef
 
 fill: gds
@@ -197,6 +199,33 @@ endef
 
 check-fill-timing: fill
 	$(fill_timing)
+
+# The SRAMs' clock lead over the flops of core_clk by group, on the filled extraction, at the slow and
+# the fast corner. The plan bounds it to 0.2 to 0.8 ns at both; the trees were aimed at 0.5 ns at the
+# slow corner, and every level has groups under 0.2 ns at the fast one, so this check is not yet in
+# CI or in a level's sign-off checks (README, open points).
+define sram_lead
+	@test -f $(FILL_DIR)/$(DESIGN).def -a -f $(FILL_DIR)/filled.fast.spef || { echo "$@: $(FILL_DIR) has no filled layout"; exit 1; }
+	@status=0; \
+	for corner in slow fast; do \
+		log=$(FILL_DIR)/sram_lead_$$corner.log; \
+		DEF=$(FILL_DIR)/$(DESIGN).def SDC=$(FUNC_SDC) CORNER=$$corner SPEF=$(FILL_DIR)/filled.$$corner.spef \
+			$(OPENROAD) -exit checks/sram_lead.tcl > $$log 2>&1 || status=1; \
+		grep -h '^PASS\|^FAIL' $$log; \
+		grep -q "^sram lead check $$corner: 0 failures" $$log || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "PASS SRAM lead at both corners"; else echo "FAIL SRAM lead at both corners"; fi; \
+	exit $$status
+endef
+
+.PHONY: check-sram-lead check-sram-lead-eco
+
+check-sram-lead: fill
+	$(sram_lead)
+
+check-sram-lead-eco: override BUILD = $(ECO_BUILD)
+check-sram-lead-eco: eco-fill
+	$(sram_lead)
 
 # The filled layout's slow extraction with every capacitance doubled must fail the check.
 check-fill-timing-selfcheck: fill
