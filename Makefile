@@ -111,8 +111,11 @@ route: cts
 	@$(MAKE) --no-print-directory report-route
 
 # GDS merged by KLayout from the final DEF and the cells' layouts
-gds: route
-	$(call stage,gds,$(BUILD)/route.sha256 flow/def_paths.py flow/gds.py,,$(BUILD)/final/$(DESIGN).gds,\
+# The derivative's SRAM taps are moved on its routed database first (lp/lp.mk).
+ROUTED_STAGE = $(if $(filter lp,$(LEVEL)),taps,route)
+
+gds: $(ROUTED_STAGE)
+	$(call stage,gds,$(BUILD)/$(ROUTED_STAGE).sha256 flow/def_paths.py flow/gds.py,,$(BUILD)/final/$(DESIGN).gds,\
 		$(PYTHON_EXE) flow/def_paths.py $(BUILD)/final/$(DESIGN).def && \
 		$(PYTHON_EXE) flow/gds.py $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).gds)
 	@tail -1 $(BUILD)/logs/gds.log
@@ -201,9 +204,9 @@ check-fill-timing: fill
 	$(fill_timing)
 
 # The SRAMs' clock lead over the flops of core_clk by group, on the filled extraction, at the slow and
-# the fast corner. The plan bounds it to 0.2 to 0.8 ns at both; the trees were aimed at 0.5 ns at the
-# slow corner, and every level has groups under 0.2 ns at the fast one, so this check is not yet in
-# CI or in a level's sign-off checks (README, open points).
+# the fast corner. The plan bounds it to 0.2 to 0.8 ns at both. The released revisions' trees were
+# aimed at 0.5 ns at the slow corner and have groups under 0.2 ns at the fast one, so this check runs
+# in CI and the sign-off checks of the derivative alone (README, open points).
 define sram_lead
 	@test -f $(FILL_DIR)/$(DESIGN).def -a -f $(FILL_DIR)/filled.fast.spef || { echo "$@: $(FILL_DIR) has no filled layout"; exit 1; }
 	@status=0; \
@@ -525,8 +528,8 @@ LEVEL_SIGNOFF_pyroxene_l2c_lp = -D frozen=$(FROZEN_BUILD)
 LEVEL_CHECKS_pyroxene_l2c = check-fill-timing check-layout check-antenna sim-scan sim-reset-x views check-timing-models
 LEVEL_CHECKS_pyroxene_l2c_eco = check-fill-timing-eco check-fill-frozen-eco check-eco-cells check-layout-eco check-antenna-eco \
 	sim-scan-eco sim-reset-x-eco views-eco check-timing-models-eco
-LEVEL_CHECKS_pyroxene_l2c_lp = check-fill-timing check-fill-frozen-lp check-design-lp check-layout check-spares check-antenna \
-	sim-scan sim-reset-x views check-timing-models
+LEVEL_CHECKS_pyroxene_l2c_lp = check-fill-timing check-sram-lead check-fill-frozen-lp check-design-lp check-layout check-spares \
+	check-antenna sim-scan sim-reset-x views check-timing-models
 
 # $(1) level, $(2) sign-off options, $(3) log name; sorts the level by its verdict
 define signoff_level
@@ -725,7 +728,7 @@ ci:
 	  { part early-lp $$make early LEVEL=lp & \
 	    part check-floorplan-lp $$make check-floorplan LEVEL=lp & \
 	    part route-lp $$make route gds LEVEL=lp && \
-	    { { part fill-lp $$make fill check-fill-timing LEVEL=lp && \
+	    { { part fill-lp $$make fill check-fill-timing check-sram-lead LEVEL=lp && \
 	        part check-route-lp $$make check-route LEVEL=lp; } & \
 	      part equiv-lp $$make equiv LEVEL=lp & \
 	      part gate-lp $$make sim-scan sim-reset-x LEVEL=lp; \
