@@ -321,10 +321,11 @@ the frozen layout.
        A3, E and F, and are listed with their figures and the die's share.
      - run f01 (density by the kit's deck and capacitance by class for each
        trial); sign-off's density check on every level
-     - open for AFil.g, M2.j and M3.j on every level and M4.j on the
-       derivative, as listed in ``tb/pending``; the record runs of release
-       1.2 (frozen f596b8b, ECO 762ea6d, derivative f323ad4) end SIGNOFF
-       OPEN on those rows only, and ``make release`` fails on them
+     - closed in release 1.3: the fill drawn to the deck's rules (run f02)
+       meets every global minimum on every level by the deck (Metal3
+       37.57% the least, Activ 38.98%), and ``tb/pending`` holds no row;
+       release 1.2's record runs had ended SIGNOFF OPEN on AFil.g, M2.j,
+       M3.j and, on the derivative, M4.j
    * - F2. Fill breaks electrical limits that name no path: the route stage
        holds loads only 10% under their limits.
      - high
@@ -354,4 +355,90 @@ the frozen layout.
        copy of the filled DEF fails); the frozen check in the frozen
        revision's sign-off and ``make check-fill-frozen-eco``,
        ``check-fill-frozen-lp``
+     - closed
+
+Rows D1 to D5 are findings on the plan for release 1.3, which fills every level
+to the kit's rules so that each meets the density minima on its own area. Run
+f02 is the trial on the frozen layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 30 24 8
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - D1. A load limit broken by the denser fill had no fix on the released
+       revisions: the screen of 20% more wire capacitance missed nets that
+       fill puts over a limit.
+     - high
+     - The fill stage lays the fill on a copy first and times it with the
+       fill as grounded metal. Every net that the copy puts over a limit or
+       on a failing path keeps fill 2.0 um away, and the fill is laid again.
+       The copies named 7 nets on the frozen layout, 7 on the ECO revision
+       and 4 on the derivative, all output pins at 0.30 to 0.66 pF against
+       0.30 or 0.60 pF. With their keep-outs every level meets every limit,
+       so no routed layout was repaired and the ECO stays at 188 cells.
+     - run f02; ``make check-fill-timing`` and ``check-fill-timing-eco`` on
+       every filled layout; ``make check-eco-cells``
+     - closed
+   * - D2. The clock nets were taken from the DEF's signal type, which nets
+       behind clock gates or made by the tree may not carry, and the query
+       read the constraints before the wires.
+     - medium
+     - ``flow/fill_nets.tcl`` reads the wires first and takes the clock nets
+       from the timer's clock network. Both queries give the same clock nets
+       on every level (3,650, 3,650 and 4,888, every clock-gate output
+       included), so the derivative's rise in skew did not come from there.
+       Its skew with fill is 0.299 ns against 0.30 ns at the slow corner and
+       0.201 ns at the fast corner. The SRAM lead, which the plan bounds to
+       0.2 to 0.8 ns at both corners, was judged at the slow corner only.
+       Judged by group at the fast corner, two of the derivative's nine
+       groups lie under 0.2 ns (compare_lower 0.095 ns, channel_a_lo
+       0.168 ns), and so do three of the frozen revision's (0.190 to
+       0.200 ns) and one of the ECO revision's (0.188 ns), unfilled as well.
+       The trees were aimed at 0.5 ns at the slow corner, and the lead
+       shrinks to about 0.4 of it at the fast corner. The derivative's two
+       groups take earlier taps on its routed database.
+     - run f02 (clock-net counts of both queries); the clock tree's check
+       with fill at both corners in ``make check-fill-timing LEVEL=lp``;
+       ``make check-sram-lead`` on every level
+     - closed for the clock nets and the skew, and for the derivative's
+       SRAM lead, whose two groups took earlier taps (run l03: 0.223 to
+       0.330 ns at the fast corner); open for the SRAM lead of the released
+       revisions at the fast corner, whose trees the plan holds as built
+   * - D3. The derivative's repair aimed at release 1.2's one net, its
+       routed hashes were not renewed, and its Metal4 figures came from the
+       fill script's own measure.
+     - medium
+     - The derivative's copy names its own nets (4, ``load_slew64289``
+       among them), and they keep fill 2.0 um away instead of having their
+       drivers sized up, a keep-out that costs no density rule (Metal4
+       39.89%). The 205 nets of the 40% screen are gone. The derivative's
+       routed layout changes by its moved SRAM taps (run l03), so its routed
+       and filled hashes, recorded timing and power were taken again
+       (setup +0.270 ns, hold +0.094 ns, 45.12 mW, record run of f626d18).
+       Every density figure is now the deck's.
+     - ``make check-fill-timing LEVEL=lp``; ``make report-density
+       LEVEL=lp``; ``make check-hashes`` against ``runs/release_1_3.sha256``
+     - closed
+   * - D4. The estimate assumed a spacing that the stage did not use, and
+       counted area that Activ fill cannot take.
+     - medium
+     - The stage reads the fill width and space from the kit's full deck
+       (1.0 and 0.42 um) and uses 0.42 um for its own test of close shapes
+       too. Activ fill now covers 463,140 um2 of the 648,363 um2 that no
+       cell covers (71%, against 28%).
+     - run f02 (density per rule by the deck, Activ fill area)
+     - closed
+   * - D5. TopMetal fill cannot take the dense pattern.
+     - low
+     - Only Metal1 to Metal5 and Activ take the new rectangles. TopMetal1
+       and TopMetal2 keep the kit's 5 x 10 um shape at 3 um (40.07% and
+       43.20%, under their maximum of 70%).
+     - sign-off's DRC with the kit's main and extra rules on each filled
+       layout: 0 markers in the record runs of release 1.3 (frozen and ECO
+       e83a7c2, derivative f626d18)
      - closed

@@ -91,11 +91,11 @@ into ``build/pyroxene_l2c_lp``. Its function is the ECO revision's, ``ESR_EN``
 included, so every port behaves as in the ECO revision, and as in the frozen
 revision while ``ESR_EN`` is clear. It draws 45.1 mW on the workload run
 against the ECO revision's 61.1 mW (plan, section "Low-power derivative"),
-read by sign-off without the fill. At one activity on every input, the fill
-puts the derivative's switching power up by 2.50% (``make report-fill-power
-LEVEL=lp``). Were all of the workload's 45.1 mW switching power, and rose by
-that share, it would read 46.3 mW; this is an estimate, since the workload
-was not run on the filled extraction. Its die, core, ports, pin shapes, pin order, SRAMs, power grid, clocks, modes and
+read by sign-off without the fill. At one activity on every input, release
+1.3's fill puts the derivative's switching power up by 3.45% (``make
+report-fill-power LEVEL=lp`` at commit f626d18). Were all of the workload's
+45.1 mW switching power, and rose by that share, it would read 46.7 mW. This
+is an estimate, since the workload was not run on the filled extraction. Its die, core, ports, pin shapes, pin order, SRAMs, power grid, clocks, modes and
 port budgets are release 1.0's, and sign-off's comparison with the frozen
 layout checks the outline, ports, pins and pin order (l01, a3), so a chip
 floorplan made for release 1.0 takes it without change.
@@ -214,7 +214,7 @@ wire into its pin capacitance, and a chip that drives a long wire such as
 ``pte_rsp_in[45]`` (0.385 pF) into that lump reads it 0.2 ns slower than into
 the routed wire. Release 1.0's models, written without that correction, failed
 the comparison at 229 input checks (hold up to 0.126 ns optimistic at
-``pte_rsp_in``); release 1.2's views, written from the filled layouts with the
+``pte_rsp_in``); release 1.3's views, written from the filled layouts with the
 correction, pass on every level:
 
 ================= ======= ============================ ============================
@@ -228,8 +228,8 @@ derivative        slow    +0.000 to -0.003 ns          +0.003 to -0.007 ns
 derivative        fast    +0.000 to -0.001 ns          +0.003 to -0.004 ns
 ================= ======= ============================ ============================
 
-The rows come from each level's record run of release 1.2 (frozen f596b8b,
-ECO 762ea6d, derivative f323ad4). The correction holds for that driver only, so a
+The rows come from each level's record run of release 1.3 (frozen and ECO
+e83a7c2, derivative f626d18), and equal release 1.2's. The correction holds for that driver only, so a
 chip that drives an input with a very different cell times that input from
 the netlist and SPEF. The ECO revision's and the derivative's LEF equal
 release 1.0's but for the antenna lines.
@@ -286,59 +286,51 @@ besides.
 ================ ========================================================================
 Layer            Fill
 ================ ========================================================================
-Metal1 to Metal5 the kit's 5 x 2 um shape along the routing direction, 0.6 um apart,
-                 then 2 um and 1 um squares in what it leaves; 0.42 um from any metal,
-                 wider beside named nets (below); none over the SRAMs on Metal1 to Metal4
+Metal1 to Metal5 rectangles from 5 x 5 um down to 1 x 1 um, largest first, 0.42 um apart
+                 and 0.42 um from any metal, wider beside named nets (below); none over
+                 the SRAMs on Metal1 to Metal4
 TopMetal1, 2     5 x 10 um at 3 um, 3 um from the supply straps
-Activ            3.4 um squares at 1.6 um where no cell lies: the margin ring and the
-                 SRAMs' surroundings
+Activ            rectangles from 5 x 5 um down to 1 x 1 um, 0.42 um apart, 1.1 um from
+                 every cell: the margin ring, the SRAMs' surroundings and the gaps
+                 between rows
 GatPoly          none; the block holds 18.8% against the 15% minimum
 ================ ========================================================================
 
-Fill keeps 2.0 um from clock nets, from the nets of paths with less than 0.4 ns
-of setup slack and from nets near a slew or capacitance limit, and 1.0 um from
-the nets of paths under 0.8 ns, on the net's own layer and on the layers next
-to it. The nets are found on each level's own unfilled extraction; the
-derivative keeps fill from nets within 1/1.4 of a limit instead of 1/1.2. The
-trials behind these values are in run f01. Fill keeps 1 um inside the outline.
+Fill keeps 2.0 um from clock nets and from the nets of paths with less than
+0.4 ns of setup slack, and 1.0 um from the nets of paths under 0.8 ns, on the
+net's own layer and on the layers next to it. The nets are found on each
+level's own unfilled extraction, and the clock nets from the timer's clock
+network. The fill stage then lays the fill on a copy and times it, and every
+net that the copy puts over a limit keeps fill 2.0 um away as well: 7 nets on
+the frozen revision, 7 on the ECO revision and 4 on the derivative. The trial
+behind these values is run f02. Fill keeps 1 um inside the outline.
 
-Density by the kit's deck over the block alone:
+Density by the kit's deck over the block alone (``make report-density`` on
+each level's filled GDS, whose files hash as ``runs/release_1_3.sha256``
+lists; the released revisions' at commit 52e0dab, the derivative's at
+f626d18):
 
 ============ ============ ============================== ============== ============== ==============
 Rule         Layer        Limit                          Frozen         ECO            Derivative
 ============ ============ ============================== ============== ============== ==============
-AFil.g       Activ        at least 35% over the area     33.96%         33.96%         34.03%
-GFil.g       GatPoly      at least 15% over the area     18.8%          18.8%          18.9%
-M1.j         Metal1       at least 35% over the area     42.30%         42.30%         42.09%
-M2.j         Metal2       at least 35% over the area     34.41%         34.41%         34.25%
-M3.j         Metal3       at least 35% over the area     34.49%         34.45%         34.62%
-M4.j         Metal4       at least 35% over the area     35.76%         35.66%         33.90%
-M5.j         Metal5       at least 35% over the area     37.62%         37.59%         36.81%
-MnFil.h      Metal1 to 5  at least 25% in every window   28.09% least   28.05% least   27.11% least
+AFil.g       Activ        at least 35% over the area     38.98%         38.98%         39.02%
+AFil.g1      Activ        at most 55% over the area      38.98%         38.98%         39.02%
+AFil.g2, g3  Activ        25% to 65% in every window     37.11 to       37.11 to       36.92 to
+                                                         42.61%         42.58%         42.80%
+GFil.g       GatPoly      at least 15% over the area     18.84%         18.83%         18.89%
+M1.j         Metal1       at least 35% over the area     46.23%         46.22%         46.42%
+M2.j         Metal2       at least 35% over the area     38.70%         38.67%         39.36%
+M3.j         Metal3       at least 35% over the area     37.61%         37.57%         38.26%
+M4.j         Metal4       at least 35% over the area     40.29%         40.21%         39.89%
+M5.j         Metal5       at least 35% over the area     44.39%         44.30%         44.25%
+Mn.k         Metal1 to 5  at most 60% over the area      46.23% most    46.22% most    46.42% most
+MnFil.h      Metal1 to 5  at least 25% in every window   29.99% least   29.94% least   29.46% least
+MnFil.k      Metal1 to 5  at most 75% in every window    60.26% most    59.97% most    60.83% most
 TM1.c, TM2.c TopMetal1, 2 at least 25% over the area     40.07%, 43.20% 40.07%, 43.20% 40.07%, 43.20%
 ============ ============ ============================== ============== ============== ==============
 
-Every window rule and every maximum is met on every level. Activ, Metal2 and
-Metal3 stay under their global minimum on every level, and Metal4 on the
-derivative. The SRAMs take no fill on Metal1 to Metal4, Activ fill fits only
-where no cell lies, and the keep-outs that hold the timing leave the rest
-(runs f01 and l02, three attempts each). Each level's sign-off with the
-kit's density deck on (release 1.2's record runs) passes every DRC rule but
-these global minima, so every level ends SIGNOFF OPEN. The global rules
-count over the whole die, so the rest of the die must carry more than 35% to
-make the die's figure. Over its own area it must add, above 35%:
-
-============ ============== ============== ==============
-Layer        Frozen         ECO            Derivative
-============ ============== ============== ==============
-Activ        58,381 um2     58,381 um2     54,452 um2
-Metal2       33,120 um2     33,120 um2     42,102 um2
-Metal3       28,629 um2     30,875 um2     21,332 um2
-Metal4       met            met            61,749 um2
-============ ============== ============== ==============
-
-For a 25 mm2 die, for example, the remaining 19.4 mm2 must reach about 35.3%
-Activ, 35.2% on Metal2 and Metal3, and with the derivative 35.3% on Metal4.
+Every density rule is met on every level over the block's own area, so the
+rest of the die needs no share of the block's fill and sets its own density.
 
 The abstract still obstructs every layer from Metal1 to TopMetal2 over the
 whole outline, so the chip's fill must stay out of the block, which is filled
@@ -363,19 +355,26 @@ files of the views are this filled extraction.
 ============================= ================ ================ ================
 With fill                     Frozen           ECO              Derivative
 ============================= ================ ================ ================
-setup, functional, slow       +0.134 ns        +0.133 ns        +0.275 ns
-setup, shift, slow            +1.375 ns        +1.410 ns        +0.532 ns
-hold, least over corners      +0.096 ns        +0.076 ns        +0.096 ns
+setup, functional, slow       +0.117 ns        +0.130 ns        +0.213 ns
+setup, shift, slow            +1.117 ns        +1.331 ns        +0.505 ns
+hold, least over corners      +0.096 ns        +0.077 ns        +0.097 ns
 slew, capacitance, fanout     no pin over      no pin over      no pin over
-clock-pin slew, typical       59.1 ps          59.4 ps          59.5 ps
-core_clk skew, slow and fast  0.260, 0.126 ns  0.261, 0.127 ns  0.298, 0.201 ns
-SRAM lead, slow               0.425-0.504 ns   0.417-0.506 ns   0.242-0.723 ns
+clock-pin slew, typical       59.2 ps          59.4 ps          59.5 ps
+core_clk skew, slow and fast  0.259, 0.126 ns  0.260, 0.127 ns  0.299, 0.201 ns
+SRAM lead, slow               0.425-0.504 ns   0.417-0.507 ns   0.496-0.724 ns
+SRAM lead, fast               0.190-0.239 ns   0.188-0.240 ns   0.223-0.330 ns
 ============================= ================ ================ ================
 
-The figures are from ``make check-fill-timing`` at commit e301ccc. Without
-fill the same check reads sign-off's setup: +0.165 ns on the frozen revision
-and +0.291 ns on the derivative. The derivative's skew comes closest to its
-0.30 ns bound.
+The figures are from ``make check-fill-timing`` and ``make check-sram-lead``
+on the filled layouts that ``runs/release_1_3.sha256`` lists. Without fill
+the same check reads sign-off's setup: +0.165 ns on the frozen revision and
++0.160 ns on the ECO revision, and +0.270 ns on the derivative with its moved
+SRAM taps (run l03). The derivative's skew comes closest to its 0.30 ns bound.
+The plan bounds the SRAM lead to 0.2 to 0.8 ns at both corners. The released
+revisions' trees were aimed at 0.5 ns at the slow corner and keep groups under
+0.2 ns at the fast corner (compare_lower on both, and channel_a_lo and
+channel_b_lo at 0.1997 ns on the frozen revision), which sign-off times as
+built: the SRAM address hold and reads meet at both corners.
 
 Clocks and timing
 -----------------

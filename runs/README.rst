@@ -50,6 +50,10 @@ Run                     Stage  WNS (ns) TNS (ns) Hold (ns) Overflow DRC   Area (
   (F, on r14c)
 ``l02_lowpower_fill``   fill   0.275    0        0.096     --       --    1,707,601
   (b3, on a3, re-read)
+``f02_dense_fill``      fill   0.117    0        0.096     --       --    1,703,743
+  (on r14c)
+``l03_sram_taps``       route  0.270    0        0.094     no       0     1,707,601
+  (on a3)
 ======================= ====== ======== ======== ========= ======== ===== ==========
 
 The fill rows are the timing check with fill (``make check-fill-timing``) on the
@@ -58,7 +62,8 @@ Liberty as sign-off reads it. The f01 row was read by the check's first
 version, which read the constraints before the wires; l02's row was read
 again at commit e301ccc, which reads the wires first (setup was +0.326 ns
 before, see the record). The frozen revision's setup is the same either way,
-and its least hold is +0.096 ns by the corrected check.
+and its least hold is +0.096 ns by the corrected check. The f02 row is the fill
+drawn to the deck's rules, as the fill stage of release 1.3 lays it.
 
 Sign-off read the routed layouts at -0.633 ns (r05), -0.541 ns (r06),
 -1.222 ns (r07a), -0.441 ns (r08), +0.250 ns (r11a), +0.194 ns (r12) and
@@ -71,7 +76,10 @@ derivative's attempts a1 to a3 are in record l01, and its sign-off from a
 clean checkout in release_1_1. Release 1.2 filled every level and signed
 off the filled layouts level by level from clean checkouts, each SIGNOFF
 OPEN on the global density rows only, with the release bars failing on
-those rows (record release_1_2). The ECO run e02 (b10) was read at
+those rows (record release_1_2). Release 1.3 drew the fill to the kit's
+rules (f02), moved two of the derivative's SRAM taps (l03), and signed off
+every filled level level by level from clean checkouts, each SIGNOFF PASS
+(record release_1_3). The ECO run e02 (b10) was read at
 +0.361 ns. From r11a on the route
 stage's figures come from the extraction scaled to each corner as sign-off
 reads it (1.12 and 0.88 times the typical capacitance). Those of r08 come from the unscaled extraction with

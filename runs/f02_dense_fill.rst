@@ -156,16 +156,16 @@ Timing
 ``checks/fill_timing.tcl`` and ``checks/clock_tree.tcl`` on each extraction,
 a session per mode and corner:
 
-============== ========= ========= ========= ============ ========= ===========
-Extraction     Setup     Setup     Hold      Electrical   core_clk  SRAM lead
-               func      shift     (ns)      misses       skew      (ns)
-               (ns)      (ns)                             (ns)
-============== ========= ========= ========= ============ ========= ===========
-unfilled       +0.165    +1.781    +0.089    0            0.254     0.429-0.505
-F (shipped)    +0.134    +1.375    +0.091    0            0.260     0.425-0.504
-f02 copy       +0.117    +1.117    +0.096    7 capacitance 0.259    0.425-0.504
-f02 filled     +0.117    +1.117    +0.096    0            0.259     0.425-0.504
-============== ========= ========= ========= ============ ========= ===========
+============== ========= ========= ========= ============== ========= ===========
+Extraction     Setup     Setup     Hold      Electrical     core_clk  SRAM lead
+               func      shift     (ns)      misses         skew      (ns)
+               (ns)      (ns)                               (ns)
+============== ========= ========= ========= ============== ========= ===========
+unfilled       +0.165    +1.781    +0.089    0              0.254     0.429-0.505
+F (shipped)    +0.134    +1.375    +0.091    0              0.260     0.425-0.504
+f02 copy       +0.117    +1.117    +0.096    7 capacitance  0.259     0.425-0.504
+f02 filled     +0.117    +1.117    +0.096    0              0.259     0.425-0.504
+============== ========= ========= ========= ============== ========= ===========
 
 Setup and the electrical limits are at the slow corner, hold the least over
 three corners and both modes (at the fast corner), skew and lead at the slow

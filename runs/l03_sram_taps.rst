@@ -85,6 +85,11 @@ and ``make check-sram-lead LEVEL=lp`` on the build that this stage made. The den
 costs another 0.057 ns on the worst path into
 ``u_bank0.u_data_lo.u_macro/A_DIN[58]``.
 
+Sign-off of the derivative with these taps and its fill (release 1.3's record
+run of f626d18) reads setup +0.270 ns (+0.291 ns before), hold +0.094 ns
+(+0.094 ns), power 45.12 mW on the workload (45.13 mW) and IR drop 0.165%,
+and its wire length is 540 um shorter.
+
 What was not run
 ----------------
 

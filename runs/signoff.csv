@@ -39,11 +39,11 @@ pyroxene_l2c_lp,core_area_um2,5.50929e+06
 pyroxene_l2c_lp,die_area_um2,5.61358e+06
 pyroxene_l2c_lp,excepted_endpoints,37282
 pyroxene_l2c_lp,exceptions,9
-pyroxene_l2c_lp,hold_slack_ns,0.094253
+pyroxene_l2c_lp,hold_slack_ns,0.094209
 pyroxene_l2c_lp,max_delays_ns,8
 pyroxene_l2c_lp,period_ns,8
-pyroxene_l2c_lp,power_mw,45.1324
-pyroxene_l2c_lp,setup_slack_ns,0.29113
+pyroxene_l2c_lp,power_mw,45.1208
+pyroxene_l2c_lp,setup_slack_ns,0.26952
 pyroxene_l2c_lp,synth_cells,49508
 pyroxene_l2c_lp,timed_endpoints,90800
-pyroxene_l2c_lp,wire_length_um,9.50077e+06
+pyroxene_l2c_lp,wire_length_um,9.50023e+06
