@@ -19,42 +19,64 @@ target into its own folder under `build/`, and each ships filled:
 
 | Level | What it is | Built by | Status |
 |---|---|---|---|
-| `pyroxene_l2c` | the frozen revision (RTL f5f89f7, layout r14c), with metal fill | `make fill` | SIGNOFF OPEN, not signed off: only the density rows AFil.g, M2.j and M3.j are open (record run of f596b8b); `make release` fails on them; release 1.0's SIGNOFF PASS covers the routed layout |
-| `pyroxene_l2c_eco` | the early-slot-release ECO on the frozen layout (e03), with metal fill | `make eco-fill` | SIGNOFF OPEN, not signed off: only AFil.g, M2.j and M3.j are open (record run of 762ea6d); `make release` fails on them; release 1.0's SIGNOFF PASS covers the routed layout |
-| `pyroxene_l2c_lp` | the low-power derivative: the ECO's RTL with clock gates, laid out anew (l01, a3), with metal fill | `make lp-fill` | SIGNOFF OPEN, not signed off: only AFil.g, M2.j, M3.j and M4.j are open (record run of f323ad4); `make release` fails on them; release 1.1's SIGNOFF PASS covers the routed layout |
+| `pyroxene_l2c` | the frozen revision (RTL f5f89f7, layout r14c), with metal fill | `make fill` | SIGNOFF PASS with fill and the density deck on (record run of e83a7c2); `make release` passed |
+| `pyroxene_l2c_eco` | the early-slot-release ECO on the frozen layout (e03), with metal fill | `make eco-fill` | SIGNOFF PASS with fill and the density deck on (record run of e83a7c2); `make release` run again (step 6 of the record), after a first run was stopped for lack of memory |
+| `pyroxene_l2c_lp` | the low-power derivative: the ECO's RTL with clock gates, laid out anew (l01, a3), SRAM taps moved (l03), with metal fill | `make lp-fill` | SIGNOFF PASS with fill and the density deck on (record run of f626d18); `make release` passed |
 
-**Release 1.2 is commit b8c0c5f, and no level of it is signed off.** Each
-level's filled layout was signed off from a clean checkout with the density
-check on and ended SIGNOFF OPEN, with only the kit's global density minima
-open (AFil.g, M2.j, M3.j, and M4.j on the derivative), which the block cannot
-reach with the fill that its timing allows after three recorded attempts
-each; every other check of sign-off and every own check passed, and `make
-release`, on which nothing may be open, fails on those rows alone
-([runs/release_1_2.rst](runs/release_1_2.rst)). The rest of the die must add
-the fill that [doc/integration.rst](doc/integration.rst) gives. Release 1.1
-(commit 547c318) added `pyroxene_l2c_lp`, release 1.0 (commit d37c719) the
-two released revisions (records
+**Release 1.3 is commit 0ab8cec, and every level of it is signed off with its
+fill.** Each level's filled layout was signed off from a clean checkout with
+the kit's density deck on and ended SIGNOFF PASS, every own check of its
+sign-off call passed, and `make release` passed on the frozen revision and the
+derivative, with the ECO revision's run again under way
+([runs/release_1_3.rst](runs/release_1_3.rst)). One item stays open: the
+plan's SRAM clock lead of 0.2 ns at the fast corner, which three groups of the
+frozen revision and one of the ECO revision miss by up to 0.012 ns (Open
+points). Release 1.2 (commit b8c0c5f) filled every level but missed the
+global density minima, release 1.1 (commit 547c318) added `pyroxene_l2c_lp`,
+release 1.0 (commit d37c719) the two released revisions (records
+[runs/release_1_2.rst](runs/release_1_2.rst),
 [runs/release_1_1.rst](runs/release_1_1.rst),
 [runs/release_1_0.rst](runs/release_1_0.rst)).
 
-What release 1.2 changes: every level gets metal fill in its own flow, after
-its last routing stage (`make fill`, `make eco-fill`, `make lp-fill`), and its
-sign-off reads the filled DEF and GDS with the kit's density deck on
-(`[decks] density = true`). The fill changes no cell, wire, via or pin, which
-sign-off's frozen check confirms for each level, so the routed layouts stay
-release 1.0's and 1.1's: [runs/release_1_2.sha256](runs/release_1_2.sha256)
-holds the routed and filled DEF and GDS of every level, and the routed ones
-hash as before. The spacing plan comes from measured trials on the frozen
-layout ([runs/f01_fill_trial.rst](runs/f01_fill_trial.rst)) and the
-derivative's attempts ([runs/l02_lowpower_fill.rst](runs/l02_lowpower_fill.rst)).
-Sign-off's extraction does not see fill in the DEF (a million fill shapes leave
-the wire capacitance at 1,712.43 pF), so `make check-fill-timing` times every
-filled layout on an extraction that sees the fill as grounded metal, with the
-electrical limits, the clock-pin slew and the clock tree's own bounds; no level
-needed a repair, and the ECO stays at 188 cells. The hand-off views are written
-from the filled layouts, and every level's timing models now carry corrected
-input arcs and pass the comparison with flat timing. The testbench's sets run
-now walks every set's pseudo-LRU, which catches the derivative's mutant 23.
+What release 1.3 changes: the fill of every level is drawn to the kit's
+rules instead of the fill generator's sample pattern. Metal1 to Metal5 and
+Activ take rectangles from 5 x 5 um down to 1 um at the 0.42 um that the
+kit's full deck checks between fill shapes, and every global density minimum
+is now met over the block's own area by the deck (Metal3 37.57% the least,
+Activ 38.98%), so `tb/pending` holds no row. The fill stage lays the fill on
+a copy first, times it with the fill as grounded metal, and keeps fill 2.0 um
+from every net that the copy puts over a limit (7 nets on each released
+revision, 4 on the derivative) before it lays the fill once more. Its net
+query reads the wires before the constraints and takes the clock nets from
+the timer. The released revisions keep their routed layouts, and the ECO
+stays at 188 cells. The derivative's two SRAM groups that the fast corner
+clocked less than 0.2 ns ahead of the flops take earlier taps on its routed
+database (five nets routed again, one buffer moved), so its routed DEF and
+GDS change. [runs/release_1_3.sha256](runs/release_1_3.sha256) holds the
+routed and filled files of every level. Records:
+[runs/f02_dense_fill.rst](runs/f02_dense_fill.rst),
+[runs/l03_sram_taps.rst](runs/l03_sram_taps.rst),
+[runs/release_1_3.rst](runs/release_1_3.rst).
+
+### Release 1.3 (commit 0ab8cec)
+
+- What changes: the fill of every level (run f02), the fill stage's net
+  query and its timed copy, the derivative's SRAM taps (run l03), the new
+  `make check-sram-lead`, and the views of every level, written again from
+  the new filled layouts. The released revisions' routed layouts, and the
+  RTL and constraints of all three levels, are unchanged.
+- What was run: run f02 on the frozen layout and run l03 on the derivative;
+  `make fill`, `make eco-fill`, `make lp-fill` with `make check-fill-timing`,
+  `make check-sram-lead` and `make report-density` on each; `make signoff
+  SIGNOFF_FLAGS=--record` level by level from clean checkouts of e83a7c2
+  (frozen, ECO) and f626d18 (derivative), each comparing the twelve hashes:
+  SIGNOFF PASS on all three, every own check passed; `make release` for each
+  level; CI from a fresh clone of f626d18. See
+  [runs/release_1_3.rst](runs/release_1_3.rst).
+- What is open: the SRAM clock lead at the fast corner on the released
+  revisions; timing with fill is an own check, since sign-off's extraction
+  skips fill; the derivative's power with fill is an estimate; its four nets
+  over a load limit keep fill away instead of having their drivers sized up.
 
 ### Release 1.2 (commit b8c0c5f, not signed off)
 
@@ -117,78 +139,77 @@ now walks every set's pseudo-LRU, which catches the derivative's mutant 23.
 
 | Target | Specification | Frozen revision | ECO revision | Low-power derivative |
 |---|---|---|---|---|
-| core_clk setup, slow corner, sign-off (unfilled extraction) | 8.0 ns, 0.25 ns uncertainty, 5% OCV | WNS +0.165 ns | WNS +0.160 ns | WNS +0.291 ns |
-| setup with fill, functional and shift (`check-fill-timing`) | no negative slack | +0.134 ns, +1.375 ns | +0.133 ns, +1.410 ns | +0.275 ns, +0.532 ns |
+| core_clk setup, slow corner, sign-off (unfilled extraction) | 8.0 ns, 0.25 ns uncertainty, 5% OCV | WNS +0.165 ns | WNS +0.160 ns | WNS +0.270 ns |
+| setup with fill, functional and shift (`check-fill-timing`) | no negative slack | +0.117 ns, +1.117 ns | +0.130 ns, +1.331 ns | +0.213 ns, +0.505 ns |
 | hold, every corner and mode, sign-off | no negative slack | +0.093 ns | +0.077 ns | +0.094 ns |
-| hold with fill, least over three corners | no negative slack | +0.096 ns | +0.076 ns | +0.096 ns |
+| hold with fill, least over three corners | no negative slack | +0.096 ns | +0.077 ns | +0.097 ns |
 | slew, capacitance, fanout with fill | Liberty's and the SDC's | no pin over | no pin over | no pin over |
-| clock-pin slew with fill, typical | at most 150 ps | 59.1 ps | 59.4 ps | 59.5 ps |
-| clock skew with fill, own bound | at most 0.30 ns | 0.260 ns slow, 0.126 ns fast | 0.261 ns, 0.127 ns | 0.298 ns, 0.201 ns |
-| SRAM clock lead with fill | 0.2 to 0.8 ns | 0.425 to 0.504 ns | 0.417 to 0.506 ns | 0.242 to 0.723 ns |
-| port skew at port registers | at most 0.5 ns | 0.127 ns | 0.130 ns | 0.170 ns |
+| clock-pin slew with fill, typical | at most 150 ps | 59.2 ps | 59.4 ps | 59.5 ps |
+| clock skew with fill, own bound | at most 0.30 ns | 0.259 ns slow, 0.126 ns fast | 0.260 ns, 0.127 ns | 0.299 ns, 0.201 ns |
+| SRAM clock lead with fill, slow corner | 0.2 to 0.8 ns | 0.425 to 0.504 ns | 0.417 to 0.507 ns | 0.496 to 0.724 ns |
+| SRAM clock lead with fill, fast corner (`check-sram-lead`) | 0.2 to 0.8 ns | 0.190 to 0.239 ns, three groups under (open) | 0.188 to 0.240 ns, one group under (open) | 0.223 to 0.330 ns |
+| port skew at port registers | at most 0.5 ns | 0.127 ns | 0.130 ns | 0.169 ns |
 | per-core interval, all hitting | at most 24 cycles | 24 | 24 | 24 |
 | burst stall, ENTRIES requests | 0 cycles | 0 | 0 | 0 |
 | cells | about 56,000, at most 112,000 | 56,229 after synthesis, 82,767 placed and routed | 56,435 after synthesis, 82,905 placed and routed | 49,508 after synthesis, 80,035 placed and routed |
 | ECO cells added, resized or moved | at most 300 | | 188 (156 added, 17 resized, 15 moved, 18 removed) | |
 | outline, pins, pin order | release 1.0's | 2,894.9 x 1,939.1 um, 5.61 mm2 | unchanged by the ECO | release 1.0's |
 | IR drop | 3% per rail | 0.217% | 0.218% | 0.165% |
-| power, workload, typical corner | at most 50 mW for the derivative | 61.0 mW | 61.1 mW | 45.1 mW (unfilled extraction; fill adds 2.50% to switching power at one activity, `report-fill-power`) |
-| DRC with fill, kit's main and extra rules | no marker | open on AFil.g, M2.j, M3.j only (f596b8b record run); fill rules clean | open on AFil.g, M2.j, M3.j only (762ea6d) | open on AFil.g, M2.j, M3.j, M4.j only (f323ad4) |
-| density windows, Metal1 to 5 | at least 25% in every 800 um window | 28.09% least | 28.05% least | 27.11% least |
-| density over the block | Activ, Metal1 to 5 at least 35%, TopMetal 25% | Activ 33.96%, Metal2 34.41%, Metal3 34.49% under; others met | Activ 33.96%, Metal2 34.41%, Metal3 34.45% under | Activ 34.03%, Metal2 34.25%, Metal3 34.62%, Metal4 33.90% under |
-| LVS | clean | clean with fill (f596b8b run) | clean with fill (762ea6d) | clean with fill (f323ad4) |
-| antennas, stricter deck | no marker | 0 markers (f596b8b run) | 0 markers (762ea6d) | 0 markers (f323ad4) |
-| coverage, mutants | 90%, 26 of 30 | 99.7% lines, 98.9% branches, 28 of 30 | 99.7%, 98.9%, 28 of 30 (762ea6d) | 99.1%, 98.8%, 28 of 30 (f323ad4; survivors 5 and 19) |
-| timing models against flat timing | within 0.030 ns optimistic, 0.050 ns pessimistic | pass (f596b8b run) | pass (762ea6d) | pass (f323ad4) |
+| power, workload, typical corner | at most 50 mW for the derivative | 61.0 mW | 61.1 mW | 45.1 mW (unfilled extraction; fill adds 3.45% to switching power at one activity, `report-fill-power`) |
+| DRC with fill and the density deck, kit's main and extra rules | no marker | 0 markers, 862 rules and density (e83a7c2 record run) | 0 markers (e83a7c2) | 0 markers (f626d18) |
+| density windows, Metal1 to 5 | at least 25% in every 800 um window | 29.99% least | 29.94% least | 29.46% least |
+| density over the block | Activ, Metal1 to 5 at least 35%, TopMetal 25% | every rule met: Metal3 37.61% least, Activ 38.98% | every rule met: Metal3 37.57%, Activ 38.98% | every rule met: Metal3 38.26%, Activ 39.02% |
+| LVS | clean | clean with fill (e83a7c2 run) | clean with fill (e83a7c2) | clean with fill (f626d18) |
+| antennas, stricter deck | no marker | 0 markers (e83a7c2 run) | 0 markers (e83a7c2) | 0 markers (f626d18) |
+| coverage, mutants | 90%, 26 of 30 | 99.7% lines, 98.9% branches, 28 of 30 | 99.7%, 98.9%, 28 of 30 (e83a7c2) | 99.1%, 98.8%, 28 of 30 (f626d18; survivors 5 and 19) |
+| timing models against flat timing | within 0.030 ns optimistic, 0.050 ns pessimistic | pass (e83a7c2 run) | pass (e83a7c2) | pass (f626d18) |
 
 Sign-off's timing, power and IR figures of every level are those of its
-routed layout, which the fill does not change, since sign-off's extraction
-skips fill: the frozen revision's come from release 1.2's record run of
-f596b8b, the ECO revision's from that of 762ea6d and the derivative's from
-that of f323ad4, each equal to its release 1.0 or 1.1 figures. The figures "with
-fill" come from `make check-fill-timing` on each level's filled layout in the
-working build at commit e301ccc, whose filled layouts hash as
-runs/release_1_2.sha256 lists (the density figures from the kit's deck on
-those layouts, `make report-density`, at f596b8b, with the same filled files).
+routed layout, since sign-off's extraction skips fill: the frozen and ECO
+revisions' come from release 1.3's record runs of e83a7c2 (equal to release
+1.0's), the derivative's from that of f626d18, with its moved SRAM taps. The
+figures "with fill" come from `make check-fill-timing` and `make
+check-sram-lead` on each level's filled layout, whose files hash as
+runs/release_1_3.sha256 lists (the released revisions' in the working build
+at 52e0dab, the derivative's at f626d18), and the density figures from the
+kit's deck on those layouts (`make report-density`).
 
 ## Open points
 
-- Global density: Activ, Metal2 and Metal3 stay under the kit's 35% over the
-  block on every level, and Metal4 on the derivative, after three recorded
-  attempts each (runs f01 and l02). The SRAMs take no fill on Metal1 to Metal4,
-  Activ fill fits only where no cell lies, and the keep-outs that hold the
-  timing take the rest. These are listed in [tb/pending](tb/pending), so those
-  levels end SIGNOFF OPEN, not PASS, and the rest of the die must add the
-  shares that [doc/integration.rst](doc/integration.rst) gives. Every window
-  rule and every maximum is met.
+- SRAM clock lead at the fast corner: the plan bounds the lead of every SRAM
+  group over the flops to 0.2 to 0.8 ns at both corners, and the clock-tree
+  check had judged it at the slow corner only. `make check-sram-lead` judges
+  each group at both corners. The released revisions' trees were aimed at
+  0.5 ns at the slow corner and keep groups under 0.2 ns at the fast corner,
+  unfilled as well: compare_lower at 0.190 ns, channel_a_lo at 0.1997 ns and
+  channel_b_lo at 0.1999 ns on the frozen revision, compare_lower at 0.188 ns
+  on the ECO revision. The plan holds their clock trees as built, so the check
+  fails on both and runs in CI and in the sign-off checks of the derivative
+  alone, whose taps were moved (run l03). Sign-off times the SRAM reads and
+  address hold with the lead as built and passes them at both corners.
 - Timing with fill is an own check: sign-off's extraction skips the DEF's fill,
   so its slack, electrical and clock figures are those of the unfilled
   extraction, and `make check-fill-timing` stands in for the fill (grounded
   fill, so its figures err on the safe side). On the unfilled extraction it
-  reads sign-off's setup to the picosecond on every level, since it reads the
-  parasitics before the constraints (commit e301ccc; before that it read the
-  derivative's worst path, from an input port, 0.046 ns too well, run l02).
-  The fill stage's own query of the nets nearest failure still reads the
-  constraints first: read the other way, the derivative's plan would keep
-  fill 1.0 um from 267 more nets and 2.0 um instead of 1.0 from 14 (run
-  l02), so its fill lies nearer to those nets than the plan says. The filled
-  layouts are judged by the corrected check and meet timing as they are. The derivative's skew with fill
-  is 0.298 ns against the own bound of 0.30 ns.
-- The derivative's power (45.1 mW) was measured on the unfilled extraction in
-  release 1.1; sign-off's power also reads the layout without fill. The
-  workload's power with fill was not measured. `make report-fill-power
+  reads sign-off's setup to the picosecond on every level. The derivative's
+  skew with fill is 0.299 ns against the own bound of 0.30 ns.
+- The derivative's four nets that its fill copy put over a load limit keep
+  fill 2.0 um away, as the released revisions' seven do, instead of having
+  their drivers sized up by a routed repair as the plan has it for the
+  derivative. The keep-out of four nets costs no density rule (Metal4 39.89%),
+  and the routed layout changes only by its SRAM taps.
+- The derivative's power (45.1 mW) is sign-off's on the unfilled extraction.
+  The workload's power with fill was not measured. `make report-fill-power
   LEVEL=lp` times the same activity (0.1 on every input) on the unfilled and
-  the filled extraction: switching power rises 2.50% and internal power
-  0.02%, at commit 1c1a65c. Were all of sign-off's 45.13 mW switching power,
-  2.5% more would be 46.26 mW, under the 50 mW limit; this is an estimate,
-  not the workload's figure.
+  the filled extraction: switching power rises 3.45% and internal power
+  0.02%, at commit f626d18. Were all of sign-off's power switching power,
+  3.45% more would be 46.7 mW, under the 50 mW limit. This is an
+  estimate, not the workload's figure.
 - Sign-off with fill: every level was signed off filled, level by level from
-  clean checkouts of three commits with equal stage inputs, and ended SIGNOFF
-  OPEN on the density rows only; `make release` fails on those rows. A call
-  of `make signoff` over all three levels was not run in one session (about
-  five hours). Sign-off counts 445 rerouted nets on the filled ECO revision
-  against 444 on its routed layout, whose nets are the same text; the extra
-  one is its reading of the fill (release 1.2 record).
+  clean checkouts of two commits whose stage inputs for the released
+  revisions are equal (e83a7c2, and f626d18 for the derivative), and each
+  ended SIGNOFF PASS. A call of `make signoff` over all three levels was not
+  run in one session (about five hours).
 - Mutants: 28 of 30 on both draws; survivors 4 (frozen, the same as the
   derivative's 5) and 19. Mutant 5 inverts the sign bit of a part-select offset:
   the simulator reads X and fails 12 of 15 runs, but Verilator, which sign-off
@@ -210,22 +231,23 @@ self-checks, and the self-check of make's verdict lines; the testbench,
 compared cycle by cycle with the reference model, on the original, the
 restructured, the ECO and the derivative's RTL, and the LRU walk's self-check;
 the frozen revision's and the derivative's synthesis, placement, early
-sign-off and floorplan check, their route stage with sign-off's placement,
-macro, grid, routing, slack, sdc, constrained and exceptions checks, the
-equivalence proof of each routed netlist against its RTL, the fill stage with
-the timing check with fill (and its self-check on the frozen revision), and the
-scan-shift and four-state reset runs; the derivative's spare-cell check; then
-the ECO (`make eco`) with the same routed checks, its early sign-off, its
-equivalence proof, its fill and timing with fill, its scan and reset runs and
-its cell count; and at the end the hash check of the routed and filled layouts
-of all three levels with its self-check. Any part that fails or is not reached
-fails CI, and CI prints each sign-off run's verdict word. CI passed from a
-fresh clone of commit 968898d with an empty HOME and an empty build folder in
-3,102 s (52 minutes), inside the 180-minute limit, while the frozen
-revision's release run went on beside it; an earlier run of 868c4c3 took
-2,822 s, its longest parts the routed sign-off checks of the filled layouts
-(1,067 to 1,140 s), the derivative's route (848 s) and the fill stages (788
-to 817 s). Commits after 968898d change documents and records only.
+sign-off and floorplan check, their route stage (with the derivative's SRAM
+taps) and sign-off's placement, macro, grid, routing, slack, sdc, constrained
+and exceptions checks, the equivalence proof of each routed netlist against its
+RTL, the fill stage with its timed copy and the timing check with fill (and
+its self-check on the frozen revision, and the SRAM lead check on the
+derivative), and the scan-shift and four-state reset runs; the derivative's
+spare-cell check; then the ECO (`make eco`) with the same routed checks, its
+early sign-off, its equivalence proof, its fill and timing with fill, its scan
+and reset runs and its cell count; and at the end the hash check of the routed
+and filled layouts of all three levels with its self-check. Any part that
+fails or is not reached fails CI, and CI prints each sign-off run's verdict
+word. CI passed from a fresh clone of commit f626d18 with an
+empty HOME and an empty build folder in 4,207 s (70 minutes), inside the
+180-minute limit, while the derivative's sign-off and release runs went on
+beside it; its longest parts were the three fill stages with their timed
+copies (1,573 to 1,782 s) and the routed sign-off checks (1,155 to 1,461 s).
+Commits after f626d18 change documents and records only.
 
 `make signoff` first rebuilds and fills every level and compares the hashes,
 then builds and fills each level in `LEVELS` (default: all three), signs it off
@@ -240,7 +262,9 @@ the other.
 Own checks, per level (`LEVEL=lp` selects the derivative's build):
 `make check-fill-timing` (setup, hold, slew, capacitance, fanout, clock-pin
 slew and the clock tree on the filled extraction, since sign-off's extraction
-skips fill), `make check-fill-frozen-eco` and `check-fill-frozen-lp`
+skips fill), `make check-sram-lead` (each SRAM group's clock lead at both
+corners on the filled extraction; it fails on the released revisions, see
+Open points), `make check-fill-frozen-eco` and `check-fill-frozen-lp`
 (sign-off's frozen check of the filled layout against the routed one),
 `make check-layout` (floorplan, clock tree at both corners, TopMetal2 spacing),
 `make check-antenna` (a stricter copy of the kit's antenna deck, about 30
