@@ -11,8 +11,8 @@ filled DEF and GDS of all three levels.
 
 Every level of release 1.3 is signed off with its fill: each record run from
 a clean checkout ended SIGNOFF PASS with the density deck on, and
-``tb/pending`` holds no row. ``make release`` passed on the derivative; and on the frozen revision. The ECO revision's first release run was stopped
-for lack of memory beside the frozen one, and its second run is step 6.
+``tb/pending`` holds no row. ``make release`` passed on the derivative; and on the frozen revision, and on the ECO revision in a second run, after
+the first was stopped for lack of memory beside the frozen one.
 
 What changed in each level
 --------------------------
@@ -133,7 +133,9 @@ its content stamp and compared all twelve hashes with the commit's list
    14:34 to 15:03: ``SIGNOFF PASS pyroxene_l2c: 31 passed``, ``release:
    signed off (SIGNOFF PASS): pyroxene_l2c``.
 6. ``make release LEVELS=pyroxene_l2c_eco SIGNOFF_JOBS=10`` in step 2's clone
-   again, alone, from 15:03. It had not ended when this record was written.
+   again, alone, 15:03 to 15:29: ``SIGNOFF PASS pyroxene_l2c_eco: 31
+   passed``, the record comparison 20 of 20, ``release: signed off (SIGNOFF
+   PASS): pyroxene_l2c_eco``.
 
 CI passed from a fresh clone of f626d18 with an empty HOME and an empty
 build folder in 4,207 s, beside step 3's sign-off and step 4 (``ci: every

@@ -20,14 +20,13 @@ target into its own folder under `build/`, and each ships filled:
 | Level | What it is | Built by | Status |
 |---|---|---|---|
 | `pyroxene_l2c` | the frozen revision (RTL f5f89f7, layout r14c), with metal fill | `make fill` | SIGNOFF PASS with fill and the density deck on (record run of e83a7c2); `make release` passed |
-| `pyroxene_l2c_eco` | the early-slot-release ECO on the frozen layout (e03), with metal fill | `make eco-fill` | SIGNOFF PASS with fill and the density deck on (record run of e83a7c2); `make release` run again (step 6 of the record), after a first run was stopped for lack of memory |
+| `pyroxene_l2c_eco` | the early-slot-release ECO on the frozen layout (e03), with metal fill | `make eco-fill` | SIGNOFF PASS with fill and the density deck on (record run of e83a7c2); `make release` passed (second run, the first stopped for lack of memory) |
 | `pyroxene_l2c_lp` | the low-power derivative: the ECO's RTL with clock gates, laid out anew (l01, a3), SRAM taps moved (l03), with metal fill | `make lp-fill` | SIGNOFF PASS with fill and the density deck on (record run of f626d18); `make release` passed |
 
 **Release 1.3 is commit 0ab8cec, and every level of it is signed off with its
 fill.** Each level's filled layout was signed off from a clean checkout with
 the kit's density deck on and ended SIGNOFF PASS, every own check of its
-sign-off call passed, and `make release` passed on the frozen revision and the
-derivative, with the ECO revision's run again under way
+sign-off call passed, and `make release` passed on every level
 ([runs/release_1_3.rst](runs/release_1_3.rst)). One item stays open: the
 plan's SRAM clock lead of 0.2 ns at the fast corner, which three groups of the
 frozen revision and one of the ECO revision miss by up to 0.012 ns (Open
