@@ -79,7 +79,7 @@
  module l2c_slot_seq (
      input          clk,
      input          rst_n,
-@@ -30,6 +31,11 @@
+@@ -31,6 +32,11 @@
      input          op2_write,
      input          tag_write_pending,
  
@@ -91,7 +91,7 @@
      // Invalidation acknowledges
      input  [3:0]   inv_ack,
      input  [3:0]   inv_sent,
-@@ -189,16 +195,27 @@
+@@ -195,16 +201,27 @@
      // Slot state
      // phase_q is the t number of the current cycle. The end of a slot is only known in the
      // cycle after it, from the acknowledge flops, so end_check_q and end_forced_q say that
@@ -121,7 +121,7 @@
      wire in_progress = active_q & ~ended;
  
      assign slot_free = ~in_progress;
-@@ -242,6 +259,14 @@
+@@ -248,6 +265,14 @@
          end
      end
  
@@ -138,7 +138,7 @@
  
 --- a/rtl/pyroxene_l2c.v
 +++ b/rtl/pyroxene_l2c.v
-@@ -427,6 +427,8 @@
+@@ -428,6 +428,8 @@
      wire [3:0]   queue_valid;
      wire [107:0] queue_line;
      wire         op2_write;
@@ -147,7 +147,7 @@
      wire         tag_write_pending;
      wire [3:0]   ack_timeout;
      wire         slot_start;
-@@ -468,6 +470,9 @@
+@@ -470,6 +472,9 @@
          .queue_count        (queue_count),
          .op2_write          (op2_write),
          .tag_write_pending  (tag_write_pending),
@@ -157,7 +157,7 @@
          .inv_ack            ({cpu3_inv_ack, cpu2_inv_ack, cpu1_inv_ack, cpu0_inv_ack}),
          .inv_sent           (inv_sent),
          .ack_timeout        (ack_timeout),
-@@ -515,7 +520,6 @@
+@@ -517,7 +522,6 @@
      wire         sharer_enable;
      wire         fill_hit;
      wire         bank_fill;
@@ -165,7 +165,7 @@
      wire         bank_full;
      wire [2:0]   check_single;
      wire [2:0]   check_double;
-@@ -580,6 +584,7 @@
+@@ -582,6 +586,7 @@
          .line_clear_way     (line_clear_way),
          .line_clear_core    (line_clear_core),
          .op_running         (op_running),

@@ -24,7 +24,9 @@ module l2c_handshake_stream #(
     wire            alive_sync;
 
     // Source side
-    wire sample = acknowledge_sync == request_q;
+    // Sampling waits for the source's own out-of-reset flop, so a source reset neither changes
+    // hold_q nor sends a snapshot taken before it.
+    wire sample = source_alive_q & (acknowledge_sync == request_q);
 
     always @(posedge source_clk or negedge source_rst_n) begin
         if (!source_rst_n) begin
@@ -37,8 +39,8 @@ module l2c_handshake_stream #(
         end
     end
 
-    // The holding register has no reset, so a source reset never changes it while the
-    // destination may be loading it.
+    // The holding register has no reset, and sample is low through a source reset, so the reset
+    // never changes it while the destination may be loading it.
     always @(posedge source_clk) begin
         if (sample)
             hold_q <= source_data;

@@ -24,6 +24,7 @@ module l2c_miss (
     output [3:0]   miss_free,
     output [3:0]   miss_failed,
     output [3:0]   miss_holds,
+    output [3:0]   miss_filled,
     output [107:0] miss_line,
     output [7:0]   miss_way,
     output [3:0]   miss_tag_pending,
@@ -76,6 +77,7 @@ module l2c_miss (
             assign miss_free[b] = (state_q[b] == IDLE) | (state_q[b] == FILLED) | (state_q[b] == FAILED);
             assign miss_failed[b] = state_q[b] == FAILED;
             assign miss_holds[b] = (state_q[b] == FETCH) | (state_q[b] == WAIT);
+            assign miss_filled[b] = state_q[b] == FILLED;
             assign miss_line[27*b +: 27] = line_q[b];
             assign miss_way[2*b +: 2] = way_q[b];
             assign miss_tag_pending[b] = tag_pending_q[b];

@@ -25,6 +25,7 @@ module l2c_slot_seq (
     input  [3:0]   miss_free,
     input  [3:0]   clear_pending,
     input  [3:0]   miss_holds,
+    input  [3:0]   miss_filled,
     input  [107:0] miss_line,
     input  [2:0]   queue_count,
     input          op2_write,
@@ -112,17 +113,22 @@ module l2c_slot_seq (
 
     reg [3:0] eligible;
     reg [3:0] line_held;
+    reg [3:0] line_filled;
 
+    // An invalidate also waits for a filled buffer of its line, or it drops the line before the rerun.
     always @* begin
         for (port = 0; port < 4; port = port + 1) begin
             line_held[port] = 1'b0;
-            for (step = 0; step < 4; step = step + 1)
+            line_filled[port] = 1'b0;
+            for (step = 0; step < 4; step = step + 1) begin
                 line_held[port] = line_held[port] | (miss_holds[step] & (miss_line[27*step +: 27] == port_addr[port][31:5]));
+                line_filled[port] = line_filled[port] | (miss_filled[step] & (miss_line[27*step +: 27] == port_addr[port][31:5]));
+            end
             eligible[port] = head_stable[port] & ~op_running[port] & miss_free[port] & ~clear_pending[port];
             if (port_cmd[port] == 2'b01 || port_cmd[port] == 2'b10)
                 eligible[port] = eligible[port] & queue_space & ~line_held[port];
             if (port_cmd[port] == 2'b11)
-                eligible[port] = eligible[port] & ~line_held[port];
+                eligible[port] = eligible[port] & ~line_held[port] & ~line_filled[port];
         end
     end
 

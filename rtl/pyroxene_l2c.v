@@ -418,6 +418,7 @@ module pyroxene_l2c #(
     wire [3:0]   miss_free;
     wire [3:0]   miss_failed;
     wire [3:0]   miss_holds;
+    wire [3:0]   miss_filled;
     wire [107:0] miss_line;
     wire [7:0]   miss_way;
     wire [3:0]   miss_tag_pending;
@@ -464,6 +465,7 @@ module pyroxene_l2c #(
         .miss_free          (miss_free),
         .clear_pending      (clear_pending),
         .miss_holds         (miss_holds),
+        .miss_filled        (miss_filled),
         .miss_line          (miss_line),
         .queue_count        (queue_count),
         .op2_write          (op2_write),
@@ -684,6 +686,7 @@ module pyroxene_l2c #(
         .miss_free        (miss_free),
         .miss_failed      (miss_failed),
         .miss_holds       (miss_holds),
+        .miss_filled      (miss_filled),
         .miss_line        (miss_line),
         .miss_way         (miss_way),
         .miss_tag_pending (miss_tag_pending),
