@@ -16,3 +16,4 @@ SIM_GATE_FLAGS = -DFUNCTIONAL -nospecify --timescale 1ns/1ps --threads 4 --build
 SIM_GATE_RUN = $(SIM) sim $(SIM_GATE_FLAGS) -f
 SIM_SCAN_TOP = --top scan_shift_tb
 SIM_RESET_X_TOP = --top reset_x_tb
+SIM_STREAM_TOP = --top l2c_stream_tb
