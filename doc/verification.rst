@@ -91,14 +91,14 @@ dropped a generator state that was written from the top or passed only to an
 Runs
 ----
 
-``tests/cases/bench_runs.txt`` lists fifteen runs. The first twelve are the
+``tests/cases/bench_runs.txt`` lists sixteen runs. The first twelve are the
 sign-off runs, also listed in ``design.json``. In sign-off's Verilator build
 they took 3.1 s together on the restructured RTL and 8.7 s on the derivative's
 RTL, of which the ``sets`` run with its LRU walk took 0.7 s and 1.9 s.
-Sign-off takes twelve runs at most, so the last three (``write_read``,
-``beat_bank`` and ``test_mode``) stand as an extra bench in the restructured
-RTL's sign-off configuration. Its coverage and mutants count them, but a
-release binds on the design's own twelve runs alone.
+Sign-off takes twelve runs at most, so the last four (``write_read``,
+``beat_bank``, ``test_mode`` and ``fill_invalidates``) stand as an extra bench
+in the restructured RTL's sign-off configuration. Its coverage and mutants
+count them, but a release binds on the design's own twelve runs alone.
 
 =========================== ======================================================
 Run                         What it covers
@@ -189,11 +189,17 @@ Run                         What it covers
                             reset with reads waiting for the first cycle, and
                             both together twice, the core idle, then traffic
                             with ``test_mode`` low
+``+test=fill_invalidates``  a fill of core 0 that misses, with core 1 offering
+                            30 invalidates of its line from the same cycle;
+                            fails unless the fill is answered within 39 cycles
+                            and the line is read from memory once (see
+                            `Invalidates beside a fill`_)
 =========================== ======================================================
 
 The ECO revision has runs of its own in ``tests/cases/eco_runs.txt``, each
 with ``+eco=1``. The directed runs set ``CTRL.ESR_EN`` before their traffic
-(and fail if it does not read back), except ``eco_off``.
+(and fail if it does not read back), except ``eco_off``. The list ends with
+``+test=fill_invalidates +eco=1``, which leaves the bit clear.
 
 =========================== ======================================================
 Run                         What it covers
@@ -225,16 +231,102 @@ Run                         What it covers
                             stimuli offered release chances
 =========================== ======================================================
 
-``make sim``, ``make sim-original`` and ``make sim-verilator`` run the fifteen
+``make sim``, ``make sim-original`` and ``make sim-verilator`` run the sixteen
 runs on the restructured RTL, on the original RTL and in Verilator. ``make
 sim-random-start`` runs the resets test from a random start state of every
 flop in the design. ``make sim-eco`` applies ``eco/rtl.patch`` to a copy of the
-RTL and runs the ECO runs on it, ``make sim-eco-all`` runs the fifteen runs on
+RTL and runs the ECO runs on it, ``make sim-eco-all`` runs the sixteen runs on
 it with ``+eco=1`` (``CTRL.ESR_EN`` then stays clear except where a run writes
 it), and ``make sim-eco-verilator`` runs the ECO runs in Verilator. CI runs
 ``make sim sim-original sim-eco sim-eco-all``. ``make sim-selfcheck`` runs ``+test=idle_fill +break_model=1``, in which the
 model flips one bit of every first fill beat, and passes only if the bench then
 reports ``cpuN_rsp_data`` mismatches and ``BENCH FAIL``.
+
+Invalidates beside a fill
+-------------------------
+
+An invalidate waits while a miss buffer holds its line or is filled with it
+(Pyroxene-L2C interface, section "Eligibility", rule 5), so the owner's rerun
+hits before the invalidate drops the line. Were it to wait for a fetching or
+waiting buffer alone, another core's stream of invalidates could drop the line
+before every rerun, and the fill would fetch again once for every invalidate.
+
+``+test=fill_invalidates`` reproduces the case. A core reset first sets the
+cycle count back, since the power-on sweep is over when the test starts. Cycles
+are then counted from E0, and the read latency is 10 cycles with every
+acknowledge in time. In cycle 257, the first in which the ports take requests,
+core 0 offers a fill of line 0x01A00880 (tag 0xD00, set 0x44, way 0), which the
+L2 does not hold. From the same cycle core 1 offers 30 invalidates of that line
+back to back. Besides the comparison with the model, the run fails unless the
+fill's second beat comes by cycle 257 + 39, the line is read on ``mc_rd`` once,
+and core 0 then gets an invalidation of the line. A lone miss is answered in
+cycle 290, and the 39 cycles leave room for one invalidate slot before the
+rerun.
+
+On every level the fill is answered in cycle 290 after one read, and core 0's
+copy is invalidated in cycle 293. On a copy without the rule (see `Running the
+mends`_) the answer comes in cycle 1160, after all 30 invalidates and 31 reads
+of the line, with no invalidation of core 0 after it.
+
+Status crossing through a core reset
+------------------------------------
+
+``l2c_handshake_stream`` carries the status registers into the fabric domain.
+Its holding register ``hold_q`` has no reset. It samples when the synchronized
+acknowledge equals the request toggle and its out-of-reset flop
+``source_alive_q`` is set, and in the derivative the holding register's clock
+gate takes the same enable. Without the second term the sample condition holds
+all through a source reset, so ``hold_q`` would take the reset values at the
+next source edge while the destination could be loading it in that cycle.
+
+``tb/l2c_stream_tb.sv`` runs the module alone, 32 bits wide, with an 8 ns
+source clock and a 10.026 ns destination clock, so the two drift through every
+phase. The source value is a counter that keeps running through a reset but
+reads zero during it, as a status register would, so a value taken before a
+reset is smaller than the count at its release. The bench applies 600 source
+resets of 4 to 7 cycles, 20 to 32 cycles apart. Each is asserted at a phase
+that moves by 0.733 ns from the last and released 0.2 ns after a source edge,
+as by the design's reset synchronizer. The derivative's copy is built with
+``HOLD_CLOCK_GATE`` defined, which ties its ``test_enable`` low. The bench
+fails on any of these:
+
+- a load of a changing ``hold_q``, that is a destination edge that loads
+  (``request_sync`` differs from ``acknowledge_q``) where ``hold_q`` changed
+  after the previous destination edge
+- a nonzero or unknown ``destination_data`` below the count at the release,
+  once ``alive_sync`` has been seen high again after it
+- a release after which no new copy arrives before the next reset, or no more
+  loads than resets in all
+
+=============================== ======== ================ ===================
+RTL                             Loads    Loads of a       Values from before
+                                         changing         a reset
+                                         ``hold_q``
+=============================== ======== ================ ===================
+every level                     3,219    0                0
+every level, mend taken out     3,401    119              0
+=============================== ======== ================ ===================
+
+The second and third checks never fire on either form of the RTL, so each was
+seen to fail once on a copy broken by hand. With the ``alive_sync`` term taken
+out of ``destination_data``, 469 values from before a reset were found, and
+with the request toggle held, none of the 601 releases got a new copy.
+
+Running the mends
+-----------------
+
+``mend/rtl.patch`` holds both mends as they apply to the restructured, original
+and ECO RTL, and ``mend/lp.patch`` as they apply to the derivative's copy.
+``make sim-mend`` makes a copy of every level's RTL under ``$(BENCH_DIR)/mend``
+and runs ``fill_invalidates`` and the stream bench on each, eight runs that must
+all pass. The ECO and derivative copies run ``fill_invalidates`` with
+``+eco=1``. ``make sim-mend-selfcheck`` makes the same copies, takes the mends
+out with ``patch -R`` and needs all eight runs to fail.
+
+In a Verilator build with the make targets' options, ``fill_invalidates`` passed
+on the restructured RTL and, with ``+eco=1``, on the derivative's, with the
+same cycles as in the simulator. The stream bench and the runs without the
+mends were run in the simulator only.
 
 Design-review findings
 ----------------------
@@ -567,9 +659,9 @@ Not covered yet
 - The eco run was seen to fail on four broken copies of the patch made by hand
   (release on the same bank, release despite a sharer, release of misses, and
   no release at all), with 2,681 to 3,068 mismatches each.
-- The ECO runs and the three runs added after the sign-off list was full are
+- The ECO runs and the four runs added after the sign-off list was full are
   not part of sign-off's bench check, because sign-off takes twelve runs at
-  most. The three stand as an extra bench in the restructured RTL's sign-off
+  most. The four stand as an extra bench in the restructured RTL's sign-off
   configuration and the ECO runs in the ECO's and the derivative's, so that
   coverage and mutants count them. All run in CI through the make targets.
 - A miss whose t2 falls in the write cycle of the last beat of the fetch it

@@ -65,12 +65,12 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 
-# Directed runs beyond the bench's twelve: the AHB read after a write, the stray beat's bank and the
-# reset synchronizers' test-mode bypass
+# Directed runs beyond the bench's twelve: the AHB read after a write, the stray beat's bank, the
+# reset synchronizers' test-mode bypass and a fill beside another core's invalidates
 [[extra_bench]]
 top = "pyroxene_l2c_tb"
 files = ["model/l2c_model.sv", "tb/l2c_tb_pkg.sv", "tb/l2c_core_agent.sv", "tb/l2c_memory_agent.sv", "tb/l2c_ahb_master.sv", "tb/pyroxene_l2c_tb.sv"]
-plusargs = ["+test=write_read", "+test=beat_bank", "+test=test_mode"]
+plusargs = ["+test=write_read", "+test=beat_bank", "+test=test_mode", "+test=fill_invalidates"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -113,7 +113,7 @@ reason = "request, acknowledge and alive levels of the injection and status hand
 scheme = "qualified"
 from = ["u_regs.u_status_stream.hold_q"]
 to = ["u_regs.rdata_q", "u_regs.u_status_stream.copy_q"]
-reason = "status snapshot held by the core side until the synchronized request has been acknowledged"
+reason = "status snapshot held by the core side until the synchronized request has been acknowledged, and through a core reset, which stops sampling"
 
 [[crossing]]
 scheme = "qualified"

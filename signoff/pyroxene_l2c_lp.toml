@@ -70,11 +70,11 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the layout flow after the first global placement"
 
-# The early-release runs, with CTRL.ESR_EN set and cleared
+# The early-release runs, with CTRL.ESR_EN set and cleared, and a fill beside another core's invalidates
 [[extra_bench]]
 top = "pyroxene_l2c_tb"
 files = ["model/l2c_model.sv", "tb/l2c_tb_pkg.sv", "tb/l2c_core_agent.sv", "tb/l2c_memory_agent.sv", "tb/l2c_ahb_master.sv", "tb/pyroxene_l2c_tb.sv"]
-plusargs = ["+test=eco +eco=1", "+test=eco_same_word +eco=1", "+test=eco_full_queue +eco=1", "+test=eco_swap_store +eco=1", "+test=eco_off +eco=1"]
+plusargs = ["+test=eco +eco=1", "+test=eco_same_word +eco=1", "+test=eco_full_queue +eco=1", "+test=eco_swap_store +eco=1", "+test=eco_off +eco=1", "+test=fill_invalidates +eco=1"]
 
 # Structure
 [[allow]]
@@ -117,7 +117,7 @@ reason = "CTRL.ESR_EN, a level written by software on the fabric side and read b
 scheme = "qualified"
 from = ["u_regs.u_status_stream.hold_q"]
 to = ["u_regs.rdata_q", "u_regs.u_status_stream.copy_q"]
-reason = "status snapshot held by the core side until the synchronized request has been acknowledged"
+reason = "status snapshot held by the core side until the synchronized request has been acknowledged, and through a core reset, which stops sampling"
 
 [[crossing]]
 scheme = "qualified"

@@ -44,19 +44,21 @@ define bench_runs
 endef
 
 .PHONY: sim sim-original sim-random-start eco-rtl sim-eco sim-eco-all sim-eco-verilator sim-selfcheck sim-lru-selfcheck \
-	sim-verilator
+	sim-verilator sim-mend sim-mend-selfcheck
 
 sim: BENCH_RUNS_LIST = $(BENCH_RUNS)
 sim:
 	@$(call bench_list,$(BENCH_DIR)/rtl.f,rtl)
 	$(call bench_runs,$(BENCH_DIR)/rtl.f,$(BENCH_DIR)/rtl,)
 
+ORIGINAL_DIR = build/original
+
 sim-original: BENCH_RUNS_LIST = $(BENCH_RUNS)
 sim-original:
 	@test -f rtl/original.patch || { echo "sim-original: rtl/original.patch is missing"; exit 1; }
-	@rm -rf build/original && mkdir -p build/original && cp -r rtl build/original/rtl
-	@cd build/original && patch -s -p1 < $(CURDIR)/rtl/original.patch
-	@$(call bench_list,$(BENCH_DIR)/original.f,build/original/rtl)
+	@rm -rf $(ORIGINAL_DIR) && mkdir -p $(ORIGINAL_DIR) && cp -r rtl $(ORIGINAL_DIR)/rtl
+	@cd $(ORIGINAL_DIR) && patch -s -p1 < $(CURDIR)/rtl/original.patch
+	@$(call bench_list,$(BENCH_DIR)/original.f,$(ORIGINAL_DIR)/rtl)
 	$(call bench_runs,$(BENCH_DIR)/original.f,$(BENCH_DIR)/original,)
 
 # The resets run again from a random start state of the design's flops.
@@ -151,3 +153,84 @@ sim-eco-verilator: BENCH_RUNS_LIST = $(ECO_RUNS)
 sim-eco-verilator: eco-rtl
 	@$(call bench_list,$(BENCH_DIR)/verilator_eco.f,$(ECO_RTL))
 	$(call verilator_runs,$(BENCH_DIR)/verilator_eco.f,$(BENCH_DIR)/verilator_eco)
+
+# Fill beside another core's invalidates, and the status crossing through core resets
+# Both tests run on a copy of every level's RTL, eight runs. The self-check takes the mends out of
+# fresh copies with mend/rtl.patch (mend/lp.patch on the derivative), and then every run must fail.
+MEND_DIR = $(BENCH_DIR)/mend
+MEND_SELFCHECK_DIR = $(BENCH_DIR)/mend_selfcheck
+MEND_LEVELS = frozen original eco lp
+STREAM_FILES = l2c_handshake_stream.v l2c_sync2.v l2c_clock_gate.v
+
+# $(1) folder, holding one RTL copy for each level
+define level_copies
+	@rm -rf $(1) && mkdir -p $(addprefix $(1)/,$(MEND_LEVELS))
+	@for level in $(MEND_LEVELS); do cp -r rtl $(1)/$$level/rtl; done
+	@cd $(1)/original && patch -s -p1 --no-backup-if-mismatch < $(CURDIR)/rtl/original.patch
+	@cd $(1)/eco && patch -s -p1 --no-backup-if-mismatch < $(CURDIR)/eco/rtl.patch
+	@cd $(1)/lp && patch -s -p1 --no-backup-if-mismatch < $(CURDIR)/eco/rtl.patch && \
+		patch -s -p1 --no-backup-if-mismatch < $(CURDIR)/lp/rtl.patch
+endef
+
+# $(1) folder of the copies; the derivative's stream has a gated holding register
+define mend_lists
+	@for level in $(MEND_LEVELS); do \
+		{ echo -DFUNCTIONAL; ls $(1)/$$level/rtl/*.v; for f in $(BENCH_MODELS); do echo $$f; done; \
+		  echo "$(BENCH_CELLS)"; for f in $(BENCH_SOURCES); do echo $$f; done; } > $(1)/$$level.f; \
+	done
+	@for level in $(MEND_LEVELS); do \
+		{ echo -DFUNCTIONAL; if [ $$level = lp ]; then echo -DHOLD_CLOCK_GATE; fi; \
+		  for f in $(STREAM_FILES); do echo $(1)/$$level/rtl/$$f; done; \
+		  echo "$(BENCH_CELLS)"; echo tb/l2c_stream_tb.sv; } > $(1)/$$level.stream.f; \
+	done
+endef
+
+# $(1) folder of the copies, $(2) the outcome that each run must have (pass or fail)
+# A run that ends before its summary line is neither, so a crash never passes the self-check.
+define mend_runs
+	@counted=0; missed=0; \
+	for run in $(foreach level,$(MEND_LEVELS),$(level):bench $(level):stream); do \
+		level=$${run%:*}; \
+		if [ $${run#*:} = bench ]; then \
+			name="$$level fill_invalidates"; log=$(1)/$$level/fill_invalidates.log; \
+			case $$level in eco|lp) extra=+eco=1 ;; *) extra= ;; esac; \
+			timeout 600 $(SIM_BENCH) -f $(1)/$$level.f $(SIM_BENCH_TOP) $(SIM_BENCH_SEED) +test=fill_invalidates $$extra \
+				+period_ns=8 > $$log 2>&1; \
+			summary=$$(grep -h '^fill of line' $$log); \
+		else \
+			name="$$level stream"; log=$(1)/$$level/stream.log; \
+			timeout 300 $(SIM_BENCH) -f $(1)/$$level.stream.f $(SIM_STREAM_TOP) $(SIM_BENCH_SEED) > $$log 2>&1; \
+			summary=$$(grep -h ' resets, ' $$log); \
+		fi; \
+		if [ -z "$$summary" ]; then \
+			outcome=incomplete; summary="no summary line"; \
+		elif [ "$$(grep -v '^ *$$' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+			outcome=pass; \
+		else \
+			outcome=fail; \
+		fi; \
+		if [ $$outcome = $(2) ]; then \
+			counted=$$((counted + 1)); echo "PASS $$name: $$outcome, $$summary"; \
+		else \
+			missed=$$((missed + 1)); echo "FAIL $$name: $$outcome where $(2) was due, $$summary (log $$log)"; \
+		fi; \
+	done; \
+	echo "$$counted as due, $$missed not"; \
+	test $$missed -eq 0
+endef
+
+sim-mend:
+	$(call level_copies,$(MEND_DIR))
+	$(call mend_lists,$(MEND_DIR))
+	$(call mend_runs,$(MEND_DIR),pass)
+
+sim-mend-selfcheck:
+	$(call level_copies,$(MEND_SELFCHECK_DIR))
+	@for level in frozen original eco; do \
+		(cd $(MEND_SELFCHECK_DIR)/$$level && patch -R -s -p1 --no-backup-if-mismatch < $(CURDIR)/mend/rtl.patch) || \
+			{ echo "FAIL mend/rtl.patch does not come out of the $$level copy"; exit 1; }; \
+	done
+	@cd $(MEND_SELFCHECK_DIR)/lp && patch -R -s -p1 --no-backup-if-mismatch < $(CURDIR)/mend/lp.patch || \
+		{ echo "FAIL mend/lp.patch does not come out of the derivative's copy"; exit 1; }
+	$(call mend_lists,$(MEND_SELFCHECK_DIR))
+	$(call mend_runs,$(MEND_SELFCHECK_DIR),fail)
