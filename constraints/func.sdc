@@ -11,7 +11,8 @@ set_clock_uncertainty -setup 0.30 [get_clocks fab_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks fab_clk]
 
 # Test mode is off in normal operation, so the resets reach the flops only through their synchronizers.
-# scan_en stays free, which times the scan data inputs too and lets the flow repair hold on them.
+# scan_en must be 0 in this mode too, but timing leaves it without case analysis, which times the scan
+# data inputs as well and lets the flow repair hold on them.
 set_case_analysis 0 [get_ports test_mode]
 
 source constraints/ports.sdc

@@ -471,17 +471,19 @@ modes".
 Test
 ----
 
-The block has two modes. In the functional mode ``test_mode`` is 0 and
-``scan_en`` is free. In scan shift both clocks run at 40 ns (25 MHz) with
-``scan_en`` and ``test_mode`` at 1, and the reset pins then reach the flops
-directly. There are 16 scan chains, 15 on ``core_clk`` (``scan_in[0..14]``
-to ``scan_out[0..14]``) and one on ``fab_clk`` (``scan_in[15]`` to
-``scan_out[15]``). In the frozen revision chains 0 and 1 hold 1,020 flops,
-the other core chains 1,019 and the fabric chain 471 (r14c). The ECO puts
-one new ``core_clk`` flop into each of chains 6, 7 and 8, which then hold
-1,020, and ``esr_en_q`` into chain 15, which then holds 472 (e03). Every
-chain's last flop reaches its ``scan_out`` pin through an AND gate with
-``test_mode``, so the scan outputs stay low in the functional mode. Each
-chain's order is in the ``scan_chains.txt`` of the revision's build folder. A
-shift through all 16 chains and a four-state run in which no checked output is
-unknown after reset passed on the routed netlists of r14c and of e03.
+The block has two modes. In the functional mode ``test_mode`` and ``scan_en``
+are 0. The chip must hold ``scan_en`` low in mission mode, because it is the
+test enable of the clock gates and, in the netlist, selects the scan input of
+every flop. In scan shift both clocks run at 40 ns (25 MHz) with ``scan_en``
+and ``test_mode`` at 1, and the reset pins then reach the flops directly.
+There are 16 scan chains, 15 on ``core_clk`` (``scan_in[0..14]`` to
+``scan_out[0..14]``) and one on ``fab_clk`` (``scan_in[15]`` to
+``scan_out[15]``). In the frozen revision chains 0 and 1 hold 1,020 flops, the
+other core chains 1,019 and the fabric chain 471 (r14c). The ECO puts one new
+``core_clk`` flop into each of chains 6, 7 and 8, which then hold 1,020, and
+``esr_en_q`` into chain 15, which then holds 472 (e03). Every chain's last
+flop reaches its ``scan_out`` pin through an AND gate with ``test_mode``, so
+the scan outputs stay low in the functional mode. Each chain's order is in the
+``scan_chains.txt`` of the revision's build folder. A shift through all 16
+chains and a four-state run in which no checked output is unknown after reset
+passed on the routed netlists of r14c and of e03.

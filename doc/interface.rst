@@ -23,7 +23,7 @@ core_clk   clock   8.0 ns        cores, L2, memory controller side
 fab_clk    clock   10.0 ns       AHB-Lite slave and pass-through, asynchronous
 core_rst_n reset   active low    core domain, asynchronous assert
 fab_rst_n  reset   active low    fabric domain, asynchronous assert
-scan_en    input   1 in shift    scan shift enable, free in ``func``
+scan_en    input   1 in shift    scan shift enable, 0 in ``func``
 test_mode  input   1 in shift    bypasses the reset synchronizers, 0 in ``func``
 ========== ======= ============= ===============================================
 
@@ -47,10 +47,13 @@ reset, so no transfer with them spans a core reset. The fabric side of the
 register crossing sees the reset values of the core-side status within 8
 ``fab_clk`` cycles.
 
-A fabric reset alone clears the AHB registers and both pass-through stages
-(``pte_req_out`` and ``ptw_rsp_out`` are all zero during it and until new data
-has passed both stages). The core domain sees the control registers' reset
-values within three ``core_clk`` cycles of the assertion of ``fab_rst_n``.
+Let F0 be the first rising edge of ``fab_clk`` at which ``fab_rst_n`` is
+sampled high. A fabric reset alone clears the AHB registers and both
+pass-through stages (``pte_req_out`` and ``ptw_rsp_out`` are all zero during
+it and until new data has passed both stages). Stage 1 first captures at edge
+F0+2 (F0 with ``test_mode`` high). The core domain sees the control
+registers' reset values within three ``core_clk`` cycles of the assertion of
+``fab_rst_n``.
 
 With ``test_mode`` high, each internal reset follows its pin and the
 synchronizers are bypassed, so a release takes effect two cycles of its clock
@@ -71,7 +74,8 @@ and every input is first captured by one (data inputs may be captured under a
 valid qualifier). In the core domain every payload output (``cpuN_rsp_data``,
 ``cpuN_rsp_last``, ``cpuN_rsp_err``, ``cpuN_inv_addr``, ``mc_rd_addr``,
 ``mc_rd_id``, ``mc_wr_addr``, ``mc_wr_data``, ``mc_wr_strb``) is zero in a cycle
-whose valid is low. N is 0 to 3.
+whose valid is low. A request or read beat that has not been accepted may
+change or be withdrawn. N is 0 to 3.
 
 Core N request (``core_clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -93,6 +97,9 @@ X. ``ready`` in cycle X is high exactly when the port buffer holds fewer than
 ``ENTRIES`` requests at the start of X and the core domain is out of reset and
 sweep. The buffer keeps requests in order. The head is the oldest request not
 yet retired.
+
+A core drops the line in L1 way ``way`` of the fill's set when it sends the
+fill, and sends no other fill to that set and way until the fill is answered.
 
 Core N response (``core_clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -162,14 +169,13 @@ AHB-Lite slave (``fab_clk``)
 The usual AHB-Lite slave signals ``ahb_hsel``, ``ahb_haddr[7:0]``,
 ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``,
 ``ahb_hready`` (inputs), and ``ahb_hreadyout``, ``ahb_hresp``,
-``ahb_hrdata[31:0]`` (outputs). The slave has no wait states and
-``ahb_hresp`` is always OKAY (0). Let F0 be the first rising edge of
-``fab_clk`` at which ``fab_rst_n`` is sampled high. ``ahb_hreadyout`` is low
-during a fabric reset and up to the cycle that begins with edge F0+2, and high
-from then on. The first transfer may start in that cycle. A transfer is taken when ``hsel``, ``htrans[1]`` and ``hready`` are high
-in its address phase. Only word accesses (``hsize`` = 010) write; narrower
-writes are ignored. Reads return the whole word in the data phase. Unmapped
-addresses read zero and ignore writes.
+``ahb_hrdata[31:0]`` (outputs). The slave has no wait states and ``ahb_hresp``
+is always OKAY (0). ``ahb_hreadyout`` is low during a fabric reset and up to
+the cycle that begins with edge F0+2, and high from then on. The first transfer
+may start in that cycle. A transfer is taken when ``hsel``, ``htrans[1]`` and
+``hready`` are high in its address phase. Only word accesses (``hsize`` = 010)
+write; narrower writes are ignored. Reads return the whole word in the data
+phase. Unmapped addresses read zero and ignore writes.
 
 A read returns the register as it stands after any write in the same cycle.
 A read whose address phase is the data phase of a write to the same register
@@ -254,9 +260,11 @@ at the start of X:
 4. a store or swap head: the write queue's entries plus the stores and swaps
    already granted and not yet entered are fewer than 4, and no miss buffer
    holds the head's line;
-5. an invalidate head: no miss buffer holds the head's line.
+5. an invalidate head: no miss buffer holds the head's line or is filled
+   with it.
 
-A miss buffer "holds" a line while it is fetching or waiting (see Misses).
+A miss buffer "holds" a line while it is fetching or waiting, and is "filled"
+with it from its tag write until its owner's rerun (see Misses).
 The owner is not eligible from its t0 to its t5. A store or swap counts as
 granted and not yet entered in its t0, t1 and t2, by its command alone, even
 if it will turn out illegal.
@@ -380,10 +388,10 @@ has not come by the end of t20, the slot ends there, the core's timeout bit in
 ``STATUS`` is set, and later acknowledges are ignored. An acknowledge with no
 invalidation outstanding is ignored.
 
-The sharer's duplicate-tag way that matched is cleared at t3. A way with an
-uncorrectable error is left as it is, so it counts as a sharer for every later
-write to that set until a fill of that core into that way rewrites it. Its
-core, set and way are recorded in ``DUP_ERR``.
+Every duplicate-tag way of a sharer that matched is cleared at t3. A way with
+an uncorrectable error is left as it is, so it counts as a sharer for every
+later write to that set until a fill of that core into that way rewrites it.
+Its core, set and way are recorded in ``DUP_ERR``.
 
 Misses and fills
 ~~~~~~~~~~~~~~~~
@@ -466,14 +474,14 @@ Tag-array writes
 
 Apart from the sweep and the t3 clears of a slot's own line or victim, the tag
 arrays take two kinds of queued writes: a line clear after an uncorrectable
-data error (see Errors), and the tag write of a completed fetch. A queued
-write is pending from the cycle after it is queued. It is done in the t1 of a
-slot or in a free cycle (see Owner choice), one per cycle, a line clear first,
-then the lowest-numbered miss buffer. A slot whose t0 read the same set
-compares against the written entry. A fetching miss buffer, and every miss
-buffer waiting on it, leave those states at the end of its tag write (the
-fetching one becomes filled, the waiting ones idle), so their cores are
-eligible again.
+data error (see Errors), and the tag write of a completed fetch. A queued write
+is pending from the cycle after it is queued. It is done in the t1 of a slot or
+in a free cycle (see Owner choice), one per cycle, line clears first in the
+order they were queued, then the lowest-numbered miss buffer. A slot whose t0
+read the same set compares against the written entry. A fetching miss buffer,
+and every miss buffer waiting on it, leave those states at the end of its tag
+write (the fetching one becomes filled, the waiting ones idle), so their cores
+are eligible again.
 
 Write queue
 ~~~~~~~~~~~
@@ -533,8 +541,9 @@ Registers
 ---------
 
 The registers sit in the fabric domain. Core-side values cross to it through
-synchronizers and are at most 8 ``fab_clk`` cycles old when read. Written
-control values reach the core domain within 8 ``core_clk`` cycles.
+synchronizers and are at most 8 ``fab_clk`` cycles older than the start of the
+read's address phase. Written control values reach the core domain within 8
+``core_clk`` cycles.
 
 ======= ========= ====== =====================================================
 Offset  Name      Access Contents
@@ -580,8 +589,10 @@ Target       Codeword and bit order                                      Bits
 ============ =========================================================== ====
 port buffer  the next request accepted by that core: bits 0-63 data,      122
              64-71 data check, 72-114 header (72-73 ``cmd``, 74-105
-             ``addr``, 106 ``way``, 107-114 ``be``), 115-121 header
-             check. A fill or invalidate stores its data, ``be`` and
+             ``addr``, 106 ``way``, 107-114 ``be``, each field least
+             significant bit first, so bit 72 is ``cmd[0]``, 74
+             ``addr[0]`` and 107 ``be[0]``), 115-121 header check. A
+             fill or invalidate stores its data, ``be`` and
              ``addr[4:0]`` as zeros
 write bus    the next store or swap word on the bus: 0-63 data, 64-71     72
              check. The word is encoded afresh from the corrected
@@ -599,12 +610,14 @@ dup tag      the next duplicate-tag write of a fill hit by that core:      28
 
 A write with ``ARM`` = 0 changes nothing, and so does any write to ``INJECT``
 while ``ARM`` reads 1. ``ARM`` reads 1 until the core domain has applied the
-flip and its acknowledge has crossed back, a few ``fab_clk`` cycles after the
-write that used it. A core reset alone leaves an armed injection armed, and a
-fabric reset disarms it. The flip is used up by the next
-write of the target even where it does not land in the written doubleword.
-Arm an injection only while the selected structure is idle, and wait 20
-``core_clk`` cycles before the traffic that it should hit.
+flip and its acknowledge has crossed back. A read whose address phase starts 8
+``fab_clk`` cycles or more after the ``core_clk`` edge that writes the flipped
+codeword returns ``ARM`` = 0. A core reset alone leaves an armed injection
+armed, and a flip applied before a core reset is not applied again. A fabric
+reset disarms an armed injection. The flip is used up by the next write of the
+target even where it does not land in the written doubleword. Arm an injection
+only while the selected structure is idle, and wait 20 ``core_clk`` cycles
+before the traffic that it should hit.
 
 Where requests meet
 -------------------
@@ -623,8 +636,9 @@ two cores fill one line that misses         the second waits on the first's
 store to a line that a miss buffer holds    the store waits (not eligible)
                                             until the buffer is idle
 invalidate of a line that a miss buffer     the invalidate waits until the
-holds                                       buffer is idle, so it drops the
-                                            filled line
+holds or is filled with                     buffer is idle, so the fill's
+                                            rerun hits before the line is
+                                            dropped
 fill miss while the queue holds a store to  the read waits until the store
 that line                                   has left the queue
 fill beat arriving while a slot uses its    the beat waits in the beat

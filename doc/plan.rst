@@ -222,13 +222,17 @@ written entry forwarded into its t2 compare.
 
 A fill or swap miss waits in its miss buffer while its core's slots pass on,
 and runs again in the core's next slot after the tag write, where it hits. A
-store, swap or invalidate is not eligible while a miss buffer holds its line.
-For a store this bounds the wait of the fill, and for an invalidate it keeps
-the order, since an invalidate run during the fetch would find nothing and the
-fill would then bring the line in behind it. When a fetch ends in a memory
-error, its owner is answered with ``err`` in its next slot, and the misses
-waiting on it run again in their cores' next slots. The first of them to miss
-then starts its own read.
+store, swap or invalidate is not eligible while a miss buffer holds its line,
+and an invalidate also while a buffer is filled with it. For a store this
+bounds the wait of the fill. An invalidate run during the fetch would find
+nothing, and the fill would bring the line in behind it. One run between the
+tag write and the rerun would drop the line before the rerun, and a core that
+keeps invalidating the line could then keep the fill from ever hitting. With
+the filled state in the rule, no invalidate comes between the tag write and the
+rerun, and a fill completes however often other cores invalidate its line. When
+a fetch ends in a memory error, its owner is answered with ``err`` in its next
+slot, and the misses waiting on it run again in their cores' next slots. The
+first of them to miss then starts its own read.
 
 Error protection
 ----------------
