@@ -73,7 +73,7 @@ synth:
 # Floorplan, pins, macros, scan flops and power grid
 FLOORPLAN_INPUTS = $(BUILD)/synth.sha256 flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan.tcl flow/pdn.tcl \
 	flow/libraries.tcl flow/lefs.tcl flow/parasitics.tcl flow/settings/floorplan.tcl flow/settings/pdn.tcl $(SDC_FILES) tools/tools.mk \
-	$(PNR_SETTINGS) $(if $(LEVEL_SETTINGS),$(LEVEL_SETTINGS)/floorplan.tcl flow/kept_pins.tcl $(LEVEL_SETTINGS)/pins.txt)
+	flow/kept_pins.tcl flow/settings/pins.txt $(PNR_SETTINGS) $(if $(LEVEL_SETTINGS),$(wildcard $(LEVEL_SETTINGS)/floorplan.tcl))
 
 floorplan: synth
 	$(call stage,floorplan,$(FLOORPLAN_INPUTS),,$(BUILD)/floorplan.odb,\
@@ -102,7 +102,7 @@ cts: place
 
 # Global route, antennas, detailed route and fill
 ROUTE_INPUTS = $(BUILD)/cts.sha256 flow/route.tcl flow/corners.tcl flow/lefs.tcl flow/parasitics.tcl flow/dont_use.tcl \
-	flow/settings/route.tcl $(SDC_FILES) tools/tools.mk $(PNR_SETTINGS) $(if $(LEVEL_SETTINGS),$(LEVEL_SETTINGS)/route.tcl)
+	flow/settings/route.tcl $(SDC_FILES) tools/tools.mk $(PNR_SETTINGS) $(if $(LEVEL_SETTINGS),$(wildcard $(LEVEL_SETTINGS)/route.tcl))
 
 route: cts
 	$(call stage,route,$(ROUTE_INPUTS),,$(BUILD)/final/$(DESIGN).def,\
@@ -111,11 +111,8 @@ route: cts
 	@$(MAKE) --no-print-directory report-route
 
 # GDS merged by KLayout from the final DEF and the cells' layouts
-# The derivative's SRAM taps are moved on its routed database first (lp/lp.mk).
-ROUTED_STAGE = $(if $(filter lp,$(LEVEL)),taps,route)
-
-gds: $(ROUTED_STAGE)
-	$(call stage,gds,$(BUILD)/$(ROUTED_STAGE).sha256 flow/def_paths.py flow/gds.py,,$(BUILD)/final/$(DESIGN).gds,\
+gds: route
+	$(call stage,gds,$(BUILD)/route.sha256 flow/def_paths.py flow/gds.py,,$(BUILD)/final/$(DESIGN).gds,\
 		$(PYTHON_EXE) flow/def_paths.py $(BUILD)/final/$(DESIGN).def && \
 		$(PYTHON_EXE) flow/gds.py $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).gds)
 	@tail -1 $(BUILD)/logs/gds.log
@@ -697,10 +694,15 @@ equiv-selfcheck: route
 # stage with its timing check run beside the scan and reset runs, and the frozen one is followed by
 # the ECO revision's flow, whose routed layout gets the same checks, with its early sign-off, its
 # equivalence proof, scan and reset runs and cell count. Once every level is filled, the routed and
-# filled layouts are compared with release 1.2's hashes. Each part writes its log to build/ci_logs,
-# and any part that fails, or is not reached, fails the target.
+# filled layouts are compared with the released hashes. Each part writes its log to build/ci_logs,
+# and any part that fails, or is not reached, fails the target, but for the listed misses below.
 CI_LOGS = build/ci_logs
 CI_FUNCTION = lock,design,bench,coverage,mutants
+
+# Parts that end on a miss which the README lists under its open points. They run like the others and
+# keep their logs, and their failure is reported but does not fail the target. Every other part must
+# pass.
+CI_LISTED_MISSES =
 
 ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
@@ -722,14 +724,16 @@ ci:
 	  part function $(SIGNOFF) run signoff/$(DESIGN).toml -j 4 --only $(CI_FUNCTION); verdict function; \
 	  part function-eco $(SIGNOFF) run signoff/$(DESIGN)_eco.toml -j 4 --only $(CI_FUNCTION) $(SIGNOFF_ECO); verdict function-eco; \
 	  part function-lp $(SIGNOFF) run signoff/pyroxene_l2c_lp.toml -j 4 --only $(CI_FUNCTION); verdict function-lp; } & \
-	{ part bench $$make check-design-eco check-design-eco-selfcheck check-verdicts-selfcheck sim sim-original sim-eco sim-eco-all sim-lru-selfcheck; \
+	{ part bench $$make check-design-eco check-design-eco-selfcheck check-verdicts-selfcheck sim sim-original sim-eco sim-eco-all sim-lru-selfcheck \
+		  sim-mend sim-mend-selfcheck; \
 	  part bench-lp $$make check-design-lp check-design-lp-selfcheck sim-lp sim-lp-all; } & \
 	{ part place-lp $$make place LEVEL=lp && \
 	  { part early-lp $$make early LEVEL=lp & \
 	    part check-floorplan-lp $$make check-floorplan LEVEL=lp & \
 	    part route-lp $$make route gds LEVEL=lp && \
-	    { { part fill-lp $$make fill check-fill-timing check-sram-lead LEVEL=lp && \
-	        part check-route-lp $$make check-route LEVEL=lp; } & \
+	    { { part fill-lp $$make fill LEVEL=lp && \
+	        { part fill-timing-lp $$make check-fill-timing LEVEL=lp; part sram-lead-lp $$make check-sram-lead LEVEL=lp; \
+	          part check-route-lp $$make check-route LEVEL=lp; }; } & \
 	      part equiv-lp $$make equiv LEVEL=lp & \
 	      part gate-lp $$make sim-scan sim-reset-x LEVEL=lp; \
 	      part spares-lp $$make check-spares LEVEL=lp; wait; }; wait; }; } & \
@@ -737,31 +741,39 @@ ci:
 	{ part early $$make early & \
 	  part check-floorplan $$make check-floorplan & \
 	  part route $$make route gds && \
-	  { { part fill $$make fill check-fill-timing check-fill-timing-selfcheck && \
-	      part check-route $$make check-route; } & \
+	  { { part fill $$make fill && \
+	      { part fill-timing-selfcheck $$make check-fill-timing-selfcheck; part fill-timing $$make check-fill-timing; \
+	        part sram-lead $$make check-sram-lead; part check-route $$make check-route; }; } & \
 	    part equiv $$make equiv & \
 	    part gate $$make sim-scan sim-reset-x sim-scan-selfcheck sim-reset-x-selfcheck; \
 	    part eco $$make eco && \
-	    { { part fill-eco $$make eco-fill check-fill-timing-eco && \
-	        part check-route-eco $$make check-route-eco; } & \
+	    { { part fill-eco $$make eco-fill && \
+	        { part fill-timing-eco $$make check-fill-timing-eco; part sram-lead-eco $$make check-sram-lead-eco; \
+	          part check-route-eco $$make check-route-eco; }; } & \
 	      part early-eco $$make early-eco & \
 	      part eco-equiv $$make eco-equiv; \
 	      part eco-checks $$make sim-scan-eco sim-reset-x-eco check-eco-cells; wait; }; wait; }; }; \
 	wait; \
 	part released $$make check-hashes check-released-selfcheck; \
 	expected="lp-rtl eco-synth function function-eco function-lp bench bench-lp place-lp early-lp check-floorplan-lp \
-		route-lp check-route-lp equiv-lp fill-lp gate-lp spares-lp synth place early check-floorplan route check-route equiv \
-		fill gate eco check-route-eco early-eco fill-eco eco-equiv eco-checks released"; \
-	failed=""; \
+		route-lp check-route-lp equiv-lp fill-lp fill-timing-lp sram-lead-lp gate-lp spares-lp synth place early check-floorplan route \
+		check-route equiv fill fill-timing-selfcheck fill-timing sram-lead gate eco check-route-eco early-eco fill-eco fill-timing-eco sram-lead-eco \
+		eco-equiv eco-checks released"; \
+	failed=""; listed=""; \
 	for name in $$expected; do \
-		grep -q "^$$name 0 " $(CI_LOGS)/parts.txt || failed="$$failed $$name"; \
+		if grep -q "^$$name 0 " $(CI_LOGS)/parts.txt; then \
+			case " $(CI_LISTED_MISSES) " in *" $$name "*) echo "ci: $$name passed, and the list of misses still names it";; esac; \
+		else \
+			case " $(CI_LISTED_MISSES) " in *" $$name "*) listed="$$listed $$name";; *) failed="$$failed $$name";; esac; \
+		fi; \
 	done; \
 	for name in function function-eco function-lp early early-eco early-lp check-route check-route-eco check-route-lp; do \
 		verdict=$$(grep -h '^SIGNOFF ' $(CI_LOGS)/$$name.log 2>/dev/null | tail -1); \
 		echo "ci: $$name: $${verdict:-no verdict}"; \
 	done; \
+	if [ -n "$$listed" ]; then echo "ci: failed on misses that the README lists as open:$$listed"; fi; \
 	if [ -n "$$failed" ]; then echo "ci: failed or not reached:$$failed"; exit 1; fi; \
-	echo "ci: every part passed"
+	echo "ci: every part passed but the listed misses"
 
 clean:
 	rm -rf $(BUILD)

@@ -1,6 +1,6 @@
 # Floorplan: outline, tracks, macros, pins, scan flops and power grid
 source flow/settings/floorplan.tcl
-if {[info exists ::env(LEVEL_SETTINGS)]} { source $::env(LEVEL_SETTINGS)/floorplan.tcl }
+if {[info exists ::env(LEVEL_SETTINGS)] && [file exists $::env(LEVEL_SETTINGS)/floorplan.tcl]} { source $::env(LEVEL_SETTINGS)/floorplan.tcl }
 source flow/libraries.tcl
 
 read_verilog $::env(NETLIST)

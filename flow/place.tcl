@@ -18,8 +18,23 @@ scan_stitch [list core_clk $core_chains 0 fab_clk $fab_chains $core_chains] $::e
 # Port buffers
 # Every switching port gets a buffer of its own, clock inputs left to the tree. They go in once the
 # chains are stitched, since the scan inputs drive nothing before, and the first run left three of
-# them without a buffer.
+# them without a buffer. Repair merged the buffer of mc_wr_ready into its logic during placement
+# (run r18), which sign-off's port check fails, so the input buffers are held from here on. The
+# output buffers stay free until routing, since held at their first size they drove up to 0.38 pF
+# of wire to the pins against 0.30 pF (run r19).
 buffer_ports
+set held 0
+foreach port [all_inputs] {
+    if {[get_full_name $port] in {core_clk fab_clk}} continue
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]] {
+        set cell [get_cells -of_objects $pin]
+        if {[string match sg13g2_buf_* [get_property $cell ref_name]]} {
+            set_dont_touch $cell
+            incr held
+        }
+    }
+}
+puts "place: $held input buffers held"
 
 # Reset trees
 # Each synchronizer moves to the middle of the flops that it resets, and its tree fans out from there by place.

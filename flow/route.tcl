@@ -1,6 +1,6 @@
 # Routing: global route, antenna repair, detailed route and fill
 source flow/settings/route.tcl
-if {[info exists ::env(LEVEL_SETTINGS)]} { source $::env(LEVEL_SETTINGS)/route.tcl }
+if {[info exists ::env(LEVEL_SETTINGS)] && [file exists $::env(LEVEL_SETTINGS)/route.tcl]} { source $::env(LEVEL_SETTINGS)/route.tcl }
 source flow/corners.tcl
 read_db $::env(OUT_DIR)/cts.odb
 set ::clock_tree_built 1
@@ -11,9 +11,10 @@ source flow/dont_use.tcl
 source $::env(PNR_SETTINGS)
 file mkdir $::env(OUT_DIR)/reports $::env(OUT_DIR)/final
 
-# Port buffers held, for levels that ask
-# Repair on the derivative's routes took the input buffer off mc_rd_ready (attempt a2), which
-# sign-off's port check fails, so such a level holds every buffer on a port's net.
+# Port buffers held
+# Repair on the routes took the input buffer off mc_rd_ready (derivative, attempt a2) and off
+# mc_wr_ready (frozen, run r16), which sign-off's port check fails, so every buffer on a port's net
+# is held.
 if {[info exists keep_port_buffers] && $keep_port_buffers} {
     set held 0
     foreach port [get_ports *] {
@@ -198,6 +199,7 @@ proc size_up_slow_drivers {pins} {
         set cell [get_cells -of_objects $driver]
         if {![regexp {^sg13g2_(buf|inv)_\d+$} [get_property $cell ref_name] - kind]} continue
         if {[get_property $cell ref_name] eq "sg13g2_${kind}_16"} continue
+        unset_dont_touch $cell
         replace_cell $cell sg13g2_${kind}_16
         set_dont_touch $cell
         puts "route: [get_full_name $cell] drives $pin over its slew limit, now sg13g2_${kind}_16"

@@ -11,21 +11,6 @@ lp-fill:
 	@$(MAKE) --no-print-directory lp
 	@$(MAKE) --no-print-directory fill LEVEL=lp
 
-# SRAM taps on the routed database
-# Two SRAM groups were clocked less than 0.2 ns ahead of the flops at the fast corner, so their feeds
-# take earlier nets of the tree and only the changed nets are routed again (run l03).
-LP_TAPS_INPUTS = $(BUILD)/route.sha256 lp/sram_taps.tcl flow/settings/route.tcl flow/settings/lp/route.tcl flow/corners.tcl \
-	flow/parasitics.tcl flow/dont_use.tcl $(SDC_FILES) tools/tools.mk $(PNR_SETTINGS)
-
-.PHONY: taps
-
-taps: route
-	@test "$(LEVEL)" = lp || { echo "taps: the derivative's stage, run with LEVEL=lp"; exit 1; }
-	$(call stage,taps,$(LP_TAPS_INPUTS),,$(BUILD)/taps.odb,\
-		DATABASE=$(BUILD)/route.odb SDC=$(FLOW_SDC) OUT_DIR=$(BUILD) $(PNR_RUN) lp/sram_taps.tcl && \
-		{ test ! -s $(BUILD)/reports/taps_drc.rpt || { echo "router DRC violations in $(BUILD)/reports/taps_drc.rpt"; exit 1; }; })
-	@grep -h '^sram_taps:' $(BUILD)/logs/taps.log
-
 # Its design file and early-release runs are the ECO revision's but for the RTL copy. The self-check
 # changes the workload's seed in a copy, which must fail.
 check-design-lp:

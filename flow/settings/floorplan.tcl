@@ -9,6 +9,13 @@ set growth_allowance 0.17
 set aspect_ratio 1.5
 set core_margin 10.0
 
+# Every level keeps release 1.0's slot. The core keeps its size, whatever the cells would give (the
+# mended RTL's cells gave 5.627 mm2 of die in run r15, over the 5.62 mm2 limit), and the pins keep
+# the shapes of release 1.0's routed layout, so that the chip's wires meet the block where they met
+# it (flow/pin_list.tcl wrote the list).
+set core_size_kept {2874.72 1916.46}
+set kept_pins flow/settings/pins.txt
+
 # Channels between facing macros, halos included
 # The bank channels hold two banks' capture, correction, merge and pipeline each.
 set compare_channel 120.0

@@ -1,5 +1,8 @@
 # Routing settings
 
+# Port buffers
+set keep_port_buffers 1
+
 # Global route
 # Capacity kept back on each layer. Metal2 carries the cells' pin access and keeps the most. The SRAM
 # rows close Metal1 to Metal4, so all north-south wires squeeze through the spine, the row gap and the
