@@ -54,7 +54,7 @@ eco-cones: eco-frozen eco-synth
 # and are listed from the frozen layout's extraction.
 ECO_HELD_WIRE_PF = 0.22
 TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
-ECO_PLACE_INPUTS = $(BUILD)/cones.sha256 eco/eco.tcl eco/clock_shapes.py $(FROZEN_BUILD)/route.sha256 \
+ECO_PLACE_INPUTS = $(BUILD)/cones.sha256 eco/eco.tcl eco/frozen_spef.awk eco/clock_shapes.py $(FROZEN_BUILD)/route.sha256 \
 	flow/settings/route.tcl flow/corners.tcl flow/lefs.tcl flow/parasitics.tcl flow/dont_use.tcl $(SDC_FILES) \
 	tools/tools.mk $(PNR_SETTINGS)
 
@@ -66,7 +66,7 @@ eco-place: eco-cones
 			$(FROZEN_BUILD)/route.slow.spef > $(BUILD)/reports/loaded_nets.txt && \
 		$(PYTHON_EXE) eco/clock_shapes.py $(FROZEN_BUILD)/final/$(DESIGN).def $(TECH_LEF) $(BUILD)/reports/clock_shapes.txt \
 			$(BUILD)/reports/loaded_nets.txt && \
-		FROZEN_DB=$(FROZEN_BUILD)/route.odb FROZEN_CHAINS=$(FROZEN_BUILD)/scan_chains.txt EDITS=$(BUILD)/edits.tcl \
+		FROZEN_DB=$(FROZEN_BUILD)/route.odb FROZEN_SPEF=$(FROZEN_BUILD)/route FROZEN_CHAINS=$(FROZEN_BUILD)/scan_chains.txt EDITS=$(BUILD)/edits.tcl \
 		CLOCK_SHAPES=$(BUILD)/reports/clock_shapes.txt SDC=$(FLOW_SDC) OUT_DIR=$(BUILD) $(PNR_RUN) eco/eco.tcl)
 	@grep -h '^eco:' $(BUILD)/logs/place.log | tail -12
 

@@ -536,12 +536,30 @@ foreach {layer capacitance} {Metal2 1.662E-04 Metal3 2.014E-04 Metal4 1.937E-04 
     set_layer_rc -layer $layer -capacitance [expr {$capacitance * [dict get $corner_capacitance slow]}]
 }
 
+# Frozen nets on their extraction
+# On global routes alone the frozen layout of run r17 read 16,468 endpoints short of the repair's
+# margin, the worst path through the new logic at -4.6 ns, where its extraction met setup, so repair
+# spent itself on frozen paths that it may not change (run e06). Every net that keeps its pins is
+# timed on the frozen layout's extraction, and only the new and changed nets on global routes.
+proc read_frozen_parasitics {} {
+    set list $::env(OUT_DIR)/reports/estimated_nets.txt
+    set file [open $list w]
+    puts $file [join [dict keys $::touched] \n]
+    close $file
+    foreach corner {slow fast} {
+        set spef $::env(OUT_DIR)/reports/frozen.$corner.spef
+        exec awk -f eco/frozen_spef.awk $list $::env(FROZEN_SPEF).$corner.spef > $spef
+        read_spef -corner $corner $spef
+    }
+}
+
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 clear_touched_wires
 global_route -end_incremental
 estimate_parasitics -global_routing
+read_frozen_parasitics
 puts "eco: worst path through the new logic on global routes, [worst_new_path]"
 
 # Critical chains
@@ -587,6 +605,7 @@ legalize_new_cells
 clear_touched_wires
 global_route -end_incremental
 estimate_parasitics -global_routing
+read_frozen_parasitics
 puts "eco: worst path through the new logic after placing the critical chains, [worst_new_path]"
 
 # Repair may remove cells that it put in, so the new cells are found again by name after it.
@@ -601,6 +620,7 @@ set_dont_touch [get_cells *]
 set_dont_touch [get_nets *]
 set released [dict create]
 foreach inst $new_cells {
+    unset_dont_touch [get_cells [$inst getName]]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
@@ -614,6 +634,42 @@ foreach inst $new_cells {
         }
     }
 }
+
+# Setup margin of the repair
+# The margin covers what extraction of the detailed wires adds to the global routes' estimate on
+# the new paths. With the frozen nets on their extraction the worst new path read -0.332 ns on
+# global routes and -0.331 ns once routed (run e07), where 0.8 ns had been kept for an error of
+# 0.5 to 0.7 ns on placement-era estimates (run e02). A margin that far off the path's slack had
+# the repair take the target as out of reach and stop early, and two rounds were still gaining
+# 1.8 ns when they ran out.
+set eco_setup_margin 0.3
+set eco_repair_rounds 4
+
+# Frozen gates on the worst paths through the new logic
+# A new register joins the nearest clock leaf with room, which can stand far from the logic that
+# its output joins: u_seq.release_q stood 830 um from the slot logic (run e08), and repair of the
+# new cells alone stopped at -0.779 ns. The frozen gates on the worst paths through the new logic
+# are released for sizing too, and each one that repair changes counts among the ECO's cells.
+set eco_path_count 100
+set new_pins {}
+foreach inst $new_cells { lappend new_pins {*}[get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] }
+set path_gates 0
+foreach path [find_timing_paths -through $new_pins -path_delay max -group_path_count $eco_path_count \
+        -endpoint_path_count 1 -sort_by_slack -slack_max $eco_setup_margin] {
+    foreach point [get_property $path points] {
+        set pin [sta::sta_to_db_pin [get_property $point pin]]
+        if {$pin eq "NULL"} continue
+        set cell [$pin getInst]
+        set master [[$cell getMaster] getName]
+        if {[$cell getName] in $new_names || [dict exists $released [$cell getName]]} continue
+        if {[[$cell getMaster] isBlock] || [regexp {^sg13g2_(s?df|dl|s?lgcp|tie|antenna)} $master]} continue
+        if {[regexp {^(input|output|clkbuf|clock_)} [$cell getName]]} continue
+        unset_dont_touch [get_cells [$cell getName]]
+        dict set released [$cell getName] $master
+        incr path_gates
+    }
+}
+puts "eco: $path_gates frozen gates on the worst paths through the new logic released for sizing"
 
 # Pins of the released cells before repair
 set released_pins [dict create]
@@ -656,14 +712,10 @@ proc collect_changes {} {
 }
 
 # Repair on the global routes
-# The margin covers what extraction of the detailed wires adds to the global routes' estimate on
-# the new paths: with 0.15 ns, paths that the estimate put 0.5 ns above the margin missed by 0.7 ns
-# once routed (run e02, b2 and b3), since their long new nets carried 1.5 times the estimated load.
-set eco_setup_margin 0.8
-# Slew and load keep 40% of their limits in hand for the same reason: with the flow's 10%, two new
-# loads left frozen flops at 304 and 357 fF against sign-off's 300 (run e02, b8).
+# Slew and load keep 40% of their limits in hand for the error of the estimates: with the flow's 10%,
+# two new loads left frozen flops at 304 and 357 fF against sign-off's 300 (run e02, b8).
 set eco_electrical_margin 40
-for {set round 0} {$round < $repair_rounds} {incr round} {
+for {set round 0} {$round < $eco_repair_rounds} {incr round} {
     global_route -start_incremental
     repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
     repair_timing -setup -setup_margin $eco_setup_margin
@@ -672,6 +724,7 @@ for {set round 0} {$round < $repair_rounds} {incr round} {
     clear_touched_wires
     global_route -end_incremental
     estimate_parasitics -global_routing
+    read_frozen_parasitics
     puts "eco: repair round $round, [llength $new_cells] new or resized cells, worst path through them [worst_new_path]"
 }
 unset_dont_touch [get_cells *]

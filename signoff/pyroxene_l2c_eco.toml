@@ -134,16 +134,18 @@ reason = "injection fields held by the fabric side while the arm request is rais
 start = "$frozen/final/pyroxene_l2c.def"
 keep = ["clock_tree", "placement", "ports", "pins", "pin_order", "outline"]
 except = ["u_regs.esr_en_q*", "u_regs.u_esr_en_sync.stage1_q*", "u_regs.u_esr_en_sync.stage2_q*",
-	"u_seq.release_q*", "_041539_", "_041548_", "_056957_", "_056958_", "_056963_", "_056964_",
-	"_056965_", "_056966_", "_056969_", "_058105_", "_058107_", "_058108_", "_058109_", "_058111_",
-	"_058113_", "_058114_", "_058116_", "_058117_", "_041541_", "_041546_", "_047777_", "_056940_",
-	"_056945_", "_056946_", "_056954_", "_056971_", "_056987_", "input1", "input13", "input2",
-	"rebuffer36469", "rebuffer3976", "rebuffer39860"]
+	"u_seq.release_q*", "_057072_", "_057073_", "_057086_", "_057087_", "_057088_", "_057089_",
+	"_057092_", "_058255_", "_058259_", "_058260_", "_058264_", "_058265_", "_058269_", "_058270_",
+	"_058274_", "_058275_", "load_slew66992", "rebuffer5832", "_053049_", "_074737_", "_074804_",
+	"_074806_", "_074824_", "_074860_", "_074898_", "_074916_", "load_slew31360", "rebuffer10065",
+	"rebuffer11033", "rebuffer12610", "rebuffer15531", "rebuffer15535", "rebuffer15558", "rebuffer15565",
+	"rebuffer15570", "rebuffer15571", "rebuffer15573", "rebuffer15594", "rebuffer15745", "rebuffer15753",
+	"rebuffer27993", "rebuffer27994", "rebuffer27995", "rebuffer68581", "rebuffer68582", "rebuffer68633",
+	"rebuffer68634", "remap41618"]
 reason = """The four new flops join existing leaves of the clock tree. The 18 gates removed no longer reach a \
-load once the new logic drives the twelve changed sinks (u_seq.active_q, end_check_q, phase_q, remaining_q and \
-u_regs.rdata_q[0]). The 15 frozen cells moved were legalized with the new cells: seven that repair resized on \
-nets shared with the new logic, the input buffers of ahb_haddr[2], ahb_haddr[3] and ahb_hwdata[0] among them, \
-and eight that a repair round moved although they end at their frozen size."""
+load once the new logic drives the changed sinks. The 30 frozen cells moved were legalized with the new cells: 29 that \
+repair resized on nets shared with the new logic or on the worst paths through it, and one that a repair round moved \
+although it ends at its frozen size."""
 
 # ECO size
 [[goal]]
