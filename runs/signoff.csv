@@ -34,16 +34,16 @@ pyroxene_l2c_eco,timed_endpoints,90018
 pyroxene_l2c_eco,wire_length_um,9.79411e+06
 pyroxene_l2c_lp,bench_burst_stall_cycles,0
 pyroxene_l2c_lp,bench_core_op_interval_cycles,24
-pyroxene_l2c_lp,cell_area_um2,1.7076e+06
+pyroxene_l2c_lp,cell_area_um2,1.68676e+06
 pyroxene_l2c_lp,core_area_um2,5.50929e+06
 pyroxene_l2c_lp,die_area_um2,5.61358e+06
-pyroxene_l2c_lp,excepted_endpoints,37282
+pyroxene_l2c_lp,excepted_endpoints,37278
 pyroxene_l2c_lp,exceptions,9
-pyroxene_l2c_lp,hold_slack_ns,0.094209
+pyroxene_l2c_lp,hold_slack_ns,0.095978
 pyroxene_l2c_lp,max_delays_ns,8
 pyroxene_l2c_lp,period_ns,8
-pyroxene_l2c_lp,power_mw,45.1208
-pyroxene_l2c_lp,setup_slack_ns,0.26952
-pyroxene_l2c_lp,synth_cells,49508
-pyroxene_l2c_lp,timed_endpoints,90800
-pyroxene_l2c_lp,wire_length_um,9.50023e+06
+pyroxene_l2c_lp,power_mw,45.7869
+pyroxene_l2c_lp,setup_slack_ns,0.164519
+pyroxene_l2c_lp,synth_cells,49504
+pyroxene_l2c_lp,timed_endpoints,90798
+pyroxene_l2c_lp,wire_length_um,9.47162e+06
