@@ -1,19 +1,19 @@
 name,figure,value
 pyroxene_l2c,bench_burst_stall_cycles,0
 pyroxene_l2c,bench_core_op_interval_cycles,24
-pyroxene_l2c,cell_area_um2,1.70374e+06
+pyroxene_l2c,cell_area_um2,1.72766e+06
 pyroxene_l2c,core_area_um2,5.50929e+06
 pyroxene_l2c,die_area_um2,5.61358e+06
 pyroxene_l2c,excepted_endpoints,36738
 pyroxene_l2c,exceptions,9
-pyroxene_l2c,hold_slack_ns,0.093218
+pyroxene_l2c,hold_slack_ns,0.103604
 pyroxene_l2c,max_delays_ns,8
 pyroxene_l2c,period_ns,8
-pyroxene_l2c,power_mw,60.9713
-pyroxene_l2c,setup_slack_ns,0.165231
-pyroxene_l2c,synth_cells,56229
+pyroxene_l2c,power_mw,61.7992
+pyroxene_l2c,setup_slack_ns,0.216727
+pyroxene_l2c,synth_cells,56403
 pyroxene_l2c,timed_endpoints,89990
-pyroxene_l2c,wire_length_um,9.77699e+06
+pyroxene_l2c,wire_length_um,9.67317e+06
 pyroxene_l2c_eco,bench_burst_stall_cycles,0
 pyroxene_l2c_eco,bench_core_op_interval_cycles,24
 pyroxene_l2c_eco,cell_area_um2,1.70535e+06
