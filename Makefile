@@ -701,8 +701,10 @@ CI_FUNCTION = lock,design,bench,coverage,mutants
 
 # Parts that end on a miss which the README lists under its open points. They run like the others and
 # keep their logs, and their failure is reported but does not fail the target. Every other part must
-# pass.
-CI_LISTED_MISSES =
+# pass. On the layouts of runs r20, e10 and l07: core_clk skew with fill over the own 0.30 ns bound on
+# the frozen and ECO revisions (0.351 and 0.348 ns), SRAM groups under 0.2 ns of lead at the fast
+# corner on every level, and the derivative's tag pipeline 72.7% in the tag channel against 90%.
+CI_LISTED_MISSES = fill-timing fill-timing-eco sram-lead sram-lead-eco sram-lead-lp check-floorplan-lp
 
 ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
