@@ -405,10 +405,12 @@ f02 is the trial on the frozen layout.
      - run f02 (clock-net counts of both queries); the clock tree's check
        with fill at both corners in ``make check-fill-timing LEVEL=lp``;
        ``make check-sram-lead`` on every level
-     - closed for the clock nets and the skew, and for the derivative's
-       SRAM lead, whose two groups took earlier taps (run l03: 0.223 to
-       0.330 ns at the fast corner); open for the SRAM lead of the released
-       revisions at the fast corner, whose trees the plan holds as built
+     - closed for the clock nets; open for the SRAM lead at the fast
+       corner on every level of the mended layouts (r20 and e10: band_south
+       at 0.1998 and 0.1987 ns; l07: four groups from 0.158 ns, its taps
+       stage of run l03 being out of the build), and for the skew of r20 and
+       e10 (0.351 and 0.348 ns with fill against 0.30 ns), record
+       ``runs/r17_mended_layouts.rst``
    * - D3. The derivative's repair aimed at release 1.2's one net, its
        routed hashes were not renewed, and its Metal4 figures came from the
        fill script's own measure.
@@ -442,3 +444,47 @@ f02 is the trial on the frozen layout.
        layout: 0 markers in the record runs of release 1.3 (frozen and ECO
        e83a7c2, derivative f626d18)
      - closed
+
+After release 1.3: RTL mends
+----------------------------
+
+Rows M1 and M2 are faults of the frozen RTL, and so of all three levels, found
+after release 1.3. Every level was laid out again with the mended RTL (record
+``runs/r17_mended_layouts.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 30 24 8
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - M1. Core 0's fill of a line missed while core 1 kept invalidating the
+       same line. At the tag write core 1's invalidate became eligible
+       together with core 0's rerun, won the round robin, and dropped the
+       line, so the rerun missed again. Core 0 was answered after all 30
+       invalidates, with 31 reads of the line on ``mc_rd``.
+     - high
+     - An invalidate is also not eligible while a miss buffer is filled
+       with its line (Pyroxene-L2C interface, section "Eligibility", rule
+       5), so the rerun hits first. The reference model has the same rule.
+     - ``+test=fill_invalidates`` in the bench lists and every level's
+       sign-off bench (answer bound L+29, one read of the line), and ``make
+       sim-mend`` on the original, restructured, ECO and derivative RTL,
+       with ``make sim-mend-selfcheck`` failing on each without the mend
+     - closed in RTL; layouts in ``runs/r17_mended_layouts.rst``
+   * - M2. The status crossing loaded its holding register in the fab_clk
+       cycle in which a core reset changed it, so a read of STATUS,
+       DUP_ERR, CE_COUNT or UE_COUNT could return a mix of old and reset
+       bits.
+     - high
+     - ``l2c_handshake_stream`` loads ``hold_q`` and toggles its request
+       only while its out-of-reset flop is set, so a source reset never
+       changes ``hold_q`` and no snapshot from before the reset is sent
+       after it. The derivative's clock gate on ``hold_q`` takes the same
+       enable.
+     - ``tb/l2c_stream_tb.sv`` in ``make sim-mend`` (resets at every phase
+       against a loading fabric side) and its self-check
+     - closed in RTL; layouts in ``runs/r17_mended_layouts.rst``

@@ -2,26 +2,27 @@ Pyroxene-L2C integration notes
 ==============================
 
 Pyroxene-L2C is delivered as one hardened block, ``pyroxene_l2c``, for the
-chip's top level, in two revisions. The frozen revision is the signed-off
-layout. The early-slot-release revision is an ECO on that layout and ships
-beside it until the revised timing analysis of the flight software is
-approved. Both have the same outline, pins, power grid, clock tree and SRAMs,
-so the chip floorplan takes either without change. These notes give what the
-chip needs to place the block, feed it, clock it and time it. Ports and their
-behaviour are specified in Pyroxene-L2C interface, and the floorplan, clocking
-and power grid are derived in the Pyroxene-L2C plan. Figures name the layout
-run that measured them. The frozen revision's figures come from r14c, whose
-clock tree is split by the region of its loads, and the ECO's from e03, the ECO
-on r14c. Both were built by make from a clean checkout, and both passed the
-full sign-off there. Release 1.0 (commit d37c719) holds both revisions: its
-views are the ones ``make views`` and ``make views-eco`` build from that
-commit, and they passed their check in the clean clone of the release.
+chip's top level, in two revisions. The frozen revision is the base layout.
+The early-slot-release revision is an ECO on that layout and ships beside it
+until the revised timing analysis of the flight software is approved. Both
+have the same outline, pins, power grid, clock tree and SRAMs, so the chip
+floorplan takes either without change. These notes give what the chip needs to
+place the block, feed it, clock it and time it. Ports and their behaviour are
+specified in Pyroxene-L2C interface, and the floorplan, clocking and power
+grid are derived in the Pyroxene-L2C plan. Figures name the layout run that
+measured them. The frozen revision's figures come from r20 and the ECO's from
+e10, the ECO on r20. r20 was laid out anew from the mended RTL with make,
+keeping release 1.0's core size and pin shapes, and the views of both are the
+ones ``make views`` and ``make views-eco`` build from the filled layouts.
+Each of r20, e10 and l07 passed the full sign-off with its fill.
 
 A third level, the low-power derivative ``pyroxene_l2c_lp``, takes the same
 slot with the ECO revision's function at less power, laid out anew in the same
-outline with the same pins (section "Low-power derivative" below). Release 1.1
-adds it. The released revisions' layouts are held to release 1.0's by their
-hashes, so their views and figures below stand.
+outline with the same pins (section "Low-power derivative" below). Its figures
+come from run l07. The mend reaches the slot sequencer, the miss buffers and
+the status crossing, so no layout of releases 1.0 to 1.3 was kept. The routed
+and filled files of r20, e10 and l07 are held by the hash list
+``runs/release_1_4.sha256``.
 
 Revisions
 ---------
@@ -39,8 +40,8 @@ with no sharer                                          ``ESR_EN`` is set and th
                                                         next owner's head is on
                                                         another bank
 new flops                    none                       4 (below)
-scan chains 6, 7 and 8       1,019 flops each           1,020 flops each (e03)
-scan chain 15                471 flops                  472 flops (e03)
+scan chains 3, 4 and 5       1,019 flops each           1,020 flops each (e10)
+scan chain 15                471 flops                  472 flops (e10)
 views                        ``make views``             ``make views-eco``
 ============================ ========================== ==========================
 
@@ -55,33 +56,37 @@ slot release (ECO)". The bit must stay clear until the flight software's
 timing analysis allows for the shorter slot.
 
 ===================================== ========= ===== =======================================
-Register                              Clock     Chain Clock leaf (e03)
+Register                              Clock     Chain Clock leaf (e10)
 ===================================== ========= ===== =======================================
-``u_regs.esr_en_q``                   fab_clk   15    ``clknet_leaf_0_clock_region_2137090``
-``u_regs.u_esr_en_sync.stage1_q``     core_clk  6     ``clknet_leaf_20_clock_region_737076``
-``u_regs.u_esr_en_sync.stage2_q``     core_clk  7     ``clknet_leaf_20_clock_region_737076``
-``u_seq.release_q``                   core_clk  8     ``clknet_leaf_21_clock_region_737076``
+``u_regs.esr_en_q``                   fab_clk   15    ``clknet_leaf_1_clock_region_2235615``
+``u_regs.u_esr_en_sync.stage1_q``     core_clk  5     ``clknet_leaf_10_clock_region_735600``
+``u_regs.u_esr_en_sync.stage2_q``     core_clk  4     ``clknet_leaf_10_clock_region_735600``
+``u_seq.release_q``                   core_clk  3     ``clknet_leaf_7_clock_region_735600``
 ===================================== ========= ===== =======================================
 
 Each new flop takes its clock, reset and scan enable from the nearest flop of
 the same clock and reset whose nets drive fewer than eight pins, so no frozen
-net goes over the fanout limit of 8. It hangs on an existing leaf of r14c's
+net goes over the fanout limit of 8. It hangs on an existing leaf of r20's
 tree and joins the shortest chain of its clock. Each chain's order is in the
 revision's own ``scan_chains.txt``, so test patterns must be generated for
 each revision.
 
 What stays frozen is held by the ECO revision's sign-off configuration against
 the frozen routed layout: the ports, pin shapes, pin order, outline, the clock
-tree's cells and places, and the place of every frozen cell, the 18 SRAMs among
-them. It lists the four new flops, 18 removed gates and 15 moved cells as
-exceptions. The comparison passed in the sign-off of e03. The ECO added 156 cells, resized 17 and moved 15, which
-makes 188 against the specification's limit of 300, removed 18, and routed 194
-nets again with their connections unchanged (e03). The sign-off comparison does
-not cover wires. The ECO flow's own comparison of clock wires found 3,647 of
-the 3,650 clock nets of e03 unchanged, and the three leaves that took new flops
-only extended, by 9.0, 16.1 and 41.5 um of new wire, with no frozen clock wire
-removed. The router also held 1,543 frozen signal nets that carry 220 fF or
-more of wire at the slow corner, so that new wires could not move them.
+tree's cells and places, and the place of every frozen cell, the 18 SRAMs
+among them. It lists the four new flops, 18 removed gates and 30 moved cells
+as exceptions. That comparison passed in the record sign-off of e10. On r20
+the ECO adds 73 cells, resizes 69 and moves 30, which makes 172 against the
+specification's limit of 300, removes 18, and routes 221 nets again with their
+connections unchanged (e10, ``make check-eco-cells``).
+The resized cells are frozen gates that repair sized on nets shared with the
+new logic or on the worst paths through it. The sign-off comparison does not
+cover wires. The ECO flow's own comparison of clock wires found 3,894 of the
+3,897 clock nets of e10 unchanged, and the three leaves that took new flops
+only extended, by 8.5, 27.1 and 37.7 um of new wire, with no frozen clock wire
+removed. The router also held 1,548 frozen signal nets that carry 220 fF or
+more of wire at the slow corner, so that new wires could not move them, and
+left 9 such nets free where they meet changed pins.
 
 Low-power derivative
 --------------------
@@ -89,28 +94,30 @@ Low-power derivative
 ``pyroxene_l2c_lp`` is a third level for the same slot, built by ``make lp``
 into ``build/pyroxene_l2c_lp``. Its function is the ECO revision's, ``ESR_EN``
 included, so every port behaves as in the ECO revision, and as in the frozen
-revision while ``ESR_EN`` is clear. It draws 45.1 mW on the workload run
-against the ECO revision's 61.1 mW (plan, section "Low-power derivative"),
-read by sign-off without the fill. At one activity on every input, release
-1.3's fill puts the derivative's switching power up by 3.45% (``make
-report-fill-power LEVEL=lp`` at commit f626d18). Were all of the workload's
-45.1 mW switching power, and rose by that share, it would read 46.7 mW. This
-is an estimate, since the workload was not run on the filled extraction. Its die, core, ports, pin shapes, pin order, SRAMs, power grid, clocks, modes and
-port budgets are release 1.0's, and sign-off's comparison with the frozen
-layout checks the outline, ports, pins and pin order (l01, a3), so a chip
-floorplan made for release 1.0 takes it without change.
+revision while ``ESR_EN`` is clear. It draws 45.79 mW on the workload run
+(l07), read by sign-off without the fill, against the ECO revision's 61.88 mW (e10)
+(plan, section "Low-power derivative"). At one activity on every input, the
+fill puts l07's switching power up by 3.70% (``make report-fill-power
+LEVEL=lp``). Were all of the workload's 45.79 mW switching power, and rose by
+that share, it would read 47.5 mW. This is an estimate, since the workload was
+not run on the filled extraction.
+
+Its die, core, ports, pin shapes, pin order, SRAMs, power grid, clocks, modes
+and port budgets are release 1.0's, so a chip floorplan made for release 1.0
+takes it without change. Sign-off's comparison of the outline, ports, pins and
+pin order with the frozen layout passed on l07 against r20.
 
 ============================ =====================================================
 Item                         Low-power derivative against the ECO revision
 ============================ =====================================================
-RTL                          the ECO revision's with ``lp/rtl.patch``: 277 more
-                             clock gates, 374 in all, and no port changed
-placement and clock tree     its own; ``core_clk`` reaches its flops 2.849 ns
+RTL                          the ECO revision's with ``lp/rtl.patch``: 374 clock
+                             gates against 114, and no port changed
+placement and clock tree     its own; ``core_clk`` reaches its flops 2.820 ns
                              after the pin on average at the slow corner and
-                             1.251 ns at the fast one, ``fab_clk`` 1.436 and
-                             0.620 ns (a3)
+                             1.245 ns at the fast one, ``fab_clk`` 1.381 and
+                             0.620 ns (l07)
 scan chains                  5 of 1,020 and 10 of 1,019 flops on ``core_clk``,
-                             472 on ``fab_clk``, in its own order
+                             472 on ``fab_clk``, in its own order (l07)
 spare cells                  64 clusters of 15 cells (plan, section
                              "Low-power derivative"), not in the chains
 timing models                input arcs corrected to the routed input wires,
@@ -120,10 +127,17 @@ views                        ``make views LEVEL=lp``, in
 ============================ =====================================================
 
 The integrator takes every view of the derivative from its own folder. Its LEF
-has the same outline, pins and obstructions as release 1.0's, but its own
-antenna data, and its models and SDC name its own reference registers. The
-clock insertion delays differ from release 1.0's, so a chip top must take the
-derivative's figures for its clock balance.
+has the same outline, pins and obstructions as the revisions' LEF files (views
+of l07 and r20), but its own antenna data, and its models and SDC name its own
+reference registers (``u_bank3.s3_data_q[50]`` on ``core_clk`` and
+``u_regs.write_q`` on ``fab_clk``). The clock insertion delays differ from the
+revisions', so a chip top must take the derivative's figures for its clock
+balance.
+
+The derivative's SRAM taps stage of release 1.3 (run l03), which moved the
+taps of its SRAM clock groups on the routed layout, is out of the build. On
+l07 four SRAM groups lead the flops by less than the plan's 0.2 ns at the fast
+corner (section "Timing with fill" below).
 
 Views
 -----
@@ -154,18 +168,18 @@ File                        Contents
 
 The integrator takes every file from the folder of the revision being built,
 the LEF included. The two LEF files have the same outline, pins and
-obstructions, but the antenna data of six pins differ (``ahb_haddr[2]``,
-``ahb_haddr[3]``, ``ahb_haddr[7]``, ``ahb_hrdata[13]``, ``ahb_hready`` and
-``ahb_hwdata[0]``), because the ECO routed the nets behind them again and
-resized the input buffers of ``ahb_haddr[2]``, ``ahb_haddr[3]`` and
-``ahb_hwdata[0]`` (e03). ``make views-eco`` compares the two LEF files
-without their antenna lines and fails if they differ. A chip floorplan and its
-power grid made with either LEF serve both revisions. Against r13h's LEF,
-r14c's has the same outline, pins and obstructions, but new antenna data on
-1,521 pins, because r14c was routed anew, so a chip database made with an
-earlier LEF must take r14c's. The pin capacitances of the two revisions' timing
-models differ on 80 ports, by up to 13 fF (``ptw_req_in[86]``), so each
-revision must be timed with its own models.
+obstructions, but the antenna data of three pins differ (``ahb_haddr[2]``,
+``ahb_hready`` and ``ahb_hwdata[0]``), because new cells of the ECO read these
+inputs behind their input buffers, so the nets behind them were routed again
+(e10). ``make views-eco`` compares the two LEF files without their antenna
+lines and fails if they differ. A chip floorplan and its power grid made with
+either LEF serve both revisions. r20's pins are placed from the pin list of
+release 1.0's layout, and its LEF pins equal that list. Its antenna data are
+new, because r20 was routed anew, so a chip database made with the LEF of an
+earlier release must take r20's. They were not compared pin by pin with
+r14c's. The pin capacitances of the two revisions' timing models differ on 292
+ports, by up to 4.3 fF (``ptw_rsp_out[42]``), so each revision must be timed
+with its own models.
 
 The SPEF files are the typical extraction with the wire capacitance raised by
 12% for the slow corner and lowered by 12% for the fast one, as sign-off reads
@@ -182,8 +196,8 @@ the clock-to-output of every clocked output between the corners (the fast
 model must be below 0.8 of the slow one), the nets and wire capacitance of both
 SPEF files, and the clocks, case analysis and reference registers of both SDC
 files. ``make check-views-selfcheck`` gives it the slow model in place of the
-fast one and expects that comparison to fail. Both sets passed the check
-(r14c and e03), with the fast clock-to-output at most 0.46 of the slow one.
+fast one and expects that comparison to fail. The views of r20, e10 and l07
+pass the check, with the fast clock-to-output at most 0.45 of the slow one.
 
 Timing models against flat timing
 ---------------------------------
@@ -207,41 +221,41 @@ margin (0.165 ns). ``make check-timing-models-selfcheck`` gives the slow model
 as the fast one, which must fail.
 
 Every level's timing view now also times each functional input from an
-``sg13g2_buf_4`` into its routed wire, and ``flow/model_correct.py`` moves each
-input's setup and hold arcs by the difference to what the model gives with the
-same driver into the lumped load. The model by itself lumps an input's routed
-wire into its pin capacitance, and a chip that drives a long wire such as
-``pte_rsp_in[45]`` (0.385 pF) into that lump reads it 0.2 ns slower than into
-the routed wire. Release 1.0's models, written without that correction, failed
-the comparison at 229 input checks (hold up to 0.126 ns optimistic at
-``pte_rsp_in``); release 1.3's views, written from the filled layouts with the
-correction, pass on every level:
+``sg13g2_buf_4`` into its routed wire, and ``flow/model_correct.py`` moves
+each input's setup and hold arcs by the difference to what the model gives
+with the same driver into the lumped load. The model by itself lumps an
+input's routed wire into its pin capacitance, and a chip that drives a long
+wire such as ``pte_rsp_in[52]`` (0.418 pF at the typical corner on r20) into
+that lump reads it 0.19 ns slower at the slow corner than into the routed
+wire. Release 1.0's models, written without that correction, failed the
+comparison at 229 input checks (hold up to 0.126 ns optimistic at
+``pte_rsp_in``). The views of r20, e10 and l07, written from the filled
+layouts with the correction, pass on every level:
 
 ================= ======= ============================ ============================
 Level             Corner  Inputs (model minus flat)    Outputs (model minus flat)
 ================= ======= ============================ ============================
-frozen            slow    +0.000 to -0.012 ns          +0.003 to -0.006 ns
+frozen            slow    +0.000 to -0.012 ns          +0.002 to -0.009 ns
 frozen            fast    +0.000 to -0.005 ns          +0.001 to -0.002 ns
-ECO               slow    +0.000 to -0.012 ns          +0.003 to -0.006 ns
+ECO               slow    +0.000 to -0.012 ns          +0.002 to -0.009 ns
 ECO               fast    +0.000 to -0.005 ns          +0.001 to -0.002 ns
-derivative        slow    +0.000 to -0.003 ns          +0.003 to -0.007 ns
-derivative        fast    +0.000 to -0.001 ns          +0.003 to -0.004 ns
+derivative        slow    +0.004 to -0.006 ns          +0.000 to -0.010 ns
+derivative        fast    +0.001 to -0.004 ns          +0.000 to -0.002 ns
 ================= ======= ============================ ============================
 
-The rows come from each level's record run of release 1.3 (frozen and ECO
-e83a7c2, derivative f626d18), and equal release 1.2's. The correction holds for that driver only, so a
-chip that drives an input with a very different cell times that input from
-the netlist and SPEF. The ECO revision's and the derivative's LEF equal
-release 1.0's but for the antenna lines.
+The rows come from ``make check-timing-models``, ``make
+check-timing-models-eco`` and ``make check-timing-models LEVEL=lp`` on those
+views. The correction holds for that driver only, so a chip that drives an
+input with a very different cell times that input from the netlist and SPEF.
 
 Outline and pins
 ----------------
 
-The block is 2,894.88 x 1,939.14 um (5.61 mm2) in both revisions. Signals
+The block is 2,894.88 x 1,939.14 um (5.61 mm2) on every level. Signals
 are routed on Metal1 to Metal5 and the power grid uses TopMetal1 and
 TopMetal2, so the abstract blocks every layer over the whole outline and
 nothing of the top may cross the block. The 1,887 signal pins sit on the
-edges as follows (r14c and e03, read from their LEF files).
+edges as follows (r20, e10 and l07, read from their LEF files).
 
 ===== ==================================================== ============== ======
 Edge  Ports                                                Layers         Pins
@@ -262,15 +276,15 @@ Power
 The block has one supply pair, ``VDD`` and ``VSS`` at 1.2 V. Its pins are the
 ends of the TopMetal2 straps on the east and west edges, each 4 um wide, with
 26 straps per rail at a pitch of 75.6 um. The chip grid must feed every strap
-at both ends. Sign-off measured a static drop of 2.60 mV (0.217%, on VDD)
-inside the block with every strap end as a source (r14c). The 3% limit holds
-for the block and the chip grid together, so the chip grid may add up to 2.78%
-at the strap ends. The ECO layout has 2.61 mV (0.218%) in its sign-off. TopMetal2
-lines wider than 5 um keep 5 um from a neighbour that runs beside them for more
-than 50 um (the PDK's rule TM2.bR). The block's straps are 4 um wide, so a wide
-chip strap that abuts them must respect that rule at the edge. The ECO does not
-touch the grid, and the project's spacing check found 52 TopMetal2 shapes and
-none wider than 5 um in either GDS (r14c, e03).
+at both ends. Sign-off measured a static drop of 2.48 mV (0.207%, on VDD)
+inside the block with every strap end as a source (r20). The 3% limit holds
+for the block and the chip grid together, so the chip grid may add up to
+2.79% at the strap ends. The ECO layout e10 has 2.48 mV (0.207%) in its sign-off. TopMetal2 lines wider
+than 5 um keep 5 um from a neighbour that runs beside them for more than 50 um
+(the PDK's rule TM2.bR). The block's straps are 4 um wide, so a wide chip strap
+that abuts them must respect that rule at the edge. The ECO does not touch the
+grid, and the project's spacing check found 52 TopMetal2 shapes and none
+wider than 5 um in the routed GDS of r20, e10 and l07.
 
 Metal density and fill
 ----------------------
@@ -301,31 +315,29 @@ Fill keeps 2.0 um from clock nets and from the nets of paths with less than
 net's own layer and on the layers next to it. The nets are found on each
 level's own unfilled extraction, and the clock nets from the timer's clock
 network. The fill stage then lays the fill on a copy and times it, and every
-net that the copy puts over a limit keeps fill 2.0 um away as well: 7 nets on
-the frozen revision, 7 on the ECO revision and 4 on the derivative. The trial
+net that the copy puts over a limit keeps fill 2.0 um away as well: 2 nets on
+the frozen revision, 2 on the ECO revision and 3 on the derivative. The trial
 behind these values is run f02. Fill keeps 1 um inside the outline.
 
 Density by the kit's deck over the block alone (``make report-density`` on
-each level's filled GDS, whose files hash as ``runs/release_1_3.sha256``
-lists; the released revisions' at commit 52e0dab, the derivative's at
-f626d18):
+the filled GDS of r20, e10 and l07):
 
 ============ ============ ============================== ============== ============== ==============
 Rule         Layer        Limit                          Frozen         ECO            Derivative
 ============ ============ ============================== ============== ============== ==============
-AFil.g       Activ        at least 35% over the area     38.98%         38.98%         39.02%
-AFil.g1      Activ        at most 55% over the area      38.98%         38.98%         39.02%
-AFil.g2, g3  Activ        25% to 65% in every window     37.11 to       37.11 to       36.92 to
-                                                         42.61%         42.58%         42.80%
-GFil.g       GatPoly      at least 15% over the area     18.84%         18.83%         18.89%
-M1.j         Metal1       at least 35% over the area     46.23%         46.22%         46.42%
-M2.j         Metal2       at least 35% over the area     38.70%         38.67%         39.36%
-M3.j         Metal3       at least 35% over the area     37.61%         37.57%         38.26%
-M4.j         Metal4       at least 35% over the area     40.29%         40.21%         39.89%
-M5.j         Metal5       at least 35% over the area     44.39%         44.30%         44.25%
-Mn.k         Metal1 to 5  at most 60% over the area      46.23% most    46.22% most    46.42% most
-MnFil.h      Metal1 to 5  at least 25% in every window   29.99% least   29.94% least   29.46% least
-MnFil.k      Metal1 to 5  at most 75% in every window    60.26% most    59.97% most    60.83% most
+AFil.g       Activ        at least 35% over the area     39.16%         39.16%         39.01%
+AFil.g1      Activ        at most 55% over the area      39.16%         39.16%         39.01%
+AFil.g2, g3  Activ        25% to 65% in every window     36.67 to       36.66 to       36.60 to
+                                                         42.80%         42.79%         43.74%
+GFil.g       GatPoly      at least 15% over the area     18.78%         18.77%         18.96%
+M1.j         Metal1       at least 35% over the area     46.22%         46.12%         46.42%
+M2.j         Metal2       at least 35% over the area     38.86%         38.63%         39.23%
+M3.j         Metal3       at least 35% over the area     38.04%         37.67%         37.99%
+M4.j         Metal4       at least 35% over the area     40.01%         39.10%         39.94%
+M5.j         Metal5       at least 35% over the area     45.23%         44.66%         44.39%
+Mn.k         Metal1 to 5  at most 60% over the area      46.22% most    46.12% most    46.42% most
+MnFil.h      Metal1 to 5  at least 25% in every window   29.86% least   29.60% least   29.45% least
+MnFil.k      Metal1 to 5  at most 75% in every window    59.12% most    56.02% most    58.27% most
 TM1.c, TM2.c TopMetal1, 2 at least 25% over the area     40.07%, 43.20% 40.07%, 43.20% 40.07%, 43.20%
 ============ ============ ============================== ============== ============== ==============
 
@@ -355,26 +367,38 @@ files of the views are this filled extraction.
 ============================= ================ ================ ================
 With fill                     Frozen           ECO              Derivative
 ============================= ================ ================ ================
-setup, functional, slow       +0.117 ns        +0.130 ns        +0.213 ns
-setup, shift, slow            +1.117 ns        +1.331 ns        +0.505 ns
-hold, least over corners      +0.096 ns        +0.077 ns        +0.097 ns
+setup, functional, slow       +0.167 ns        +0.107 ns        +0.101 ns
+setup, shift, slow            +0.838 ns        +0.840 ns        +1.761 ns
+hold, least over corners      +0.105 ns        +0.105 ns        +0.097 ns
 slew, capacitance, fanout     no pin over      no pin over      no pin over
-clock-pin slew, typical       59.2 ps          59.4 ps          59.5 ps
-core_clk skew, slow and fast  0.259, 0.126 ns  0.260, 0.127 ns  0.299, 0.201 ns
-SRAM lead, slow               0.425-0.504 ns   0.417-0.507 ns   0.496-0.724 ns
-SRAM lead, fast               0.190-0.239 ns   0.188-0.240 ns   0.223-0.330 ns
+clock-pin slew, typical       61.4 ps          61.4 ps          75.0 ps
+core_clk skew, slow and fast  0.351, 0.152 ns  0.348, 0.150 ns  0.298, 0.158 ns
+SRAM lead, slow               0.416-0.636 ns   0.415-0.636 ns   0.411-0.651 ns
+SRAM lead, fast               0.1998-0.278 ns  0.1987-0.278 ns  0.158-0.311 ns
 ============================= ================ ================ ================
 
 The figures are from ``make check-fill-timing`` and ``make check-sram-lead``
-on the filled layouts that ``runs/release_1_3.sha256`` lists. Without fill
-the same check reads sign-off's setup: +0.165 ns on the frozen revision and
-+0.160 ns on the ECO revision, and +0.270 ns on the derivative with its moved
-SRAM taps (run l03). The derivative's skew comes closest to its 0.30 ns bound.
-The plan bounds the SRAM lead to 0.2 to 0.8 ns at both corners. The released
-revisions' trees were aimed at 0.5 ns at the slow corner and keep groups under
-0.2 ns at the fast corner (compare_lower on both, and channel_a_lo and
-channel_b_lo at 0.1997 ns on the frozen revision), which sign-off times as
-built: the SRAM address hold and reads meet at both corners.
+on the filled layouts of r20, e10 and l07, with the ``-eco`` targets for the
+ECO revision and ``LEVEL=lp`` for the derivative.
+Without fill, the fill stage's timing of each level's unfilled extraction
+reads setup +0.217 ns on the frozen revision, +0.185 ns on the ECO revision and
++0.165 ns on the derivative.
+
+On r20 and e10 the check fails on the skew of ``core_clk`` at the slow
+corner, which reads 0.351 ns and 0.348 ns against the check's bound of
+0.30 ns. The same clock-tree check reads the same skew on the routed layouts
+without fill (``make check-layout`` and ``make check-layout-eco``), so the fill
+is not its cause.
+
+The plan bounds the SRAM lead to 0.2 to 0.8 ns at both corners. The frozen
+tree is aimed at 0.5 ns at the slow corner, and at the fast corner its
+band_south group leads by 0.1998 ns on r20 and 0.1987 ns on e10, just under
+the bound. The derivative's taps stage is out of the build, and four of l07's
+groups lead by less than 0.2 ns at the fast corner: compare_lower (0.158 ns),
+channel_a_lo (0.179 ns), channel_b_lo (0.183 ns) and compare_upper (0.198 ns).
+The SRAM lead check therefore fails on every level. Sign-off times the SRAM
+address hold and reads with the lead as built, and they met at both corners
+on r20 and l07 and e10.
 
 Clocks and timing
 -----------------
@@ -384,20 +408,21 @@ and enter on the west edge. Each has its own tree inside the block, the same
 in both revisions. The tree splits each clock net by region, with a buffer for
 every band between SRAMs, and places each clock gate among its loads. The
 insertion delays from the pin to the registers on the routed layout are below,
-from the project's clock-tree check on the extracted wires. The ECO's four new
-sinks and the extended leaves move the means by 8 ps or less.
+from the project's clock-tree check on the extracted wires (``make
+check-layout`` and ``make check-layout-eco``). The ECO's four new sinks and the
+extended leaves move the means by 15 ps or less.
 
 ============ ======= ====== ================== ================== ======================
 Clock        Corner  Run    Mean to registers  Range              SRAM clock pins
 ============ ======= ====== ================== ================== ======================
-``core_clk`` slow    r14c   2.474 ns           2.342 to 2.596 ns  0.429 to 0.505 ns ahead
-``core_clk`` slow    e03    2.479 ns           2.345 to 2.600 ns  0.421 to 0.506 ns ahead
-``core_clk`` fast    r14c   1.123 ns           1.070 to 1.190 ns
-``core_clk`` fast    e03    1.125 ns           1.071 to 1.191 ns
-``fab_clk``  slow    r14c   1.012 ns           0.985 to 1.034 ns
-``fab_clk``  slow    e03    1.020 ns           0.993 to 1.041 ns
-``fab_clk``  fast    r14c   0.463 ns           0.452 to 0.479 ns
-``fab_clk``  fast    e03    0.466 ns           0.454 to 0.479 ns
+``core_clk`` slow    r20    2.452 ns           2.321 to 2.672 ns  0.417 to 0.630 ns ahead
+``core_clk`` slow    e10    2.459 ns           2.329 to 2.677 ns  0.415 to 0.630 ns ahead
+``core_clk`` fast    r20    1.123 ns           1.063 to 1.212 ns
+``core_clk`` fast    e10    1.126 ns           1.066 to 1.214 ns
+``fab_clk``  slow    r20    1.684 ns           1.644 to 1.765 ns
+``fab_clk``  slow    e10    1.699 ns           1.656 to 1.827 ns
+``fab_clk``  fast    r20    0.764 ns           0.726 to 0.820 ns
+``fab_clk``  fast    e10    0.772 ns           0.734 to 0.856 ns
 ============ ======= ====== ================== ================== ======================
 
 Every port is registered at the boundary. The port budgets below are the
@@ -424,10 +449,10 @@ revisions, because the ECO's new sinks move the mean. Both SDC files of a
 revision name the same registers.
 
 ============ ====================================== ======================================
-Clock        Frozen revision (r14c)                 ECO revision (e03)
+Clock        Frozen revision (r20)                  ECO revision (e10)
 ============ ====================================== ======================================
-``core_clk`` ``u_port1.g_entry[0].entry_q[12]``     ``u_port2.g_entry[4].entry_q[76]``
-``fab_clk``  ``u_regs.rdata_q[0]``                  ``u_regs.rdata_q[20]``
+``core_clk`` ``u_port3.g_entry[7].entry_q[67]``     ``u_bank2.capture_low_q[24]``
+``fab_clk``  ``u_regs.rdata_q[13]``                 ``u_regs.inject_fields_q[19]``
 ============ ====================================== ======================================
 
 The timing models give, for each group of ports, the largest setup time at
@@ -438,29 +463,31 @@ of rise and fall. The models keep early clock-to-output times in the arcs that
 carry an ``sdf_cond``, and those arcs are left out.
 
 ===================== ============ ============ ============ ============
-Ports                 Setup r14c   Setup e03    Output r14c  Output e03
+Ports                 Setup r20    Setup e10    Output r20   Output e10
 ===================== ============ ============ ============ ============
-``cpu0_*``            1.88 ns      1.87 ns      3.41 ns      3.41 ns
-``cpu1_*``            1.94 ns      1.94 ns      3.36 ns      3.36 ns
-``cpu2_*``            2.00 ns      2.00 ns      3.24 ns      3.25 ns
-``cpu3_*``            1.73 ns      1.73 ns      3.27 ns      3.28 ns
-``mc_*``              1.46 ns      1.45 ns      5.41 ns      5.43 ns
-``ahb_*``             2.65 ns      2.46 ns      3.09 ns      3.09 ns
-``ptw_*``             1.16 ns      1.16 ns      2.94 ns      2.97 ns
-``pte_*``             1.39 ns      1.38 ns      3.86 ns      3.86 ns
+``cpu0_*``            1.92 ns      1.90 ns      4.32 ns      4.32 ns
+``cpu1_*``            1.75 ns      1.74 ns      4.58 ns      4.59 ns
+``cpu2_*``            1.80 ns      1.79 ns      3.34 ns      3.35 ns
+``cpu3_*``            1.92 ns      1.92 ns      3.37 ns      3.38 ns
+``mc_*``              1.52 ns      1.52 ns      5.68 ns      5.67 ns
+``ahb_*``             2.04 ns      2.66 ns      2.48 ns      2.50 ns
+``ptw_*``             0.39 ns      0.38 ns      4.09 ns      4.10 ns
+``pte_*``             1.24 ns      1.23 ns      4.84 ns      4.85 ns
 ===================== ============ ============ ============ ============
 
-For the frozen revision, sign-off met setup by 0.165 ns and hold by 0.093 ns
-in both modes with 5% OCV, with a port skew of 0.127 ns on ``core_clk``
-(r14c). The worst setup path is an SRAM read
-(``u_bank2.u_check.u_macro/A_DOUT[14]`` to ``u_bank2.capture_check_q[14]``).
-The slow model's minimum period for ``core_clk`` is 7.91 ns against the
-8.0 ns clock in both revisions.
+For the frozen revision, sign-off met setup by 0.217 ns and hold by 0.104 ns
+in both modes with 5% OCV, with a port skew of 0.215 ns on ``core_clk`` (r20).
+The worst setup path runs from the injection fields to port 3's head entry
+(``u_regs.core_fields_q[17]`` to ``u_port3.head_entry_q[63]``).
+The slow models' minimum period for ``core_clk`` is 8.05 ns on r20 and 8.08 ns
+on e10, above the 8.0 ns clock, where r14c's and e03's read 7.91 ns. The
+timing check with fill meets setup on r20 by 0.167 ns on the same extraction,
+and the difference between the two figures has not been traced.
 
-For the ECO revision, sign-off met setup by 0.160 ns on the same SRAM read
-and hold by 0.077 ns in both modes, with a ``core_clk`` port skew of 0.130 ns
-(e03). Its whole sign-off passed, and its views may be used for the chip once
-the flight software's timing analysis allows the shorter slot.
+For the ECO revision, sign-off met setup by 0.185 ns and hold by 0.104 ns in
+both modes, with a ``core_clk`` port skew of 0.212 ns (e10). Its worst setup
+path ends at the new ``u_seq.release_q`` (from ``u_op.op2_word[56]``). The ECO revision's views may be used for the
+chip once the flight software's timing analysis allows the shorter slot.
 
 The resets assert asynchronously and are released through synchronizers
 inside the block. Each reset pin is bounded to 8.0 ns from the pin to its flops
@@ -479,11 +506,12 @@ and ``test_mode`` at 1, and the reset pins then reach the flops directly.
 There are 16 scan chains, 15 on ``core_clk`` (``scan_in[0..14]`` to
 ``scan_out[0..14]``) and one on ``fab_clk`` (``scan_in[15]`` to
 ``scan_out[15]``). In the frozen revision chains 0 and 1 hold 1,020 flops, the
-other core chains 1,019 and the fabric chain 471 (r14c). The ECO puts one new
-``core_clk`` flop into each of chains 6, 7 and 8, which then hold 1,020, and
-``esr_en_q`` into chain 15, which then holds 472 (e03). Every chain's last
+other core chains 1,019 and the fabric chain 471 (r20). The ECO puts one new
+``core_clk`` flop into each of chains 3, 4 and 5, which then hold 1,020, and
+``esr_en_q`` into chain 15, which then holds 472 (e10). Every chain's last
 flop reaches its ``scan_out`` pin through an AND gate with ``test_mode``, so
 the scan outputs stay low in the functional mode. Each chain's order is in the
 ``scan_chains.txt`` of the revision's build folder. A shift through all 16
 chains and a four-state run in which no checked output is unknown after reset
-passed on the routed netlists of r14c and of e03.
+passed on the routed netlists of r20, e10 and l07 (``make sim-scan``,
+``sim-reset-x`` and their ``-eco`` and ``LEVEL=lp`` forms).

@@ -1,8 +1,9 @@
 # Earlier taps for the derivative's SRAM groups that the fast corner clocks less than 0.2 ns ahead
 # Reads the routed database, moves the groups' feeds, routes the changed nets again and writes the
 # layout to OUT_DIR/final and OUT_DIR/taps.odb. DATABASE and OUT_DIR come from the environment.
-# The moves name nets of run l03's routed database, and the derivative's build ran this stage up to
-# commit f626d18 (release 1.3). Layouts of the mended RTL have other nets, so it is out of the build.
+# The moves name nets of run l03's routed database, and the derivative's build ran this stage from
+# commit f626d18 to 349dc92 (release 1.3). Layouts of the mended RTL have other nets, so it is out of
+# the build.
 source flow/settings/route.tcl
 source flow/corners.tcl
 read_db $::env(DATABASE)

@@ -54,6 +54,20 @@ Run                     Stage  WNS (ns) TNS (ns) Hold (ns) Overflow DRC   Area (
   (on r14c)
 ``l03_sram_taps``       route  0.270    0        0.094     no       0     1,707,601
   (on a3)
+``r17_mended_layouts``  route  0.067    0        0.066     no       0     1,750,148
+  (r17)
+``r17_mended_layouts``  route  0.103    0        0.085     no       0     1,730,834
+  (r18)
+``r17_mended_layouts``  route  0.051    0        0.074     no       0     1,761,933
+  (r19)
+``r17_mended_layouts``  route  -0.076   -0.076   0.071     no       0     1,727,661
+  (r20)
+``r17_mended_layouts``  route  -0.100   -0.357   0.070     no       0     --
+  (e10, on r20)
+``r17_mended_layouts``  route  0.023    0        0.062     no       0     1,722,695
+  (l05)
+``r17_mended_layouts``  route  0.060    0        0.070     no       0     1,686,757
+  (l07)
 ======================= ====== ======== ======== ========= ======== ===== ==========
 
 The fill rows are the timing check with fill (``make check-fill-timing``) on the
@@ -79,7 +93,10 @@ OPEN on the global density rows only, with the release bars failing on
 those rows (record release_1_2). Release 1.3 drew the fill to the kit's
 rules (f02), moved two of the derivative's SRAM taps (l03), and signed off
 every filled level level by level from clean checkouts, each SIGNOFF PASS
-(record release_1_3). The ECO run e02 (b10) was read at
+(record release_1_3). The mended RTL was laid out again on every level
+(record r17_mended_layouts): sign-off's slack check read r20 at +0.217 ns and
+e10 at +0.185 ns of setup unfilled, where the route stage's own extraction
+reads them at -0.076 and -0.100 ns. The ECO run e02 (b10) was read at
 +0.361 ns. From r11a on the route
 stage's figures come from the extraction scaled to each corner as sign-off
 reads it (1.12 and 0.88 times the typical capacitance). Those of r08 come from the unscaled extraction with
