@@ -235,10 +235,14 @@ layouts' commit.
   sram-lead-eco and sram-lead-lp, and check-floorplan-lp. Each still runs and
   keeps its log. A part that passes while listed is printed so, and every
   other part must pass.
-- Mutants: 28 of 30 on every level. Mutant 5 inverts the sign bit of a
-  part-select offset: the simulator reads X and fails 12 of 15 runs, but
-  Verilator, which sign-off uses, drops the bit, so no stimulus can reach it
-  there ([doc/verification.rst](doc/verification.rst)).
+- Mutants: 28 of 30 on every level; the survivors are 4 and 19 on the
+  frozen and ECO revisions and 5 and 19 on the derivative. Mutants 4 and 5
+  invert the sign bit of a part-select offset in the slot sequencer's head
+  word: the simulator reads X and fails most runs, but Verilator, which
+  sign-off uses, drops the bit, so no stimulus can reach it there
+  ([doc/verification.rst](doc/verification.rst)). Mutant 19 changes only
+  what an SRAM model shows on its outputs after a write, which no slot reads
+  back in that cycle (same document).
 - The `--release` runs leave out the kit's extra DRC rules, which the record
   runs ran. `make release` was not run on these layouts.
 
