@@ -35,8 +35,8 @@ ECO revisions' clock skew with fill (0.351 and 0.348 ns against the own
 0.30 ns), the SRAM clock lead at the fast corner on every level (one group
 of each released revision at 0.1998 and 0.1987 ns, four of the derivative's
 from 0.158 ns, against 0.2 ns), and the derivative's tag channel share (72.7%
-against 90%). CI lists those parts as misses (Open points).
-Release 1.3 (commit 0ab8cec) is the last release; its layouts are replaced by
+against 90%). CI lists those parts as misses (Open points), and it passed
+from a fresh clone of commit 3b91b20 (Build and test). Release 1.3 (commit 0ab8cec) is the last release; its layouts are replaced by
 these, and `make release` was not run on them. The figures below come from the
 working build of commit 215f42f, whose stage inputs later commits keep, and
 [runs/r17_mended_layouts.rst](runs/r17_mended_layouts.rst) records the runs.
@@ -272,13 +272,12 @@ hash check of the routed and filled layouts of all three levels with its
 self-check. A part that fails or is not reached fails CI, but for the parts
 that `CI_LISTED_MISSES` names, whose failure is a miss listed under Open
 points: CI reports them and passes. CI prints each sign-off run's verdict
-word. CI ran from a fresh clone of commit 3b91b20 with an empty
-HOME and an empty build folder, beside the ECO revision's sign-off: every part
-that it finished passed but the six listed misses, its layouts hashed exactly
-as runs/release_1_4.sha256 lists (all twelve files), and the out-of-memory
-killer stopped it in its last four parts, the three routed sign-off checks and
-the hash check. Those three checks passed on the working build, whose files
-hash the same, and the hash check passed on the clone's build.
+word. CI passed from a fresh clone of commit 3b91b20 with an empty HOME and an
+empty build folder, run alone, in 3,120 s: every part passed but the six
+listed misses, and its routed and filled layouts hashed exactly as
+runs/release_1_4.sha256 lists. An earlier run of the same commit beside the
+ECO revision's sign-off was stopped by the out-of-memory killer in its last
+four parts. Commits after 3b91b20 change records and documents only.
 
 `make signoff` first rebuilds and fills every level and compares the hashes,
 then builds and fills each level in `LEVELS` (default: all three), signs it off
