@@ -34,8 +34,8 @@ corrected input arcs.
 What was run
 ------------
 
-In a clean clone of commit f596b8b (``../shared`` beside it, so that the lock
-was compared), with ``build/`` a link to a folder seeded with the working
+In a clean clone of commit f596b8b (the specification's lock beside it, so that the
+lock was compared), with ``build/`` a link to a folder seeded with the working
 build's stage outputs, at ten sign-off jobs:
 
 1. ``make signoff LEVELS=pyroxene_l2c SIGNOFF_FLAGS=--record SIGNOFF_JOBS=10``
@@ -54,8 +54,8 @@ build's stage outputs, at ten sign-off jobs:
    5,616 s in all.
 
 2. ``make signoff LEVELS=pyroxene_l2c_eco SIGNOFF_FLAGS=--record
-   SIGNOFF_JOBS=10`` in a clean clone of commit 762ea6d (``../shared``
-   beside it), with ``build/`` a link to a folder holding the stage outputs
+   SIGNOFF_JOBS=10`` in a clean clone of commit 762ea6d (the
+   specification's lock beside it), with ``build/`` a link to a folder holding the stage outputs
    of CI's fresh build of 868c4c3, whose stage inputs equal 762ea6d's
    (started 05:06). ``make check-released`` compared all twelve hashes
    (PASS); the fill stages of the three levels ran again there (the fill
@@ -76,8 +76,8 @@ build's stage outputs, at ten sign-off jobs:
    outline, pins and obstructions equal the frozen revision's``).
 
 3. ``make signoff LEVELS=pyroxene_l2c_lp SIGNOFF_FLAGS=--record
-   SIGNOFF_JOBS=10`` in a clean clone of commit f323ad4 (``../shared``
-   beside it), with ``build/`` a link to a copy of the stage outputs of step
+   SIGNOFF_JOBS=10`` in a clean clone of commit f323ad4 (the
+   specification's lock beside it), with ``build/`` a link to a copy of the stage outputs of step
    2's folder (started 06:12). The stage inputs of f323ad4 equal 762ea6d's;
    it changes the timing check with fill (the parasitics are read before the
    constraints) and adds the power report. ``make check-released`` compared
