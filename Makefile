@@ -522,7 +522,8 @@ LEVEL_BUILD_pyroxene_l2c_lp = lp-fill
 LEVEL_ARGS_pyroxene_l2c_lp = LEVEL=lp
 LEVEL_SIGNOFF_pyroxene_l2c_eco = $(SIGNOFF_ECO)
 LEVEL_SIGNOFF_pyroxene_l2c_lp = -D frozen=$(FROZEN_BUILD)
-LEVEL_CHECKS_pyroxene_l2c = check-fill-timing check-layout check-antenna sim-scan sim-reset-x views check-timing-models
+LEVEL_CHECKS_pyroxene_l2c = check-fill-timing check-layout check-antenna sim-scan sim-reset-x views check-timing-models \
+	check-timing-models-period-selfcheck
 LEVEL_CHECKS_pyroxene_l2c_eco = check-fill-timing-eco check-fill-frozen-eco check-eco-cells check-layout-eco check-antenna-eco \
 	sim-scan-eco sim-reset-x-eco views-eco check-timing-models-eco
 LEVEL_CHECKS_pyroxene_l2c_lp = check-fill-timing check-sram-lead check-fill-frozen-lp check-design-lp check-layout check-spares \

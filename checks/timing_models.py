@@ -283,6 +283,47 @@ def compare(args):
     print(f"PASS timing models: every port at both corners within tolerance ({limits})")
 
 
+def read_periods(sdc):
+    if not sdc.is_file():
+        fail(f"{sdc} is missing")
+    periods = {}
+    for name, period in re.findall(r"^create_clock -name (\w+) -period (\S+) ", sdc.read_text(), re.M):
+        periods[name] = float(period)
+    if set(periods) != {"core_clk", "fab_clk"}:
+        fail(f"{sdc} defines the clocks {sorted(periods)}, where core_clk and fab_clk are expected")
+    return periods
+
+
+def period(args):
+    # Each model's minimum period of each clock, at most the clock's period in the functional mode
+    periods = read_periods(Path(args.sdc))
+    failures = 0
+    for model in map(Path, args.models):
+        if not model.is_file():
+            fail(f"{model} is missing")
+        text = model.read_text()
+        for clock, limit in sorted(periods.items()):
+            pin = re.search(r'\bpin\("' + clock + r'"\)\s*\{(.*?)(?=\n\s*pin\(|\Z)', text, re.S)
+            if not pin:
+                print(f"FAIL {model.name}: no pin {clock}")
+                failures += 1
+                continue
+            found = re.search(r"timing_type\s*:\s*minimum_period\s*;.*?rise_constraint\s*\(\s*scalar\s*\)\s*\{\s*values\(\s*\"([^\"]+)\"\s*\)"
+                              r".*?fall_constraint\s*\(\s*scalar\s*\)\s*\{\s*values\(\s*\"([^\"]+)\"\s*\)", pin.group(1), re.S)
+            if not found:
+                print(f"FAIL {model.name}: {clock} has no minimum period")
+                failures += 1
+                continue
+            least = max(float(found.group(1)), float(found.group(2)))
+            verdict = "PASS" if least <= limit else "FAIL"
+            print(f"{verdict} {model.name}: {clock} minimum period {least:.3f} ns, at most the clock's {limit:.1f} ns")
+            failures += verdict == "FAIL"
+    if failures:
+        print(f"FAIL timing models: {failures} minimum periods over their clock or missing")
+        sys.exit(1)
+    print("PASS timing models: every clock's minimum period within its clock")
+
+
 parser = argparse.ArgumentParser()
 commands = parser.add_subparsers(dest="command", required=True)
 top = commands.add_parser("top")
@@ -291,5 +332,8 @@ top.add_argument("limits")
 top.add_argument("out")
 result = commands.add_parser("compare")
 result.add_argument("out")
+least = commands.add_parser("period")
+least.add_argument("sdc")
+least.add_argument("models", nargs="+")
 args = parser.parse_args()
-{"top": write_top, "compare": compare}[args.command](args)
+{"top": write_top, "compare": compare, "period": period}[args.command](args)

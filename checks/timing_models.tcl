@@ -10,7 +10,8 @@ set started [clock milliseconds]
 # Libraries of the corner
 set voltage [dict get {slow 1p08V_125C fast 1p32V_m40C} $corner]
 set sram_voltage [dict get {slow 1p08V_125C fast 1p32V_m55C} $corner]
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_${corner}_${voltage}.lib
+# The cells' Liberty is the flow platform's, which the views are written with and sign-off reads.
+read_liberty $platform/lib/sg13g2_stdcell_${corner}_${voltage}.lib
 if {$kind eq "netlist"} {
     foreach size $sram_sizes {
         read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_${corner}_${sram_voltage}.lib

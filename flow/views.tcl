@@ -13,7 +13,12 @@ file mkdir $views
 set corner [expr {$view eq "timing" ? $::env(CORNER) : "slow"}]
 set voltage [dict get {slow 1p08V_125C fast 1p32V_m40C} $corner]
 set sram_voltage [dict get {slow 1p08V_125C fast 1p32V_m55C} $corner]
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_${corner}_${voltage}.lib
+# Standard cells from the flow platform's Liberty, which sign-off times the block with and a chip that
+# signs off the same way times its own cells with. The kit's newer copy reads the cells slower, and
+# models written from it gave core_clk a minimum period of 8.05 ns on r20, where sign-off and the
+# fill timing check, both on the platform's copy, met setup on the same layout by 0.217 and 0.167 ns.
+# The layout itself is repaired with the kit's copy, which leaves that difference in hand.
+read_liberty $platform/lib/sg13g2_stdcell_${corner}_${voltage}.lib
 foreach size $sram_sizes {
     read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_${corner}_${sram_voltage}.lib
 }
@@ -97,7 +102,7 @@ if {$input_arc_driver ne ""} {
 
     file mkdir $::env(OUT_DIR)/logs
     set needs [open $::env(OUT_DIR)/logs/input_needs_$corner.txt w]
-    puts $needs "driver $input_arc_driver X $kit/sg13g2_stdcell/lib/sg13g2_stdcell_${corner}_${voltage}.lib"
+    puts $needs "driver $input_arc_driver X $platform/lib/sg13g2_stdcell_${corner}_${voltage}.lib"
     puts $needs "derate $early $late"
     foreach {clock ports} [list core_clk $core_inputs fab_clk $fab_inputs] {
         set period [get_property [get_clocks $clock] period]
