@@ -83,7 +83,7 @@ floorplan: synth
 # Placement with scan chains and repair
 PLACE_INPUTS = $(BUILD)/floorplan.sha256 flow/place.tcl flow/scan.tcl flow/reset_tree.tcl flow/dont_use.tcl flow/libraries.tcl flow/lefs.tcl \
 	flow/parasitics.tcl flow/settings/place.tcl $(SDC_FILES) tools/tools.mk $(PNR_SETTINGS) \
-	$(if $(LEVEL_SETTINGS),$(LEVEL_SETTINGS)/place.tcl flow/spares.tcl flow/settings/spares.tcl)
+	$(if $(LEVEL_SETTINGS),$(LEVEL_SETTINGS)/place.tcl flow/spares.tcl flow/settings/spares.tcl flow/tag_channel.tcl)
 
 place: floorplan
 	$(call stage,place,$(PLACE_INPUTS),,$(BUILD)/placed.odb,\

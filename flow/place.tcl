@@ -9,8 +9,16 @@ source flow/scan.tcl
 source $::env(PNR_SETTINGS)
 source flow/dont_use.tcl
 
+# Tag pipeline, for levels that ask for it (flow/tag_channel.tcl)
+if {[info exists tag_channel_margin]} {
+    source flow/tag_channel.tcl
+    tag_channel_hold
+}
+
 # First placement for the chains
 global_placement -density $place_density -random_seed $place_seed -skip_routability
+
+if {[info exists tag_channel_margin]} { tag_channel_placed }
 
 # Scan chains by location
 scan_stitch [list core_clk $core_chains 0 fab_clk $fab_chains $core_chains] $::env(OUT_DIR)/scan_chains.txt
@@ -84,6 +92,8 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
+
+if {[info exists tag_channel_margin]} { tag_channel_release }
 
 write_db $::env(OUT_DIR)/placed.odb
 write_def $::env(OUT_DIR)/placed.def

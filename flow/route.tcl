@@ -206,6 +206,103 @@ proc size_up_slow_drivers {pins} {
     }
 }
 
+# Clock trim
+# The tree builder balances gated branches against free ones coarsely. On r20 the low half of bank
+# 0's capture flops, one buffer level deeper below their gate than the other banks' capture flops,
+# came out of routing 0.35 ns after the earliest registers. While core_clk's skew exceeds the trim
+# target, a round takes the latest register's path up the tree and bypasses the lowest buffer on it
+# whose loads its input net can take within the fanout limit: the loads move to that net and the
+# buffer goes. It does so only where every register below the buffer arrives at least the bypass
+# allowance after the earliest register, so that none of them becomes the earliest. Inverters are
+# never bypassed, since that would turn the edge.
+proc clock_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} continue
+        lappend loads $iterm
+    }
+    return $loads
+}
+
+proc clock_net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
+}
+
+# Register clock pins below a net, through the tree's buffers and inverters
+proc clock_sinks_below {net} {
+    set sinks {}
+    foreach iterm [clock_loads $net] {
+        set inst [$iterm getInst]
+        if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend sinks {*}[clock_sinks_below [$output getNet]] }
+            }
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+proc trim_clock_tree {clock} {
+    global clock_trim_target clock_trim_allowance clock_fanout_limit
+    set block [ord::get_db_block]
+    set arrival [dict create]
+    set latest ""
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+        if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        set value [get_property $pin arrival_max_rise]
+        dict set arrival [get_full_name $pin] $value
+        if {$latest eq "" || $value > $high} { set high $value; set latest $pin }
+    }
+    set low [tcl::mathfunc::min {*}[dict values $arrival]]
+    if {$high - $low <= $clock_trim_target} { return 0 }
+
+    set net [[sta::sta_to_db_pin $latest] getNet]
+    set leaf 1
+    while {1} {
+        set driver [clock_net_driver $net]
+        if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} break
+        set input_net [[$driver findITerm A] getNet]
+        if {!$leaf && [string match sg13g2_buf_* [[$driver getMaster] getName]] &&
+            [llength [clock_loads $input_net]] - 1 + [llength [clock_loads $net]] <= $clock_fanout_limit} {
+            set below {}
+            foreach iterm [clock_sinks_below $net] {
+                set name [get_full_name [sta::db_to_sta_pin $iterm]]
+                if {[dict exists $arrival $name]} { lappend below [dict get $arrival $name] }
+            }
+            if {[llength $below] && [tcl::mathfunc::min {*}$below] - $low >= $clock_trim_allowance} {
+                set moved [clock_loads $net]
+                foreach iterm [$net getITerms] {
+                    if {[$iterm getInst] eq $driver} continue
+                    $iterm disconnect
+                    $iterm connect $input_net
+                }
+                puts [format "route: clock trim, %s skew %.3f ns (%.3f to %.3f ns), latest %s; %s bypassed, its %d loads moved to %s (%d registers below, earliest at %.3f ns)" \
+                    $clock [expr {$high - $low}] $low $high [get_full_name $latest] [$driver getName] [llength $moved] [$input_net getName] \
+                    [llength $below] [tcl::mathfunc::min {*}$below]]
+                odb::dbInst_destroy $driver
+                odb::dbNet_destroy $net
+                return 1
+            }
+        }
+        set leaf 0
+        set net $input_net
+    }
+    puts [format "route: clock trim, %s skew %.3f ns (%.3f to %.3f ns), latest %s; no buffer on its path can be bypassed" \
+        $clock [expr {$high - $low}] $low $high [get_full_name $latest]]
+    return 0
+}
+
+# Slew margin of the repair on extracted wires
+# A level may keep more of the slew limit in hand here than before routing (routed_slew_margin),
+# so that repair buffers the long nets of weak drivers, which setup repair left alone; the others
+# keep the margin of the earlier stages.
+if {![info exists routed_slew_margin]} { set routed_slew_margin $slew_margin }
+
 set previous_slew_pins {}
 for {set round 0} {1} {incr round} {
     read_routed_parasitics $::env(OUT_DIR)/route
@@ -218,18 +315,20 @@ for {set round 0} {1} {incr round} {
     set previous_slew_pins $slew_pins
     puts [format "route: routed round %d, setup %.3f ns (TNS %.3f) at the slow corner, hold %.3f ns slow and %.3f ns fast, %d slew and %d load violations, %d slow clock pins, core_clk skew %.3f ns" \
         $round $setup [total_negative_slack -max -corner slow] $hold_slow $hold_fast $slews $loads $clock_slews $skew]
-    if {$round == $routed_rounds || ($setup >= $routed_setup_margin && min($hold_slow, $hold_fast) >= 0.0 && $slews + $loads + $clock_slews == 0)} break
+    if {$round == $routed_rounds || ($setup >= $routed_setup_margin && min($hold_slow, $hold_fast) >= 0.0 && $slews + $loads + $clock_slews == 0 &&
+        $skew <= $clock_trim_target)} break
 
     global_route -start_incremental
+    trim_clock_tree core_clk
     size_up_slow_drivers $lasting_slew_pins
     buffer_slow_clock_pins
-    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    repair_design -slew_margin $routed_slew_margin -cap_margin $cap_margin
     repair_timing -setup -setup_margin $routed_setup_margin
     sram_hold_margin [expr {$sram_hold_margin - $hold_margin}]
     repair_timing -hold -hold_margin $hold_margin
     read_sdc $::env(SDC)
     set_propagated_clock [all_clocks]
-    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    repair_design -slew_margin $routed_slew_margin -cap_margin $cap_margin
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $::env(OUT_DIR)/reports/route_drc.rpt -droute_time_limit $route_time_limit -verbose 1

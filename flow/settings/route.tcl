@@ -31,9 +31,19 @@ set route_min_slack -1.0
 
 # Repair on extracted wires
 # At most this many rounds, each with a detailed route of the changed nets. Setup keeps a little in
-# hand for the fill and the wires that the last round adds.
-set routed_rounds 6
+# hand for the fill and the wires that the last round adds. The clock trim below takes a round of
+# its own for each bypassed buffer, so the rounds allow for two of them beside repair's four on r20.
+set routed_rounds 8
 set routed_setup_margin 0.05
+
+# Clock trim
+# The clock tree check bounds core_clk's skew at 0.30 ns on the filled extraction at both corners;
+# the trim aims below that, since fill and the last repairs move arrivals by a few picoseconds. A
+# bypassed buffer's stage took about 0.2 ns on r20's routed wires (a buffer of size 8 and its net),
+# and Liberty's fanout limit of 8 holds for clock nets too.
+set clock_trim_target 0.27
+set clock_trim_allowance 0.25
+set clock_fanout_limit 8
 
 # Clock slew at the registers
 # Sign-off bounds the clock edge at every register to 150 ps at the typical corner, which the slow
