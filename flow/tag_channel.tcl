@@ -73,5 +73,6 @@ proc tag_channel_placed {} {
     puts "place: tag channel region released after the first placement"
 }
 
-# Before the placed database is written
+# Before the placed database is written: nothing is left to release, since the region went after
+# the first placement.
 proc tag_channel_release {} {}

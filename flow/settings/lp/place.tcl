@@ -3,6 +3,6 @@
 set spare_cells 1
 
 # Tag pipeline
-# Its cells are held to a region of the tag channel, this far inside the channel's edges (see
-# flow/place.tcl).
+# The first placement holds its cells to a region of the tag channel, this far inside the
+# channel's edges (flow/tag_channel.tcl).
 set tag_channel_margin 10.0
