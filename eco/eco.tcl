@@ -298,7 +298,12 @@ proc covered_pins {inst} {
     set clearance 100
     set pins {}
     foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {CLOCK POWER GROUND}} continue
+        # A new register's clock pin joins a clock leaf only later, and the router then needs a way
+        # into it past the held clock wires: on r21 the new u_regs.esr_en_q, moved off a clock wire
+        # for its reset pin, had no access point left for its clock pin (DRT-0073, run e11a).
+        set clock_pin [expr {[[$iterm getMTerm] getName] eq "CLK"}]
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        if {!$clock_pin && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {CLOCK POWER GROUND})} continue
         set box [$iterm getBBox]
         set x0 [expr {[$box xMin] - $clearance}]
         set x1 [expr {[$box xMax] + $clearance}]
@@ -711,6 +716,45 @@ proc collect_changes {} {
     }
 }
 
+# Weak drivers on the worst paths through the new logic
+# Repair stops where its gain per area falls under its price. On r21 it left the worst new path,
+# from u_op.op2_word[56] to u_bcast.inv_sent[1], 0.008 ns short with fill, through an inv_2 on
+# 0.216 pF and an inv_1 on 0.078 pF whose edges took 0.57 and 0.43 ns (run e11b). Each new or
+# released cell on those paths whose output edge is slower than this at the slow corner takes the
+# next drive strength of its kind, once a round.
+set eco_weak_slew 0.3
+proc size_up_weak_drivers {} {
+    set pins {}
+    foreach inst $::new_cells { lappend pins {*}[get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] }
+    set sized {}
+    foreach path [find_timing_paths -through $pins -path_delay max -group_path_count $::eco_path_count \
+            -endpoint_path_count 1 -sort_by_slack -slack_max $::eco_setup_margin] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} continue
+            set cell [get_cells -of_objects $pin]
+            set name [get_full_name $cell]
+            if {$name in $sized || ([dict exists $::names_before $name] && ![dict exists $::released $name])} continue
+            set master [get_property $cell ref_name]
+            if {![regexp {^(sg13g2_[a-z0-9]+)_(\d+)$} $master - kind size]} continue
+            if {[regexp {^sg13g2_(s?df|dl|s?lgcp|tie|antenna|fill|decap|ebufn|einvn)} $master]} continue
+            if {[get_property $pin slew_max] <= $::eco_weak_slew} continue
+            set next ""
+            foreach lib_cell [get_lib_cells -quiet ${kind}_*] {
+                if {![regexp "^${kind}_(\\d+)\$" [get_name $lib_cell] - other]} continue
+                if {$other > $size && ($next eq "" || $other < $next)} { set next $other }
+            }
+            if {$next eq ""} continue
+            unset_dont_touch $cell
+            replace_cell $cell ${kind}_$next
+            lappend sized $name
+            puts [format "eco: %s (%s) drives a %.3f ns edge on the worst new paths, now %s_%s" $name $master \
+                [get_property $pin slew_max] $kind $next]
+        }
+    }
+    return [llength $sized]
+}
+
 # Repair on the global routes
 # Slew and load keep 40% of their limits in hand for the error of the estimates: with the flow's 10%,
 # two new loads left frozen flops at 304 and 357 fF against sign-off's 300 (run e02, b8).
@@ -719,6 +763,7 @@ for {set round 0} {$round < $eco_repair_rounds} {incr round} {
     global_route -start_incremental
     repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
     repair_timing -setup -setup_margin $eco_setup_margin
+    puts "eco: repair round $round, [size_up_weak_drivers] weak drivers sized up"
     collect_changes
     legalize_new_cells
     clear_touched_wires
