@@ -201,9 +201,7 @@ check-fill-timing: fill
 	$(fill_timing)
 
 # The SRAMs' clock lead over the flops of core_clk by group, on the filled extraction, at the slow and
-# the fast corner. The plan bounds it to 0.2 to 0.8 ns at both. The released revisions' trees were
-# aimed at 0.5 ns at the slow corner and have groups under 0.2 ns at the fast one, so this check runs
-# in CI and the sign-off checks of the derivative alone (README, open points).
+# the fast corner. The plan bounds it to 0.2 to 0.8 ns at both.
 define sram_lead
 	@test -f $(FILL_DIR)/$(DESIGN).def -a -f $(FILL_DIR)/filled.fast.spef || { echo "$@: $(FILL_DIR) has no filled layout"; exit 1; }
 	@status=0; \
@@ -522,10 +520,10 @@ LEVEL_BUILD_pyroxene_l2c_lp = lp-fill
 LEVEL_ARGS_pyroxene_l2c_lp = LEVEL=lp
 LEVEL_SIGNOFF_pyroxene_l2c_eco = $(SIGNOFF_ECO)
 LEVEL_SIGNOFF_pyroxene_l2c_lp = -D frozen=$(FROZEN_BUILD)
-LEVEL_CHECKS_pyroxene_l2c = check-fill-timing check-layout check-antenna sim-scan sim-reset-x views check-timing-models \
-	check-timing-models-period-selfcheck
-LEVEL_CHECKS_pyroxene_l2c_eco = check-fill-timing-eco check-fill-frozen-eco check-eco-cells check-layout-eco check-antenna-eco \
-	sim-scan-eco sim-reset-x-eco views-eco check-timing-models-eco
+LEVEL_CHECKS_pyroxene_l2c = check-fill-timing check-sram-lead check-layout check-antenna sim-scan sim-reset-x views \
+	check-timing-models check-timing-models-period-selfcheck
+LEVEL_CHECKS_pyroxene_l2c_eco = check-fill-timing-eco check-sram-lead-eco check-fill-frozen-eco check-eco-cells check-layout-eco \
+	check-antenna-eco sim-scan-eco sim-reset-x-eco views-eco check-timing-models-eco
 LEVEL_CHECKS_pyroxene_l2c_lp = check-fill-timing check-sram-lead check-fill-frozen-lp check-design-lp check-layout check-spares \
 	check-antenna sim-scan sim-reset-x views check-timing-models
 
@@ -568,10 +566,10 @@ release:
 	$(call verdicts,release)
 
 # Released levels
-# The routed and the filled DEF and GDS of every level must hash as release 1.3's, listed in
-# runs/release_1_3.sha256 from a build of its commit. GDS dates are left out of the hash. The lists
-# of releases 1.0 and 1.2 stay as those releases' records.
-RELEASED_HASHES = runs/release_1_4.sha256
+# The routed and the filled DEF and GDS of every level must hash as runs/release_1_5.sha256 lists,
+# from a build of the layouts' commit. GDS dates are left out of the hash. The earlier lists stay as
+# the records of their layouts.
+RELEASED_HASHES = runs/release_1_5.sha256
 
 .PHONY: check-released check-released-selfcheck check-hashes
 
@@ -702,10 +700,8 @@ CI_FUNCTION = lock,design,bench,coverage,mutants
 
 # Parts that end on a miss which the README lists under its open points. They run like the others and
 # keep their logs, and their failure is reported but does not fail the target. Every other part must
-# pass. On the layouts of runs r20, e10 and l07: core_clk skew with fill over the own 0.30 ns bound on
-# the frozen and ECO revisions (0.351 and 0.348 ns), SRAM groups under 0.2 ns of lead at the fast
-# corner on every level, and the derivative's tag pipeline 72.7% in the tag channel against 90%.
-CI_LISTED_MISSES = fill-timing fill-timing-eco sram-lead sram-lead-eco sram-lead-lp check-floorplan-lp
+# pass. The layouts of runs r21, e11 and l08 leave none.
+CI_LISTED_MISSES =
 
 ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
