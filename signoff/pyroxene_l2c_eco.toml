@@ -129,23 +129,23 @@ reason = "injection fields held by the fabric side while the arm request is rais
 # Frozen revision
 # The ECO starts from the frozen revision's routed layout. Its clock tree, SRAMs and pins stay as
 # they are, and placement holds every start cell in its place, the SRAMs among them. The list is
-# that of the layout which make eco wrote in run e03 (c6), and must follow it when it changes.
+# that of the layout which make eco wrote in run e11, and must follow it when it changes.
 [frozen]
 start = "$frozen/final/pyroxene_l2c.def"
 keep = ["clock_tree", "placement", "ports", "pins", "pin_order", "outline"]
 except = ["u_regs.esr_en_q*", "u_regs.u_esr_en_sync.stage1_q*", "u_regs.u_esr_en_sync.stage2_q*",
 	"u_seq.release_q*", "_057072_", "_057073_", "_057086_", "_057087_", "_057088_", "_057089_",
 	"_057092_", "_058255_", "_058259_", "_058260_", "_058264_", "_058265_", "_058269_", "_058270_",
-	"_058274_", "_058275_", "load_slew66992", "rebuffer5832", "_053049_", "_074737_", "_074804_",
-	"_074806_", "_074824_", "_074860_", "_074898_", "_074916_", "load_slew31360", "rebuffer10065",
-	"rebuffer11033", "rebuffer12610", "rebuffer15531", "rebuffer15535", "rebuffer15558", "rebuffer15565",
-	"rebuffer15570", "rebuffer15571", "rebuffer15573", "rebuffer15594", "rebuffer15745", "rebuffer15753",
-	"rebuffer27993", "rebuffer27994", "rebuffer27995", "rebuffer68581", "rebuffer68582", "rebuffer68633",
-	"rebuffer68634", "remap41618"]
+	"_058274_", "_058275_", "load_slew66992", "rebuffer5832", "_053047_", "_053049_", "_057076_",
+	"_074502_", "_074846_", "_074916_", "fanout63990", "rebuffer11033", "rebuffer12610", "rebuffer15531",
+	"rebuffer15535", "rebuffer15539", "rebuffer15565", "rebuffer15570", "rebuffer15577", "rebuffer15584",
+	"rebuffer15585", "rebuffer15594", "rebuffer15740", "rebuffer15745", "rebuffer15753", "rebuffer23102",
+	"rebuffer27994", "rebuffer27995", "rebuffer34582", "remap36026", "remap36053", "remap41117",
+	"remap41220"]
 reason = """The four new flops join existing leaves of the clock tree. The 18 gates removed no longer reach a \
-load once the new logic drives the changed sinks. The 30 frozen cells moved were legalized with the new cells: 29 that \
-repair resized on nets shared with the new logic or on the worst paths through it, and one that a repair round moved \
-although it ends at its frozen size."""
+load once the new logic drives the changed sinks. The 29 frozen cells moved were legalized with the new cells: 27 that \
+repair resized on nets shared with the new logic or on the worst paths through it, and two that a repair round moved \
+although they end at their frozen size."""
 
 # ECO size
 [[goal]]
