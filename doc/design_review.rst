@@ -405,12 +405,10 @@ f02 is the trial on the frozen layout.
      - run f02 (clock-net counts of both queries); the clock tree's check
        with fill at both corners in ``make check-fill-timing LEVEL=lp``;
        ``make check-sram-lead`` on every level
-     - closed for the clock nets; open for the SRAM lead at the fast
-       corner on every level of the mended layouts (r20 and e10: band_south
-       at 0.1998 and 0.1987 ns; l07: four groups from 0.158 ns, its taps
-       stage of run l03 being out of the build), and for the skew of r20 and
-       e10 (0.351 and 0.348 ns with fill against 0.30 ns), record
-       ``runs/r17_mended_layouts.rst``
+     - closed. On the layouts r21, e11 and l08 every SRAM group leads by
+       0.2007 ns or more at the fast corner, the derivative's tree being
+       aimed at 0.60 ns, and the route stage's clock trim holds the skew
+       with fill at 0.279 ns or less (record ``runs/r21_clock_trim.rst``)
    * - D3. The derivative's repair aimed at release 1.2's one net, its
        routed hashes were not renewed, and its Metal4 figures came from the
        fill script's own measure.

@@ -442,6 +442,16 @@ already zero when idle. The pipeline stages that load every cycle (about
 1.5 mW) keep their clocks, because a valid on their clock would be a second
 copy of a condition that the data path already masks.
 
+**Layout.** The tag pipeline lies in the tag channel, as in the frozen
+revision. The clock gates of the LRU state pulled its flops north of the upper
+tag array in placement (l07), so the derivative's first placement, from which
+the scan chains and reset trees are built by location, holds the tag
+pipeline's cells and the logic that feeds only them to the channel, and the
+timing-driven placement starts from there with every cell free
+(``flow/tag_channel.tcl``). Its repair on the extracted wires keeps 40% of the
+cells' 2.5 ns slew limit in hand, against 10% on the other levels, which
+buffers the long nets of weak drivers that setup repair leaves (l08).
+
 **Spare cells.** The base carries 64 clusters of 15 spare cells (960 cells,
 1.2% of the routed cells): a scan flop, ``buf_1``, ``buf_4``, ``buf_8``,
 ``inv_1``, ``inv_2``, ``inv_4``, ``nand2_1``, ``nor2_1``, ``o21ai_1``,
@@ -722,6 +732,17 @@ tree has 0.254 ns of skew at the slow corner (2.342 to 2.596 ns) and 0.120 ns
 at the fast corner, with a mean insertion delay of 2.474 ns. r13h, without the
 split, had 0.358 ns at the slow corner.
 
+The tree builder balances a clock gate's branch against the free ones only
+coarsely, so the route stage trims the tree on its extracted wires. While
+``core_clk``'s skew exceeds 0.27 ns, a routed round bypasses the lowest buffer
+on the latest register's path whose loads its input net can take within the
+fanout limit of 8, and only where every register below it arrives at least
+0.25 ns after the earliest one; an inverter is never bypassed, since that would
+turn the edge. On r21 it bypassed the two middle buffers of bank 0's low-half
+capture branch, which sat one level deeper below its gate than the other
+banks' capture flops, and took the skew from 0.350 to 0.277 ns at the slow
+corner in the route stage.
+
 The SRAM clock pins are taken off ``core_clk`` before the tree is built and
 hang on an early branch of their own. Each pair of SRAMs that face one channel
 or stand side by side in a band gets a ``sg13g2_buf_8`` at the middle of their
@@ -731,7 +752,10 @@ late mean. The second buffer takes the long wire, so that the tap carries one
 input pin. A tap must be driven by a strong buffer
 and have a free load, so that the branch barely slows the flops behind it
 (r03). We aim at a lead of 0.5 ns, which the timing budgets take, and the
-clock-tree check accepts 0.2 to 0.8 ns. This gives the 6.4 ns reads more room
+clock-tree check accepts 0.2 to 0.8 ns at both corners. The aim is set at the
+slow corner, and the fast corner reads the leads at about 0.4 to 0.5 times
+the slow corner's, so the derivative aims at 0.60 ns within 0.07 ns, where
+the frozen tree keeps 0.5 ns within 0.15 ns. This gives the 6.4 ns reads more room
 to their capture flops and meets most of the address hold at the SRAM inputs
 without delay cells (see Timing budgets). A first branch driven from the port
 clocked the SRAMs about 2 ns ahead of the flops and was dropped (r03).
