@@ -68,6 +68,12 @@ Run                     Stage  WNS (ns) TNS (ns) Hold (ns) Overflow DRC   Area (
   (l05)
 ``r17_mended_layouts``  route  0.060    0        0.070     no       0     1,686,757
   (l07)
+``r21_clock_trim``      route  -0.120   -0.852   0.049     no       0     1,766,315
+  (r21)
+``r21_clock_trim``      route  -0.130   -1.192   0.049     no       0     1,767,398
+  (e11, on r21)
+``r21_clock_trim``      route  0.051    0        0.055     no       0     1,672,538
+  (l08)
 ======================= ====== ======== ======== ========= ======== ===== ==========
 
 The fill rows are the timing check with fill (``make check-fill-timing``) on the
@@ -96,7 +102,10 @@ every filled level level by level from clean checkouts, each SIGNOFF PASS
 (record release_1_3). The mended RTL was laid out again on every level
 (record r17_mended_layouts): sign-off's slack check read r20 at +0.217 ns and
 e10 at +0.185 ns of setup unfilled, where the route stage's own extraction
-reads them at -0.076 and -0.100 ns. The ECO run e02 (b10) was read at
+reads them at -0.076 and -0.100 ns. The route stage's clock trim, the
+derivative's tag channel hold and the ECO's driver sizing gave r21, e11 and
+l08 (record r21_clock_trim), which sign-off read at +0.102, +0.092
+and +0.157 ns of setup unfilled. The ECO run e02 (b10) was read at
 +0.361 ns. From r11a on the route
 stage's figures come from the extraction scaled to each corner as sign-off
 reads it (1.12 and 0.88 times the typical capacitance). Those of r08 come from the unscaled extraction with

@@ -16,22 +16,22 @@ pyroxene_l2c,timed_endpoints,89990
 pyroxene_l2c,wire_length_um,9.77047e+06
 pyroxene_l2c_eco,bench_burst_stall_cycles,0
 pyroxene_l2c_eco,bench_core_op_interval_cycles,24
-pyroxene_l2c_eco,cell_area_um2,1.72886e+06
+pyroxene_l2c_eco,cell_area_um2,1.7674e+06
 pyroxene_l2c_eco,core_area_um2,5.50929e+06
 pyroxene_l2c_eco,die_area_um2,5.61358e+06
-pyroxene_l2c_eco,eco_changed_cells,172
+pyroxene_l2c_eco,eco_changed_cells,170
 pyroxene_l2c_eco,eco_removed_cells,18
-pyroxene_l2c_eco,eco_rerouted_nets,392
+pyroxene_l2c_eco,eco_rerouted_nets,440
 pyroxene_l2c_eco,excepted_endpoints,36758
 pyroxene_l2c_eco,exceptions,9
-pyroxene_l2c_eco,hold_slack_ns,0.103596
+pyroxene_l2c_eco,hold_slack_ns,0.103884
 pyroxene_l2c_eco,max_delays_ns,8
 pyroxene_l2c_eco,period_ns,8
-pyroxene_l2c_eco,power_mw,61.8794
-pyroxene_l2c_eco,setup_slack_ns,0.185215
+pyroxene_l2c_eco,power_mw,62.0135
+pyroxene_l2c_eco,setup_slack_ns,0.091865
 pyroxene_l2c_eco,synth_cells,56402
 pyroxene_l2c_eco,timed_endpoints,90018
-pyroxene_l2c_eco,wire_length_um,9.68803e+06
+pyroxene_l2c_eco,wire_length_um,9.78632e+06
 pyroxene_l2c_lp,bench_burst_stall_cycles,0
 pyroxene_l2c_lp,bench_core_op_interval_cycles,24
 pyroxene_l2c_lp,cell_area_um2,1.67254e+06

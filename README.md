@@ -10,7 +10,7 @@ at 125 MHz, with 18 SRAM macros.
 
 ![layout](runs/layout.png)
 
-The picture shows the frozen revision's routed layout (r20) before fill.
+The picture shows the frozen revision's routed layout (r21) before fill.
 
 ## Status
 
@@ -21,27 +21,53 @@ of releases 1.0 to 1.3:
 
 | Level | What it is | Built by | Status |
 |---|---|---|---|
-| `pyroxene_l2c` | the frozen revision, mended RTL, layout r20, with metal fill | `make fill` | SIGNOFF PASS with fill and the density deck on (record run of r20, 30 checks) |
-| `pyroxene_l2c_eco` | the early-slot-release ECO on r20 (e10), with metal fill | `make eco-fill` | SIGNOFF PASS with fill and the density deck on (record run of e10, 30 checks); 172 cells against 300 |
-| `pyroxene_l2c_lp` | the low-power derivative: the ECO's RTL with clock gates, laid out anew (l07), with metal fill | `make lp-fill` | SIGNOFF PASS with fill and the density deck on (record run of l07, 30 checks) |
+| `pyroxene_l2c` | the frozen revision, mended RTL, layout r21, with metal fill | `make fill` | SIGNOFF PASS with fill and the density deck on (record run of r21, 30 checks) |
+| `pyroxene_l2c_eco` | the early-slot-release ECO on r21 (e11), with metal fill | `make eco-fill` | SIGNOFF PASS with fill and the density deck on (record run of e11, 30 checks); 170 cells against 300 |
+| `pyroxene_l2c_lp` | the low-power derivative: the ECO's RTL with clock gates, laid out anew (l08), with metal fill | `make lp-fill` | SIGNOFF PASS with fill and the density deck on (record run of l08, 30 checks) |
 
-**Every level is signed off with its fill: the frozen revision (r20), its
-ECO (e10, 172 cells) and the derivative (l07) each ended SIGNOFF PASS in its
-record run.** Each level was laid out again from the mended RTL
-with the flow of this repository, every level keeping release 1.0's core size,
-pin shapes and pin order, and each record run read the filled layout with the
-kit's density deck on. Three own checks miss and stay open: the frozen and
-ECO revisions' clock skew with fill (0.351 and 0.348 ns against the own
-0.30 ns), the SRAM clock lead at the fast corner on every level (one group
-of each released revision at 0.1998 and 0.1987 ns, four of the derivative's
-from 0.158 ns, against 0.2 ns), and the derivative's tag channel share (72.7%
-against 90%). CI lists those parts as misses (Open points), and it passed
-from a fresh clone of commit 3b91b20 (Build and test). Release 1.3 (commit 0ab8cec) is the last release; its layouts are replaced by
-these, and `make release` was not run on them. The figures below come from the
-working build of commit 215f42f, whose stage inputs later commits keep, and
-[runs/r17_mended_layouts.rst](runs/r17_mended_layouts.rst) records the runs.
+Each level reached SIGNOFF PASS in its record run, and every own check of
+each level passed on the same layouts, the clock skew, SRAM clock lead and
+tag channel checks that the layouts r20, e10 and l07 missed among them.
+The record runs were made level by level in the working build, not by one
+`make signoff` call from a clean checkout, so the design is not yet signed off
+as the specification defines it (Open points). CI runs from a fresh clone of
+the commit that records these runs (Build and test). Release 1.3
+(commit 0ab8cec) is the last release; its layouts are replaced by these, and
+`make release` was not run on them. The figures below come from the working
+build of commit ffabf81, and
+[runs/r21_clock_trim.rst](runs/r21_clock_trim.rst) records the runs.
 
-### Mended RTL (commits from 74ecee2 on)
+### Clock skew, SRAM lead, tag channel and timing models (commits from ebf16ab on)
+
+- What changes: the route stage trims the clock tree on its extracted wires,
+  bypassing buffers above the latest registers while `core_clk`'s skew
+  exceeds 0.27 ns (r21: 0.350 to 0.277 ns). The derivative's first placement
+  holds its tag pipeline to the tag channel, its SRAM branch is aimed at
+  0.60 ns ahead of the flops instead of 0.5 ns, and its routed repair keeps
+  40% of the slew limit in hand. The ECO also sizes up weak drivers on its
+  worst new paths and keeps a new register's clock pin clear of held clock
+  wires. The timing models are written with the flow platform's cell
+  Liberty, which sign-off reads, instead of the kit's newer copy, and the
+  timing model check bounds each model's minimum period by its clock; it fails
+  on the views of r20 (8.051 ns for `core_clk`). The derivative's SRAM taps
+  stage of release 1.3 (`lp/sram_taps.tcl`), which names nets of run l03 and
+  ran in the build from commit f626d18 to 349dc92, stays in the tree outside
+  the build and CI, since the new aim gives every group its lead.
+- What was run: the layout runs r21, e11 and l08 with their attempts
+  ([runs/r21_clock_trim.rst](runs/r21_clock_trim.rst)); on each level the fill,
+  `make check-fill-timing`, `make check-sram-lead`, `make check-layout`, the
+  floorplan check, `make check-antenna`, `make sim-scan`, `make sim-reset-x`,
+  `make views`, `make check-timing-models` and `make report-density`, with the
+  `-eco` and `LEVEL=lp` forms, `make check-eco-cells`, `make check-spares`,
+  `make check-design-lp`, `make check-fill-frozen-eco` and
+  `check-fill-frozen-lp`, `make report-fill-power LEVEL=lp`, and
+  `make check-timing-models-period-selfcheck`; the record sign-off runs of
+  r21, l08 and e11 ([runs/r21_signoff.txt](runs/r21_signoff.txt),
+  [runs/l08_signoff.txt](runs/l08_signoff.txt),
+  [runs/e11_signoff.txt](runs/e11_signoff.txt)); CI from a fresh clone.
+- What is open: see Open points.
+
+### Mended RTL (commits 74ecee2 to 42ae471)
 
 - What changes: an invalidate now also waits while a miss buffer is filled
   with its line, so another core's stream of invalidates can no longer starve
@@ -59,15 +85,11 @@ working build of commit 215f42f, whose stage inputs later commits keep, and
 - What was run: `make sim-mend` (8 of 8 pass) and `make sim-mend-selfcheck`
   (8 of 8 fail without the mends, as they must); every bench list on every
   RTL copy; the layout runs r17 to r20, e06 to e10 and l05 to l07
-  ([runs/r17_mended_layouts.rst](runs/r17_mended_layouts.rst)); the fills,
-  `make check-fill-timing`, `make check-sram-lead`, the floorplan checks, the
-  equivalence proofs, the scan and reset runs, the early sign-offs, the ECO's
-  cell count and sign-off's function checks of every level; the record
-  sign-off runs of l07 and r20 and e10 ([runs/l07_signoff.txt](runs/l07_signoff.txt),
+  ([runs/r17_mended_layouts.rst](runs/r17_mended_layouts.rst)) and their
+  record sign-off runs ([runs/l07_signoff.txt](runs/l07_signoff.txt),
   [runs/r20_signoff.txt](runs/r20_signoff.txt),
-  [runs/e10_signoff.txt](runs/e10_signoff.txt)).
-- What is open: see Open points. `make release` was not run, and no
-  three-level `make signoff` call was made.
+  [runs/e10_signoff.txt](runs/e10_signoff.txt)). Those layouts are replaced
+  by r21, e11 and l08.
 
 ### Release 1.3 (commit 0ab8cec)
 
@@ -148,93 +170,72 @@ working build of commit 215f42f, whose stage inputs later commits keep, and
 
 ## Targets
 
-| Target | Specification | Frozen revision (r20) | ECO revision (e10) | Low-power derivative (l07) |
+| Target | Specification | Frozen revision (r21) | ECO revision (e11) | Low-power derivative (l08) |
 |---|---|---|---|---|
-| core_clk setup, slow corner, sign-off (unfilled extraction) | 8.0 ns, 0.25 ns uncertainty, 5% OCV | WNS +0.217 ns | WNS +0.185 ns | WNS +0.165 ns |
-| setup with fill, functional and shift (`check-fill-timing`) | no negative slack | +0.167 ns, +0.838 ns | +0.107 ns, +0.840 ns | +0.101 ns, +1.761 ns |
-| hold, every corner and mode, sign-off | no negative slack | +0.104 ns | +0.104 ns | +0.096 ns |
-| hold with fill, least over three corners | no negative slack | +0.105 ns | +0.105 ns | +0.097 ns |
+| core_clk setup, slow corner, sign-off (unfilled extraction) | 8.0 ns, 0.25 ns uncertainty, 5% OCV | WNS +0.102 ns | WNS +0.092 ns | WNS +0.157 ns |
+| setup with fill, functional and shift (`check-fill-timing`) | no negative slack | +0.067 ns, +0.931 ns | +0.057 ns, +0.949 ns | +0.123 ns, +1.354 ns |
+| hold, every corner and mode, sign-off | no negative slack | +0.104 ns | +0.104 ns | +0.099 ns |
+| hold with fill, least over three corners | no negative slack | +0.105 ns | +0.105 ns | +0.100 ns |
 | slew, capacitance, fanout with fill | Liberty's and the SDC's | no pin over | no pin over | no pin over |
-| clock-pin slew with fill, typical | at most 150 ps | 61.4 ps | 61.4 ps | 75.0 ps |
-| clock skew with fill, own bound | at most 0.30 ns | 0.351 ns slow (open), 0.152 ns fast | 0.348 ns slow (open), 0.150 ns fast | 0.298 ns, 0.158 ns |
-| SRAM clock lead with fill, slow corner | 0.2 to 0.8 ns | 0.416 to 0.636 ns | 0.415 to 0.636 ns | 0.411 to 0.651 ns |
-| SRAM clock lead with fill, fast corner (`check-sram-lead`) | 0.2 to 0.8 ns | 0.1998 to 0.278 ns, band_south under (open) | 0.1987 to 0.278 ns, band_south under (open) | 0.158 to 0.311 ns, four groups under (open) |
-| port skew at port registers | at most 0.5 ns | 0.215 ns | 0.212 ns | 0.148 ns |
+| clock-pin slew with fill, typical | at most 150 ps | 61.1 ps | 61.1 ps | 71.4 ps |
+| clock skew with fill, own bound | at most 0.30 ns | 0.279 ns slow, 0.166 ns fast | 0.279 ns slow, 0.165 ns fast | 0.251 ns slow, 0.166 ns fast |
+| SRAM clock lead with fill, slow corner | 0.2 to 0.8 ns | 0.417 to 0.640 ns | 0.417 to 0.642 ns | 0.525 to 0.665 ns |
+| SRAM clock lead with fill, fast corner (`check-sram-lead`) | 0.2 to 0.8 ns | 0.2013 to 0.280 ns | 0.2007 to 0.281 ns | 0.2295 to 0.309 ns |
+| tag pipeline in the tag channel (`check-floorplan`) | at least 90% | 96.3% | 96.3% | 98.1% |
+| timing models' minimum period of core_clk, slow and fast | at most 8.0 ns | 7.933 ns, 3.390 ns | 7.943 ns, 3.390 ns | 7.884 ns, 3.243 ns |
+| port skew at port registers | at most 0.5 ns | 0.143 ns | 0.142 ns | 0.124 ns |
 | per-core interval, all hitting | at most 24 cycles | 24 | 24 | 24 |
 | burst stall, ENTRIES requests | 0 cycles | 0 | 0 | 0 |
-| cells | about 56,000, at most 112,000 | 56,403 after synthesis, 85,592 placed and routed | 56,402 after synthesis, 85,647 placed and routed | 49,504 after synthesis, 77,960 placed and routed |
-| ECO cells added, resized or moved | at most 300 | | 172 (73 added, 69 resized, 30 moved, 18 removed) | |
+| cells | about 56,000, at most 112,000 | 56,403 after synthesis, 89,289 placed and routed | 56,402 after synthesis, 89,345 placed and routed | 49,504 after synthesis, 76,610 placed and routed |
+| ECO cells added, resized or moved | at most 300 | | 170 (74 added, 67 resized, 29 moved, 18 removed) | |
 | outline, pins, pin order | release 1.0's | 2,894.9 x 1,939.1 um, 5.61 mm2, release 1.0's pin shapes | unchanged by the ECO | release 1.0's |
-| IR drop | 3% per rail | 0.207% | 0.207% | 0.180% |
-| power, workload, typical corner | at most 50 mW for the derivative | 61.80 mW | 61.88 mW | 45.79 mW (unfilled extraction; fill adds 3.70% to switching power at one activity, `report-fill-power`) |
-| DRC with fill and the density deck, kit's main and extra rules | no marker | 0 markers, 862 rules and density (r20 record run) | 0 markers, 862 rules and density (e10 record run) | 0 markers, 862 rules and density (l07 record run) |
-| density windows, Metal1 to 5 | at least 25% in every 800 um window | 29.86% least | 29.60% least | 29.45% least |
-| density over the block | Activ, Metal1 to 5 at least 35%, TopMetal 25% | every rule met: Metal3 38.04% least, Activ 39.16% | every rule met: Metal3 37.67%, Activ 39.16% | every rule met: Metal3 37.99%, Activ 39.01% |
-| LVS | clean | clean with fill (r20) | clean with fill (e10) | clean with fill (l07) |
-| antennas, kit's deck in sign-off | no marker | 0 nets over (r20) | 0 nets over (e10) | 0 nets over (l07) |
-| coverage, mutants | 90%, 26 of 30 | 99.7% lines, 99.2% branches, 28 of 30 | 99.7%, 98.9%, 28 of 30 | 99.1%, 98.8%, 28 of 30 (l07) |
+| IR drop | 3% per rail | 0.208% | 0.208% | 0.154% |
+| power, workload, typical corner | at most 50 mW for the derivative | 61.93 mW | 62.01 mW | 44.05 mW (unfilled extraction; fill adds 3.91% to switching power at one activity, `report-fill-power`) |
+| DRC with fill and the density deck, kit's main and extra rules | no marker | 0 markers, 862 rules and density (r21 record run) | 0 markers, 862 rules and density (e11 record run) | 0 markers, 862 rules and density (l08 record run) |
+| density windows, Metal1 to 5 | at least 25% in every 800 um window | 29.65% least | 29.49% least | 30.89% least |
+| density over the block | Activ, Metal1 to 5 at least 35%, TopMetal 25% | every rule met: Metal3 38.06% least, Activ 39.27% | every rule met: Metal3 37.72% least, Activ 39.26% | every rule met: Metal3 39.35% least, Activ 39.09% |
+| LVS | clean | clean with fill (r21) | clean with fill (e11) | clean with fill (l08) |
+| antennas, kit's deck in sign-off | no marker | 0 nets over (r21) | 0 nets over (e11) | 0 nets over (l08) |
+| coverage, mutants | 90%, 26 of 30 | 99.7% lines, 99.2% branches, 28 of 30 | 99.7%, 98.9%, 28 of 30 (e11) | 99.1%, 98.8%, 28 of 30 (l08) |
 | timing models against flat timing | within 0.030 ns optimistic, 0.050 ns pessimistic | pass | pass | pass |
 
 Sign-off's timing, power and IR figures of every level are those of its
-routed layout, since sign-off's extraction skips fill, and they come from the record runs named in the table. The
-figures "with fill" come from `make check-fill-timing` and `make
-check-sram-lead` on each level's filled layout, whose files hash as
-runs/release_1_4.sha256 lists, the density figures from the kit's deck on
-those layouts (`make report-density`), and the coverage and mutants of the
-frozen and ECO revisions from sign-off's function checks (`--only
-lock,design,bench,coverage,mutants`), all in the working build of the
-layouts' commit.
+routed layout, since sign-off's extraction skips fill, and they come from the
+record runs named in the table. The figures "with fill" come from `make
+check-fill-timing` and `make check-sram-lead` on each level's filled layout,
+whose files hash as runs/release_1_5.sha256 lists, the density figures from
+the kit's deck on those layouts (`make report-density`), and the model periods
+from `make check-timing-models`, all in the working build of the layouts'
+commit.
 
 ## Open points
 
-- Clock skew of the frozen and ECO revisions: `core_clk` reaches the flops
-  of r20 between 2.357 and 2.708 ns at the slow corner with fill, 0.351 ns of
-  skew against the own bound of 0.30 ns (e10: 0.348 ns), where release 1.3's
-  r14c read 0.259 ns. The earliest flops are the core reset synchronizer's
-  second stage and four of port 2's head entry, the latest bank 0's low-half
-  capture flops. Setup and hold meet at every corner with fill, and
-  sign-off's clock check, which bounds the spread at the port registers,
-  passes. `make check-fill-timing` and `make check-layout` fail on both
-  revisions, and CI lists the fill-timing parts as misses.
-- SRAM clock lead at the fast corner: the plan bounds every SRAM group's lead
-  over the flops' mean to 0.2 to 0.8 ns at both corners. The trees are aimed
-  at 0.5 ns at the slow corner, and the lead shrinks to about 0.4 of it at
-  the fast corner. band_south reads 0.1998 ns on r20 and 0.1987 ns on e10, and
-  the derivative has four groups under (compare_lower 0.158 ns, channel_a_lo
-  0.179 ns, channel_b_lo 0.183 ns, compare_upper 0.198 ns), since its taps
-  stage named nets of l03 and is out of the build. `make check-sram-lead`
-  fails on every level, and CI lists it as a miss. Sign-off times the SRAM
-  reads and address hold with the lead as built.
-- The derivative's tag channel: 72.7% of the tag pipeline's cells lie in the
-  tag channel against the plan's 90% (`make check-floorplan LEVEL=lp`, CI
-  lists it). The cells outside are the derivative's 324 clock-gated flops and
-  95 clock gates of the tag array's line-clear queue, placed towards the
-  corridor.
-- The timing models of r20 and e10 give `core_clk` a least period of 8.05
-  and 8.08 ns, above the 8.0 ns clock, while timing with fill meets setup on
-  the same layouts by +0.167 and +0.107 ns. The models pass their comparison
-  with flat timing. The cause was not traced (integration notes).
-- Sign-off ran level by level in the working build of commit 215f42f; a
-  call of `make signoff` over all three levels from a clean clone was not
-  made. The ECO's first record run, beside CI, was stopped by the
-  out-of-memory killer and run again alone.
+- Signed off as the specification defines it: the record runs of r21, e11
+  and l08 passed level by level in the working build of commit
+  ffabf81, each with its own checks, but no single `make signoff` call
+  from a clean checkout has been run over the three levels, so the design is
+  not called signed off.
+- The released revisions' SRAM groups lead by 0.2013 ns (r21) and 0.2007 ns
+  (e11) at the fast corner, within the plan's 0.2 ns by a few picoseconds,
+  since their tree keeps the aim of 0.5 ns at the slow corner.
+- Setup with fill is +0.067 ns on r21 and +0.057 ns on e11, against +0.167 ns
+  and +0.107 ns on r20 and e10: the trimmed branch clocks bank 0's low-half
+  capture flops earlier, and the earliest registers (port 2's head entry)
+  were not moved later.
 - Timing with fill is an own check: sign-off's extraction skips the DEF's fill,
   so its slack, electrical and clock figures are those of the unfilled
   extraction, and `make check-fill-timing` stands in for the fill (grounded
   fill, so its figures err on the safe side).
-- The derivative's three nets that its fill copy put over a load limit keep
-  fill 2.0 um away, as the released revisions' two do, instead of having
-  their drivers sized up by a routed repair as the plan has it for the
-  derivative.
+- The released revisions' two nets that their fill copy put over a load limit
+  keep fill 2.0 um away instead of having their drivers sized up.
 - The derivative's power is sign-off's on the unfilled extraction. `make
   report-fill-power LEVEL=lp` times one activity (0.1 on every input) on the
-  unfilled and the filled extraction: switching power rises 3.70%. This is an
+  unfilled and the filled extraction: switching power rises 3.91%. This is an
   estimate, not the workload's figure.
-- The CI list of misses (`CI_LISTED_MISSES` in the Makefile) names the parts
-  above that fail: fill-timing and fill-timing-eco (skew), sram-lead,
-  sram-lead-eco and sram-lead-lp, and check-floorplan-lp. Each still runs and
-  keeps its log. A part that passes while listed is printed so, and every
-  other part must pass.
+- The timing models are written with the flow platform's cell Liberty, as
+  sign-off reads it. Placement and routing repair with the kit's newer copy,
+  which reads the same paths slower, and the models would read `core_clk`
+  slower with it.
 - Mutants: 28 of 30 on every level; the survivors are 4 and 19 on the
   frozen and ECO revisions and 5 and 19 on the derivative. Mutants 4 and 5
   invert the sign bit of a part-select offset in the slot sequencer's head
@@ -270,14 +271,11 @@ checks, its early sign-off, its equivalence proof, its fill, timing with fill
 and SRAM lead, its scan and reset runs and its cell count; and at the end the
 hash check of the routed and filled layouts of all three levels with its
 self-check. A part that fails or is not reached fails CI, but for the parts
-that `CI_LISTED_MISSES` names, whose failure is a miss listed under Open
-points: CI reports them and passes. CI prints each sign-off run's verdict
-word. CI passed from a fresh clone of commit 3b91b20 with an empty HOME and an
-empty build folder, run alone, in 3,120 s: every part passed but the six
-listed misses, and its routed and filled layouts hashed exactly as
-runs/release_1_4.sha256 lists. An earlier run of the same commit beside the
-ECO revision's sign-off was stopped by the out-of-memory killer in its last
-four parts. Commits after 3b91b20 change records and documents only.
+that `CI_LISTED_MISSES` names, whose failure would be a miss listed under Open
+points; the list is empty on these layouts. CI prints each sign-off run's
+verdict word. CI was started from a fresh clone of the commit that records
+the runs r21, e11 and l08, with an empty HOME and an empty build folder, run
+alone; it had not ended when that commit was made.
 
 `make signoff` first rebuilds and fills every level and compares the hashes,
 then builds and fills each level in `LEVELS` (default: all three), signs it off
@@ -293,15 +291,15 @@ Own checks, per level (`LEVEL=lp` selects the derivative's build):
 `make check-fill-timing` (setup, hold, slew, capacitance, fanout, clock-pin
 slew and the clock tree on the filled extraction, since sign-off's extraction
 skips fill), `make check-sram-lead` (each SRAM group's clock lead at both
-corners on the filled extraction; it fails on every level, see Open
-points), `make check-fill-frozen-eco` and `check-fill-frozen-lp`
+corners on the filled extraction), `make check-fill-frozen-eco` and `check-fill-frozen-lp`
 (sign-off's frozen check of the filled layout against the routed one),
 `make check-layout` (floorplan, clock tree at both corners, TopMetal2 spacing),
 `make check-antenna` (a stricter copy of the kit's antenna deck, about 30
 minutes), `make sim-scan` and `make sim-reset-x` (scan shift through all 16
 chains and the four-state reset run on the routed netlist), `make views` and
-`make check-timing-models` (hand-off views, and the models against flat timing
-of a top, see [doc/integration.rst](doc/integration.rst)), `make check-spares`
+`make check-timing-models` (hand-off views, the models against flat timing
+of a top and each model's minimum period of each clock, see
+[doc/integration.rst](doc/integration.rst)), `make check-spares`
 (the derivative's spare cells), `make check-eco-cells` and the `-eco` variants
 for the ECO, `make check-design-eco` and `make check-design-lp` (design files),
 `make check-released` (hashes of the routed and filled layouts of every
