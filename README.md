@@ -30,8 +30,8 @@ each level passed on the same layouts, the clock skew, SRAM clock lead and
 tag channel checks that the layouts r20, e10 and l07 missed among them.
 The record runs were made level by level in the working build, not by one
 `make signoff` call from a clean checkout, so the design is not yet signed off
-as the specification defines it (Open points). CI runs from a fresh clone of
-the commit that records these runs (Build and test). Release 1.3
+as the specification defines it (Open points). CI passed from a fresh clone of
+commit f5fb04f with no listed miss (Build and test). Release 1.3
 (commit 0ab8cec) is the last release; its layouts are replaced by these, and
 `make release` was not run on them. The figures below come from the working
 build of commit ffabf81, and
@@ -57,8 +57,9 @@ build of commit ffabf81, and
   ([runs/r21_clock_trim.rst](runs/r21_clock_trim.rst)); on each level the fill,
   `make check-fill-timing`, `make check-sram-lead`, `make check-layout`, the
   floorplan check, `make check-antenna`, `make sim-scan`, `make sim-reset-x`,
-  `make views`, `make check-timing-models` and `make report-density`, with the
-  `-eco` and `LEVEL=lp` forms, `make check-eco-cells`, `make check-spares`,
+  `make views`, `make check-timing-models` and the equivalence proofs, with
+  the `-eco` and `LEVEL=lp` forms, `make report-density` on each filled GDS,
+  the ECO's early sign-off, `make check-eco-cells`, `make check-spares`,
   `make check-design-lp`, `make check-fill-frozen-eco` and
   `check-fill-frozen-lp`, `make report-fill-power LEVEL=lp`, and
   `make check-timing-models-period-selfcheck`; the record sign-off runs of
@@ -273,9 +274,10 @@ hash check of the routed and filled layouts of all three levels with its
 self-check. A part that fails or is not reached fails CI, but for the parts
 that `CI_LISTED_MISSES` names, whose failure would be a miss listed under Open
 points; the list is empty on these layouts. CI prints each sign-off run's
-verdict word. CI was started from a fresh clone of the commit that records
-the runs r21, e11 and l08, with an empty HOME and an empty build folder, run
-alone; it had not ended when that commit was made.
+verdict word. CI passed from a fresh clone of commit f5fb04f with an empty
+HOME and an empty build folder, run alone, in 2,091 s: every part passed, no
+miss was listed, and its routed and filled layouts hashed exactly as
+runs/release_1_5.sha256 lists. Commits after f5fb04f change documents only.
 
 `make signoff` first rebuilds and fills every level and compares the hashes,
 then builds and fills each level in `LEVELS` (default: all three), signs it off
